@@ -1,0 +1,221 @@
+Snook-CP specification
+======================
+
+Snook-CP is the voxel coincidence processor of an airborne Geiger-mode lidar ASIC in IHP SG13G2.
+It turns the detection stream into a sparse point cloud at 115 MHz.
+What is seen at the ports, the register map and the rules where requests meet are in the interface description (``doc/interface.rst``); this page gives the design behind them.
+
+Levels and units
+----------------
+
+The design has two levels.
+``voxel_bank`` is a hardened partition, placed four times as ``u_bank0`` to ``u_bank3``.
+``snook_cp`` is the top level, with the rest of the logic and the partitions' clock and test structure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - SRAMs
+   * - ``snook_cp``
+     - ``ingress``
+     - AXI4-Stream slave, 512-word buffer, line of sight, hit voxel, frame starts
+     - 1
+   * -
+     - ``ray_engine`` x ``RAY_ENGINES``
+     - Walk from the hit voxel toward the sensor voxel, one update per cycle
+     - 0
+   * -
+     - ``bank_xbar``
+     - Routes updates to the banks by address, round-robin per bank, credits, frame-end tokens
+     - 0
+   * -
+     - ``output_merge``
+     - Merges the four bank streams, converts addresses to points, 512-record buffer, AXI4-Stream master
+     - 2
+   * -
+     - ``pass_bus``
+     - Two register stages of the 144-bit pass-through bus
+     - 0
+   * -
+     - ``control_ring``
+     - Ring node on ``ring_clk``, staging and committed registers, commit handshake to the core
+     - 0
+   * -
+     - ``test_clocking``, ``reset_sync``
+     - Clock muxes of the five groups, shift stagger lines, reset synchronizers
+     - 0
+   * - ``voxel_bank``
+     - ``rmw_lane`` x 4
+     - Read-modify-write pipeline of one SRAM with forwarding
+     - 4
+   * -
+     - ``frame_sweep``
+     - Sweep and clear at frame end and after reset, scoring and threshold
+     - 0
+   * -
+     - ``voxel_bank``
+     - Update FIFO and credit return, lane select, point output with credits
+     - 0
+
+Every SRAM, clock gate, clock mux, delay line and synchronizer sits behind a wrapper: ``sram_2p_512x32``, ``clock_gate``, ``clock_mux``, ``delay_line``, ``sync_2ff`` and ``reset_sync``.
+
+Partition interface
+-------------------
+
+Every ``voxel_bank`` port is registered inside the partition, and no path runs through it combinationally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - The group's clock from the top's clock mux
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset from the top's port, synchronized inside
+   * - ``upd_valid``
+     - in
+     - 1
+     - An update or token is offered in this cycle
+   * - ``upd_op``
+     - in
+     - 2
+     - 0 pass-through, 1 hit, 2 frame-end token
+   * - ``upd_addr``
+     - in
+     - 11
+     - ``{lane[1:0], word[8:0]}``; 0 with a token
+   * - ``upd_credit``
+     - out
+     - 1
+     - One pulse for each update FIFO entry freed
+   * - ``out_valid``
+     - out
+     - 1
+     - A point or end-of-sweep record is offered
+   * - ``out_data``
+     - out
+     - 28
+     - ``{end_of_sweep, lane[1:0], word[8:0], hits[15:0]}``
+   * - ``out_credit``
+     - in
+     - 1
+     - One pulse for each merge input entry freed
+   * - ``frame_sweeping``
+     - out
+     - 1
+     - A sweep or the post-reset clear is running
+   * - ``cfg_w_hit``
+     - in
+     - 8
+     - Hit weight
+   * - ``cfg_w_exposure``
+     - in
+     - 8
+     - Exposure weight
+   * - ``cfg_threshold``
+     - in
+     - 24
+     - Signed score threshold
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - The partition's four chains
+
+Both channels use credits, and a sender may offer one entry per cycle for each credit that it holds.
+Credit counters reset to 0.
+The bank returns its eight update credits, one per cycle, once its post-reset clear has ended, which is how it withholds updates during the clear.
+The merge returns four output credits to each bank after reset in the same way.
+A frame-end token takes an update credit and an update FIFO entry like an update, and the end-of-sweep record takes an output credit like a point.
+
+Pipeline
+--------
+
+Ingress
+~~~~~~~
+
+Words enter a 512-word buffer in one two-port SRAM.
+``det_tready`` comes from a register and falls while the buffer has fewer than three free words, so that words already in flight always fit.
+The SRAM's read data is registered with no logic in between, because its clock-to-output time is 6.6 ns at the slow corner.
+A detection then passes through a line-of-sight pipeline: the row and column products, their sum, a range product over two stages, the hit voxel and its grid check, and the per-axis distances and walk products for the engine.
+All multipliers are pipelined over at least two stages.
+
+At a marker, ingress waits until every engine is idle and then asks the crossbar for frame-end tokens.
+Once the crossbar has sent a token to every bank, the next frame starts: ingress takes the pending geometry, or waits for one.
+
+Ray engine
+~~~~~~~~~~
+
+An engine takes one detection with its hit voxel, step directions, step counts and walk products from ingress, emits the hit update in its first busy cycle and one pass-through update in each later cycle, and is idle again after its last update has been accepted.
+Detections go to the engines in strict rotation.
+Each step compares the three ``(2n + 1) * P`` terms of the interface's walk rule, which are kept as running sums so that a step needs only additions and compares.
+
+Bank crossbar
+~~~~~~~~~~~~~
+
+Each bank has a round-robin arbiter over the engines, a credit counter and a registered output.
+An engine's update is accepted when its bank's arbiter grants it and the bank has a credit.
+Frame-end tokens follow the last update sent to each bank, because ingress asks for them only when every engine is idle and the crossbar sends them only once its own registers are empty.
+
+Voxel bank
+~~~~~~~~~~
+
+Each ``rmw_lane`` owns one SRAM, reading on port A and writing on port B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - Operation registered, read address on port A, address compares for forwarding
+   * - t+1
+     - SRAM read, read data registered with no logic on the path
+   * - t+2
+     - Forward select, newest first, among the three older operations whose writes had not landed before this read; saturating increment or zero; result registered
+   * - t+3
+     - Result written on port B, which lands on the edge that ends t+3
+
+An operation thus completes within four cycles of entering its lane; the limit is five.
+The three older operations are those issued one, two and three cycles earlier, the last of which writes on the same edge as this read.
+The macro states no read-during-write behaviour, so port A's memory enable is dropped on a read that meets a write of the same word on the same edge, and the forwarded value is used.
+
+The bank takes one entry per cycle from its update FIFO.
+A frame-end token at the head starts the sweep, which issues one operation per cycle, taking the four lanes in turn, as lane operations that forward like updates.
+Each sweep operation reads a voxel, writes zero and passes the read value to the scorer, which decides emission two cycles later.
+The sweep issues an operation only while an output credit is free for it, and it stalls otherwise.
+Updates behind the token wait in the FIFO until the sweep's last zero has been written, and the end-of-sweep record follows the bank's last point.
+After a core reset the bank runs the same sweep with emission off, before it returns its update credits.
+
+Output merge
+~~~~~~~~~~~~
+
+Each bank's records enter a four-entry buffer in the merge.
+A round-robin arbiter takes one record per cycle, but none from a bank that has delivered its end-of-sweep record for the current frame, until all four have.
+A point's bank, lane and word give its voxel indices, and the settings give its coordinates.
+The merge holds the newest point back by one record, so that when the frame's fourth end-of-sweep record arrives it can mark that point as last, or write a trailer if the frame had none.
+Records are written into a 512 x 64 buffer made from two SRAMs, one for each half, and a small FIFO keeps the buffer addresses of records marked last.
+The read side registers the SRAM data directly and drives the AXI4-Stream outputs from registers.
+
+Control ring
+~~~~~~~~~~~~
+
+The ring node, the staging registers and the committed set sit on ``ring_clk``.
+A commit copies the staging registers into the committed set and raises an offer.
+The core synchronizes the offer, copies the committed set in one cycle and raises its accept, which the ring synchronizes and answers by dropping the offer, after which the core drops its accept.
+The committed set changes only while neither offer nor accept is high, so it is stable whenever the core copies it.
+The committed set has no reset, so a ring reset cannot change it under a copy; ``STATUS.committed`` says whether it holds a commit.
+After a core reset the core raises a reload request, and the ring offers its committed set again if it holds one.
