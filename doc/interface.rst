@@ -3,8 +3,7 @@ Snook-CP interface
 
 Snook-CP takes Geiger-mode detections on a 32-bit AXI4-Stream, turns each into a ray through a voxel grid of 32 x 16 x 16 voxels, counts hits and pass-through exposures per voxel, and at each frame marker emits the voxels whose score passes a threshold as 64-bit point records on a second AXI4-Stream.
 A 144-bit bus also passes through the block with a fixed latency, and a byte-wide register ring configures it.
-This page gives everything that can be seen at the ports, fully enough to build a testbench or a model from.
-The reference model in ``model/snook_model.py`` follows it line by line.
+This page gives everything that can be seen at the ports, fully enough to build a testbench or a model from, and the reference model follows it line by line.
 
 Ports
 -----

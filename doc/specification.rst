@@ -3,7 +3,7 @@ Snook-CP specification
 
 Snook-CP is the voxel coincidence processor of an airborne Geiger-mode lidar ASIC in IHP SG13G2.
 It turns the detection stream into a sparse point cloud at 115 MHz.
-What is seen at the ports, the register map and the rules where requests meet are in the interface description (``doc/interface.rst``); this page gives the design behind them.
+What is seen at the ports, the register map and the rules where requests meet are in the Snook-CP interface description; this page gives the design behind them.
 
 Levels and units
 ----------------

@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the statement of work and the plan alone.
+They worked concrete cases through it and reported only faults that they could show.
+A second reading of the plan and the statement of work added cases S1 to S5.
+Each row gives the failing case, its severity, the fix now in the design or the reason for none, and the test or run that covers it.
+The last column says where that test stands; a row whose test has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The frame-end token used its own port and bypassed the bank's update FIFO. The last update of frame k, still queued, would be written after the sweep had zeroed its voxel and leak into frame k+1, and next-frame updates already queued would read voxels not yet cleared.
+     - High
+     - The token travels in band on the update channel and takes a credit and a FIFO entry. The sweep starts when the token reaches the FIFO head, its operations go through the lanes with forwarding, and later updates wait until the last zero is written. The end-of-sweep record follows the bank's last point in band.
+     - Top bench run ``frame_edge`` and bank bench run ``sweep_edge``
+   * - R2
+     - In shift, the scan flops' D checks do not depend on scan enable, so the functional paths from the top into a partition several stagger steps later missed hold by up to 7.5 ns, and padding them would break the functional period.
+     - High
+     - A hold-only false path in the shift constraints from ``scan_clk_top`` through the partitions' functional inputs, with its reason. Setup, scan and lockup paths stay timed. The scan shift simulation with the functional inputs toggling is the proof.
+     - Shift-mode timing at the top, flat timing, and the scan shift simulation (not run yet)
+   * - R3
+     - Partition scan ports were timed against their own staggered group, which carried the stagger into the 10 ns port budget (``scan_out[19]`` missed by up to 1.7 ns at slow, ``scan_in[19]`` hold by 3.7 ns at fast).
+     - Medium
+     - Every chain starts and ends at a top register by the south ports. Case S1 changes the clock of those registers from the partition's group clock to the top group's clock.
+     - Shift-mode timing at the top and the chain order report (not run yet)
+   * - R4
+     - ``scan_en`` switched the clock muxes while staggered pulses were still in the delay lines, which cut the last shift pulse of bank 3 and lost a bit in each of its chains.
+     - Medium
+     - ``scan_en`` changes only with the clocks low and at least one shift period after the last ``scan_clk`` rise. The interface description states the rule.
+     - Scan shift simulation of a shift, capture and shift sequence with slow-corner line delays (not run yet)
+   * - R5
+     - With a threshold of 0 or below, every untouched voxel scored 0 and passed, so a frame emitted all 8,192 voxels, 16 times the output buffer.
+     - Medium
+     - A voxel is emitted only with at least one hit and a score at or above the threshold.
+     - Top bench run ``thresholds`` and bank bench run ``thresholds``
+   * - R6
+     - A sweep of all four lanes at once was the real functional power peak, about 144 mW against 36 mW for the specified stream, so the IR case missed it.
+     - Medium
+     - The sweep issues one word per bank per cycle, lanes in turn, so that it matches the peak update stream. The IR analysis also covers the sweep window.
+     - IR analysis of the sweep window (not run yet)
+   * - R7
+     - The stagger step window was miscomputed: four steps at the slow corner exceeded 10 ns, and a line of exactly 1.0 ns could give a first step of 0.89 ns once the top's tree and the partition's clock path scale differently.
+     - Medium
+     - Each step is built for 1.10 ns at the fast corner and bounded by 10 / (4 r) with r measured on the built line. The first line has its own trim.
+     - Stagger spacing script at both corners on the routed top (not run yet)
+   * - R8
+     - The partition was sized from the synthesized netlist, but scan, the clock tree and repairs take the final utilization from 52% to about 58%.
+     - Medium
+     - Utilization is measured on the final layout, and the outline is set from the first full pass.
+     - Utilization check on the routed partition (not run yet)
+   * - R9
+     - Choosing the number of ray engines by cell count can cut throughput: a partition 5% over its estimate makes three engines the nearest fit, at 11 cycles per detection.
+     - Medium
+     - Kept as the statement of work sets it. The throughput goal follows the chosen number, and the banks' power peak comes from the partition's own one-update-per-cycle workload.
+     - Cell-count record of the first synthesis and the bank bench run ``workload``
+   * - R10
+     - The update three ahead writes a word on the same edge on which this update reads it, and the SRAM states no read-during-write behaviour.
+     - Low
+     - Port A's memory enable is dropped on that match, and the forwarded value is used.
+     - Bank bench run ``collide`` and top bench run ``collide``
+   * - S1
+     - The test controller clocks every scan port from the one ``scan_clk``, but the first and last registers of bank 3's chains were clocked four stagger steps later. At the fast corner the entry register takes the next bit 4.4 ns after the controller changed it, and at the slow corner ``scan_out[19]`` leaves 0.5 ns of the period. Sign-off stayed clean because each port was timed against its own staggered group.
+     - High
+     - The first and last register of every chain is on the top group's clock, and a lockup latch, open while that clock is low, follows the first register of each partition chain. Every scan port is timed against ``scan_clk_top``.
+     - Shift-mode timing at the top and the scan shift simulation (not built yet)
+   * - S2
+     - Per-frame origin and direction vectors had no defined path or switching point, so detections queued in the ingress buffer could be placed with the next frame's orientation.
+     - Medium
+     - Geometry is committed over the ring and held as pending. Each frame takes the pending geometry when it starts, after the previous frame's updates have left for the banks, and waits for a commit if none is pending. Points are converted with settings only, so they never depend on the next frame's geometry.
+     - Top bench run ``config``
+   * - S3
+     - The effect of resetting one clock domain alone was undefined. Banks that read the ring registers directly would score with reset weights after a ring reset, and a core copy would be lost after a core reset with nothing to reload it.
+     - Medium
+     - The core holds its own settings, loaded only by the commit handshake. A ring reset leaves them unchanged. After a core reset the core asks the ring for its committed set again, and the banks take no update until their clear has ended.
+     - Top bench runs ``reset_core`` and ``reset_ring``
+   * - S4
+     - No rule covered detections and walks that leave the voxel grid, so coordinates could wrap into the 13-bit address and land in unrelated voxels.
+     - Medium
+     - Coordinates keep their full width. A detection whose hit voxel is outside the grid is dropped, and a walk ends when it would leave the grid.
+     - Top bench run ``edges``
+   * - S5
+     - The ``scan_en`` rule asked only for ``scan_clk`` and ``clk`` to be low. Switching while ``ring_clk`` is high gives the ring registers a spurious rising edge as their clock moves from the low scan clock to the high ring clock.
+     - Medium
+     - ``ring_clk`` must also be low whenever ``scan_en`` changes. The interface description states it for the test controller.
+     - Scan shift simulation with ``ring_clk`` high around a ``scan_en`` change (not built yet)
