@@ -219,3 +219,96 @@ The core synchronizes the offer, copies the committed set in one cycle and raise
 The committed set changes only while neither offer nor accept is high, so it is stable whenever the core copies it.
 The committed set has no reset, so a ring reset cannot change it under a copy; ``STATUS.committed`` says whether it holds a commit.
 After a core reset the core raises a reload request, and the ring offers its committed set again if it holds one.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (constraint name)
+     - Source
+     - Period
+     - Modes
+   * - ``clk``
+     - Port ``clk``
+     - 8.70 ns
+     - ``func``, ``capture``
+   * - ``ring_clk``
+     - Port ``ring_clk``, asynchronous to ``clk``
+     - 40 ns
+     - ``func``, ``capture``
+   * - ``scan_clk``
+     - Port ``scan_clk``
+     - 20 ns
+     - ``shift``
+   * - ``scan_clk_top``, ``scan_clk_bank0`` to ``scan_clk_bank3``
+     - Generated, divide by 1, at each group's clock mux
+     - 20 ns
+     - ``shift``
+
+In the partition's own constraints the clock is ``clk`` on port ``clk`` in every mode, at 8.70 ns in ``func`` and ``capture`` and 20 ns in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - Staggered ``scan_clk``, one tap per group, the ring registers on the top group
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` and ``ring_clk``, no stagger
+
+Each of the five groups (the top and ``u_bank0`` to ``u_bank3``) has its own clock mux at the top, and the ring registers have a sixth, all selected by ``scan_mode & scan_en``, so the stagger exists only in shift.
+The stagger lines sit on the scan clock's branch alone, in series: the top group takes ``scan_clk`` directly and bank k takes it after k + 1 lines.
+
+With r the slow-to-fast delay ratio of a built line, each step s must satisfy ``s >= 1.0 ns`` at the fast corner and ``4 r s <= 10 ns`` at the slow corner.
+The kit's delay cells give r between 2.07 and 2.16, so s must lie between 1.0 ns and about 1.16 ns at the fast corner.
+The target is 1.10 ns, which gives about 9.5 ns from the top group to bank 3 at the slow corner.
+A step includes the difference between the top's clock tree and the partition's clock path, so the first line has its own length.
+
+Each level synchronizes its own resets (``rst_n`` on the core clock, ``ring_rst_n`` on the ring clock) with asynchronous assertion and release after two edges.
+In ``scan_mode`` the synchronizers are bypassed so that the reset pins are controllable.
+
+The crossings between ``clk`` and ``ring_clk`` are the commit handshake (offer, accept and reload, each through a two-register synchronizer), the committed set (held stable by the handshake while the core copies it), and the four status bits (each through a synchronizer).
+
+Throughput
+----------
+
+An engine makes one update per cycle, and a detection makes at most 33 updates, so with n engines the block takes one detection every ``ceil(33 / n)`` cycles when no two engines need one bank at once.
+The engines set the rate as long as ingress can hand out one detection every 4 cycles or faster.
+Each bank takes one update per cycle, so four banks cap the rate at four engines.
+With four engines an engine may spend up to two cycles between rays, since 35 cycles per ray over four engines is still under 9 cycles per detection.
+At 115 MHz, 9 cycles per detection is 12.8 million detections per second.
+
+A sweep takes 2,048 cycles (17.8 us).
+During it the bank takes no update, so detections queue in ingress: at one every 9 cycles about 228 arrive, which the 512-word buffer holds.
+
+Timing margins
+--------------
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with 5% derating on cells and nets, early and late, at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
+The SRAM's clock-to-output time of 6.6 ns at the slow corner leaves ``8.70 - 0.26 - 6.6 - 0.435`` (the 5% derate), about 1.4 ns for the register's setup and the wire, so read data always goes straight into a register.
+SRAM hold times reach 1.0 ns at the slow corner and 0.4 ns at the fast corner, so SRAM inputs get delay cells, and hold buffers must stay under 10% of the cell area.
+Before RTL freeze, placed setup slack at the slow corner, with scan registers, clock gates, derating and uncertainty in, must be no worse than -0.435 ns (5% of the period) at both levels.
+The top's clock tree is balanced to the latency that the partition's timing views give, and paths between the top and the partitions are judged by flat timing.
+
+IR budget
+---------
+
+The limit is a static drop of 2% per rail at 1.25 times the larger of the peak functional power and the shift power.
+Drop is linear in current, so at 1.0 times that power the limit is 1.6%.
+It is shared as 1.1% for the top, from the north-edge taps to the partition pins and the top's cells, and 0.5% inside ``voxel_bank``, from its TopMetal1 pins.
+The sign-off run checks the functional workload at each level.
+A project script repeats the analysis with the activity of the shift simulation and of the sweep window, scales each case to 1.25 times the larger power, and adds the two levels' drops.
+The partition's own workload keeps its bank at one update per cycle, so the banks' share of the peak does not depend on the number of ray engines.
