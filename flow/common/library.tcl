@@ -1,0 +1,166 @@
+# Flow library
+
+# Stop the stage with a message; the make call then fails
+proc flow_fail {message} {
+  puts "FLOW-FAIL: $message"
+  exit 1
+}
+
+# Write the stage's layout as DEF next to its database
+proc save_stage_def {stem} {
+  write_def $::env(RESULTS_DIR)/$stem.def
+}
+
+proc um_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  return [lsort -command compare_inst_names $macros]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# Read the project's constraints again and fail on any warning or error, so
+# that a constraint which matches nothing stops the flow
+proc check_constraints_file {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} result]
+  set messages [utl::redirectStringEnd]
+  puts $messages
+  if {$failed} {
+    flow_fail "constraints $sdc: $result"
+  }
+  set problems [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\]} $messages]
+  if {$problems > 0} {
+    flow_fail "constraints $sdc: $problems warnings or errors"
+  }
+  puts "Constraints read clean: $sdc"
+}
+
+# Fail on timing endpoints, clocks or loops that the constraints leave open
+proc check_constraints_cover {} {
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose
+  set report [string trim [utl::redirectStringEnd]]
+  if {$report ne ""} {
+    puts $report
+    flow_fail "constraints leave endpoints, clocks or loops open"
+  }
+  puts "Every endpoint is constrained"
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the core or on
+# another macro
+proc check_macros_legal {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  set macros [block_macros]
+  set faults 0
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "Macro $name is not fixed ([$macro getPlacementStatus])"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "Macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$macro getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "Macro $name is off the manufacturing grid"
+      incr faults
+    }
+  }
+  foreach a $macros {
+    foreach b $macros {
+      if {[string compare [$a getName] [$b getName]] >= 0} {
+        continue
+      }
+      set boxA [$a getBBox]
+      set boxB [$b getBBox]
+      if {[$boxA xMin] < [$boxB xMax] && [$boxB xMin] < [$boxA xMax] &&
+          [$boxA yMin] < [$boxB yMax] && [$boxB yMin] < [$boxA yMax]} {
+        puts "Macros [$a getName] and [$b getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    flow_fail "$faults macro placement faults"
+  }
+  puts "[llength $macros] macros placed legally"
+}
+
+# Fail on a supply pin that is on no net or on a net of the wrong kind, and
+# on a supply net whose shapes do not join up
+proc check_supplies {args} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    flow_fail "$faults supply pins unconnected"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {[catch {check_power_grid -net [$net getName] {*}$args} result]} {
+      flow_fail "supply net [$net getName] is not joined up: $result"
+    }
+    puts "Supply net [$net getName] joined up"
+  }
+}
+
+# Fail on any placement fault
+proc check_placement_legal {} {
+  if {[catch {check_placement -verbose} result]} {
+    flow_fail "placement faults: $result"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      flow_fail "instance [$inst getName] is not placed"
+    }
+  }
+  puts "Placement legal"
+}
+
+# Report the worst setup paths at the slow corner and the design's area
+proc report_placed_timing {file} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > $file
+  report_checks -path_delay max -scenes slow -group_path_count 20 \
+    -format end >> $file
+  report_design_area
+  puts "Worst paths written to $file"
+}

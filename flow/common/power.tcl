@@ -1,0 +1,39 @@
+# Power grid helpers
+
+# First strap centre of a pattern that repeats at pitch across a width and is
+# symmetric about its middle. The outermost power straps lie at least edge
+# from either side, and the ground straps sit halfway between.
+proc symmetric_strap_start {width pitch edge} {
+  set steps [expr {int(floor(($width - 2.0 * $edge) / $pitch))}]
+  return [expr {($width - $steps * $pitch) / 2.0}]
+}
+
+# Vertical straps of both nets on one layer, symmetric about the die's
+# vertical centre line
+proc add_symmetric_straps {grid layer width pitch edge} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set start [symmetric_strap_start [dbu_to_um [$die dx]] $pitch $edge]
+  set offset [expr {$start - $width / 2.0 - [dbu_to_um [expr {[$core xMin] - [$die xMin]}]]}]
+  add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch \
+    -spacing [expr {$pitch / 2.0 - $width}] -offset $offset -starts_with POWER \
+    -extend_to_boundary
+}
+
+# Centres of a net's straps on one layer, in microns, for checks
+proc strap_centres {net_name layer_name} {
+  set centres {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {[$box getDY] > [$box getDX]} {
+        lappend centres [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}

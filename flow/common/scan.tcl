@@ -1,0 +1,259 @@
+# Scan insertion
+
+set ::scan_flop_master sg13g2_sdfrbpq_1
+set ::scan_lockup_master sg13g2_dllrq_1
+
+proc is_plain_flop {master} {
+  return [regexp {^sg13g2_dfrbpq?_[0-9]+$} [$master getName]]
+}
+
+proc is_scan_flop {master} {
+  return [regexp {^sg13g2_sdfrbpq?_[0-9]+$} [$master getName]]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc connect_pin {inst pin net} {
+  if {$net ne "NULL"} {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+# Replace every plain flop by its scan twin, with the scan enable on SCE and
+# the scan input left open for stitching
+proc scan_swap_flops {scan_enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set swapped 0
+  set inverted 0
+  foreach inst [$block getInsts] {
+    if {![is_plain_flop [$inst getMaster]]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK RESET_B Q Q_N} {
+      dict set nets $pin [pin_net $inst $pin]
+    }
+
+    # Keep a flop whose inverted output is used on the two-output twin
+    set master $::scan_flop_master
+    if {[dict get $nets Q_N] ne "NULL"} {
+      set master sg13g2_sdfrbp_1
+      incr inverted
+    }
+
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach pin {D CLK RESET_B Q Q_N} {
+      if {[$scan findITerm $pin] ne "NULL"} {
+        connect_pin $scan $pin [dict get $nets $pin]
+      }
+    }
+    connect_pin $scan SCE $enable_net
+    incr swapped
+  }
+  puts "Scan swap: $swapped flops replaced, $inverted of them with an inverted output"
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop [$inst getMaster]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A synchronizer's first stage must not drive a scan output
+proc is_sync_first_stage {inst} {
+  return [regexp {(^|\.)stage1(\$|\[|$)} [$inst getName]]
+}
+
+# Order flops into chains of nearly equal length by location. Flops are split
+# into sectors of equal count around the scan ports, and each sector is walked
+# in bands of distance from the ports, turning at each band, so that a chain
+# starts by its ports and each step is short.
+proc scan_order {flops chains origin band} {
+  lassign $origin ox oy
+  set polar {}
+  foreach flop $flops {
+    lassign [inst_centre $flop] x y
+    set dx [expr {$x - $ox}]
+    set dy [expr {$y - $oy}]
+    lappend polar [list $flop [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
+  }
+  set polar [lsort -real -index 1 $polar]
+
+  set total [llength $polar]
+  set ordered {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($total * ($chain + 1)) / $chains}]
+    set sector [lrange $polar $start [expr {$end - 1}]]
+    set start $end
+
+    # Walk the sector band by band, alternating direction
+    set bands {}
+    foreach entry $sector {
+      dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
+    }
+    set walk {}
+    set forward 1
+    foreach key [lsort -integer [dict keys $bands]] {
+      set row [lsort -real -index 1 [dict get $bands $key]]
+      if {!$forward} {
+        set row [lreverse $row]
+      }
+      set forward [expr {!$forward}]
+      foreach entry $row {
+        lappend walk [lindex $entry 0]
+      }
+    }
+
+    # Keep a synchronizer's first stage away from the chain's end
+    set last [expr {[llength $walk] - 1}]
+    if {$last > 0 && [is_sync_first_stage [lindex $walk $last]]} {
+      set i [expr {$last - 1}]
+      while {$i > 0 && [is_sync_first_stage [lindex $walk $i]]} {
+        incr i -1
+      }
+      set swap [lindex $walk $i]
+      lset walk $i [lindex $walk $last]
+      lset walk $last $swap
+    }
+    lappend ordered $walk
+  }
+  return $ordered
+}
+
+# Remove what drove an output port before stitching, with any cell left
+# without loads
+proc release_port_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      remove_unloaded_cell $inst
+    }
+  }
+}
+
+proc remove_unloaded_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} {
+        return
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        remove_unloaded_cell [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Make sure a flop's output has a net of its own to feed the next scan input
+proc output_net {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    connect_pin $inst $pin $net
+  }
+  return $net
+}
+
+# Join one chain from its input port through its cells to its output port.
+# Each element is a scan flop or a lockup latch.
+proc scan_connect {chain in_port out_port} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm $in_port] getNet]
+  foreach inst $chain {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      connect_pin $inst SCD $previous
+    } else {
+      connect_pin $inst D $previous
+    }
+    set previous [output_net $inst Q]
+  }
+  set out_term [$block findBTerm $out_port]
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  if {$old_net ne "NULL"} {
+    release_port_net $old_net
+    if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_term connect $previous
+}
+
+# Write the chain order and a scan definition for the test hand-off
+proc write_scan_handoff {chains in_ports out_ports folder} {
+  file mkdir $folder
+  set design [[ord::get_db_block] getName]
+  set order [open $folder/$design.chains w]
+  set def [open $folder/$design.scandef w]
+  puts $def "VERSION 5.8 ;"
+  puts $def "DIVIDERCHAR \"/\" ;"
+  puts $def "BUSBITCHARS \"\[\]\" ;"
+  puts $def "DESIGN $design ;"
+  puts $def "SCANCHAINS [llength $chains] ;"
+  set index 0
+  foreach chain $chains in_port $in_ports out_port $out_ports {
+    puts $order "chain $index $in_port $out_port [llength $chain]"
+    puts $def "- chain$index"
+    puts $def "  + START PIN $in_port"
+    puts $def "  + ORDERED"
+    foreach inst $chain {
+      set name [$inst getName]
+      puts $order "  $name [[$inst getMaster] getName]"
+      if {[$inst findITerm SCD] ne "NULL"} {
+        puts $def "    $name ( IN SCD ) ( OUT Q )"
+      } else {
+        puts $def "    $name ( IN D ) ( OUT Q )"
+      }
+    }
+    puts $def "  + STOP PIN $out_port ;"
+    incr index
+  }
+  puts $def "END SCANCHAINS"
+  puts $def "END DESIGN"
+  close $order
+  close $def
+  puts "Scan hand-off written to $folder"
+}
+
+proc report_chain_balance {chains} {
+  set lengths {}
+  foreach chain $chains {
+    lappend lengths [llength $chain]
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "Scan chains: lengths $lengths, spread [format %.1f [expr {100.0 * ($longest - $shortest) / $longest}]]%"
+}

@@ -1,0 +1,110 @@
+# Layout flow
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= $(or $(THREADS),4)
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_NAME = ihp-sg13g2
+
+VOXEL_BANK_NETLIST ?= $(PROJECT_DIR)/build/synth/voxel_bank/voxel_bank.v
+VOXEL_BANK_SDC     ?= $(PROJECT_DIR)/constraints/voxel_bank/flow.sdc
+SNOOK_CP_NETLIST   ?= $(PROJECT_DIR)/build/synth/snook_cp/snook_cp.v
+SNOOK_CP_SDC       ?= $(PROJECT_DIR)/constraints/snook_cp/flow.sdc
+
+FLOW_COMMON = $(addprefix $(FLOW_DIR)/common/,library.tcl tracks.tcl layers.tcl parasitics.tcl)
+
+# Stock flow for one level: $(1) level, $(2) netlist, $(3) constraints
+flow_work    = $(FLOW_BUILD)/$(1)
+flow_results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM_NAME)/$(1)/base
+flow_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
+  SDC_FILE=$(abspath $(3)) SYNTH_NETLIST_FILES=$(abspath $(2)) \
+  OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) \
+  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# Each stage's scripts: a change removes that stage's database, and the stock
+# flow then reruns from there
+define flow_stages
+$(call flow_results,$(1))/1_2_yosys.v: $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $(call flow_results,$(1))/1_synth.odb
+
+$(call flow_results,$(1))/1_2_yosys.sdc: $(3)
+	@mkdir -p $$(@D)
+	echo "source $(abspath $(3))" > $$@
+	rm -f $(call flow_results,$(1))/1_synth.odb
+
+$(call flow_work,$(1))/stage/floorplan: $(FLOW_COMMON) $(FLOW_DIR)/$(1)/config.mk \
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/common/post_floorplan.tcl $(FLOW_DIR)/common/scan.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/2_1_floorplan.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/macros: $(FLOW_DIR)/$(1)/macros.tcl $(FLOW_DIR)/common/post_macro_place.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/2_2_floorplan_macro.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/rows: $(FLOW_DIR)/common/rows.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/2_3_floorplan_tapcell.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/grid: $(FLOW_DIR)/$(1)/power_grid.tcl $(FLOW_DIR)/common/power.tcl \
+    $(FLOW_DIR)/common/post_power_grid.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/2_4_floorplan_pdn.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/first_place: $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/common/post_first_place.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/3_1_place_gp_skip_io.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/place: $(FLOW_DIR)/common/post_global_place.tcl \
+    $(FLOW_DIR)/common/post_resize.tcl $(FLOW_DIR)/common/post_detail_place.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/3_3_place_gp.odb
+	touch $$@
+
+$(1)_FLOW_INPUTS = $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
+  $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place)
+endef
+
+$(eval $(call flow_stages,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)))
+
+flow_check_tools = @test -n "$(PNR)" || { echo "The router is not set: include tools/tools.mk"; exit 1; }
+
+.PHONY: voxel_bank.floorplan voxel_bank.global_place voxel_bank.place
+
+# Partition through floorplan and power grid
+voxel_bank.floorplan: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/2_floorplan.odb
+
+# Partition through global placement, with scan stitched
+voxel_bank.global_place: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/3_3_place_gp.odb
+
+# Partition through detailed placement
+voxel_bank.place: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/3_place.odb $(call flow_results,voxel_bank)/3_place.sdc
+
+# Layout pictures
+OPENROAD ?= openroad
+PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+flow_picture = PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(4) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
+
+.PHONY: voxel_bank.picture
+voxel_bank.picture: voxel_bank.place
+	$(call flow_picture,$(call flow_results,voxel_bank)/3_5_place_dp.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_placed.png,,1200)

@@ -1,0 +1,59 @@
+# Voxel bank partition settings
+
+export DESIGN_NAME = voxel_bank
+export PLATFORM    = ihp-sg13g2
+
+export FLOW_LEVEL_DIR  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON_DIR := $(abspath $(FLOW_LEVEL_DIR)/../common)
+export FLOW_SDC_FILE   = $(SDC_FILE)
+
+# Libraries and views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM     = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
+
+# Floorplan
+export DIE_AREA  = 0 0 1524.96 926.10
+export CORE_AREA = 2.88 3.78 1522.08 922.32
+export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_COMMON_DIR)/layers.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_COMMON_DIR)/post_macro_place.tcl
+export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/rows.tcl
+export MACRO_GAP          = 20
+export MACRO_ROW_HALO     = 10
+export MACRO_PLACE_HALO   = $(MACRO_ROW_HALO) $(MACRO_ROW_HALO)
+export PIN_LAYER          = Metal4
+export PIN_PITCH          = 0.96
+export PDN_TCL            = $(FLOW_LEVEL_DIR)/power_grid.tcl
+export POST_PDN_TCL       = $(FLOW_COMMON_DIR)/post_power_grid.tcl
+
+# Power grid
+export PG_STRAP_PITCH = 77.76
+export PG_STRAP_WIDTH = 6
+export PG_STRAP_EDGE  = 20
+export PG_SRAM_STRAP_WIDTH  = 4
+export PG_SRAM_STRAP_PITCH  = 24
+export PG_SRAM_STRAP_OFFSET = 6
+
+# Scan
+export SCAN_CHAINS = 4
+
+# Placement
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/post_first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL       = $(FLOW_COMMON_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
+export SKIP_REPORT_METRICS = 1

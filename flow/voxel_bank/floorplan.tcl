@@ -1,0 +1,53 @@
+# Voxel bank pins
+
+# The pins group on the south edge east of the inner SRAM row, at the corner
+# that the four copies turn toward the crossbar. From west to east: scan and
+# configuration, reset and clock, the update channel, the point channel, and
+# the scan outputs.
+set pin_order {
+  scan_in* scan_en scan_mode
+  cfg_threshold* cfg_w_exposure* cfg_w_hit*
+  rst_n clk
+  upd_valid upd_op* upd_addr* upd_credit
+  frame_sweeping out_credit out_valid out_data*
+  scan_out*
+}
+
+set block [ord::get_db_block]
+set ports {}
+foreach pattern $pin_order {
+  set matched {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match $pattern [$term getName]] && [$term getName] ni $ports} {
+      lappend matched [$term getName]
+    }
+  }
+  lappend ports {*}[lsort -dictionary $matched]
+}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $ports} {
+    flow_fail "port [$term getName] has no place in the pin order"
+  }
+}
+
+# Centre the group in the gap east of the inner SRAM row
+set core [$block getCoreArea]
+set macro_width [dbu_to_um [[[lindex [block_macros] 0] getMaster] getWidth]]
+set row_end [expr {[dbu_to_um [$core xMin]] + 2 * $macro_width + $::env(MACRO_GAP)}]
+set die_east [dbu_to_um [[$block getDieArea] xMax]]
+set pitch $::env(PIN_PITCH)
+set span [expr {$pitch * ([llength $ports] - 1)}]
+set gap_centre [expr {($row_end + $::env(MACRO_ROW_HALO) + $die_east) / 2}]
+set x [expr {round(($gap_centre - $span / 2) / 0.48) * 0.48}]
+if {$x < $row_end + $::env(MACRO_ROW_HALO)} {
+  flow_fail "[llength $ports] pins do not fit east of the inner SRAM row"
+}
+foreach port $ports {
+  place_pin -pin_name $port -layer $::env(PIN_LAYER) -location [list $x 0] \
+    -pin_size {0.20 1.00} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+puts "Placed [llength $ports] pins on the south edge"
