@@ -1,0 +1,22 @@
+# Team tools
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+SIGNOFF := signoff
+
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF)
+
+# Synthesize a level: $(call synthesize,TOP,OUT_DIR,SDC,FILES,BLACKBOXES,PARAMETERS)
+synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) \
+	$(foreach box,$(5),-blackbox $(box)) $(foreach parameter,$(6),-parameter $(parameter)) $(4)
+
+# Run every bench test of a level: $(call simulate,DESIGN_JSON,OUT_DIR)
+simulate = bash tools/bench.sh $(1) $(2)
+
+# Prove a netlist equal to the RTL: $(call prove,TOP,NETLIST,OUT_DIR,FILES,CLOCKS,SYNTH_DIR)
+prove = THREADS=$(THREADS) bash tools/equiv.sh $(1) $(2) $(3) "$(5)" $(6)/stages $(4)
+
+# Run sign-off checks: $(call sign_off,CONFIG,OPTIONS)
+sign_off = $(SIGNOFF) run $(1) -j $(THREADS) $(2)
