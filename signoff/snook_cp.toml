@@ -1,0 +1,104 @@
+# Snook-CP top level
+include = "signoff/snook_cp.limits.toml"
+design = "designs/snook_cp.json"
+
+[vars]
+flow = "build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base"
+bank = "build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base"
+views = "build/flow/voxel_bank/abstract"
+
+[files]
+synth = "build/synth/snook_cp/snook_cp.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snook_cp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snook_cp/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/snook_cp/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "voxel_bank"
+lef = "$views/voxel_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
+
+# In shift the top group's registers still see the functional ports, which
+# keep their functional budgets
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "pnt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.offer"]
+reason = "the commit offer enters the core through u_control_ring.u_offer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.accept", "u_control_ring.core_loaded", "u_control_ring.geometry_pending", "u_bank_xbar.ready"]
+reason = "the accept, reload and status bits enter the ring through u_control_ring.u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_ring.committed_set"]
+reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
+
+[power]
+workload = "test=workload,figure"
+
+[[mutants.keep]]
+module = "delay_line"
+reason = "its delays are its function, and the shift simulation measures them"
+
+[[mutants.keep]]
+module = "sram_2p_512x32"
+reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
