@@ -12,6 +12,15 @@ VOXEL_BANK_SDC     ?= $(PROJECT_DIR)/constraints/voxel_bank/flow.sdc
 SNOOK_CP_NETLIST   ?= $(PROJECT_DIR)/build/synth/snook_cp/snook_cp.v
 SNOOK_CP_SDC       ?= $(PROJECT_DIR)/constraints/snook_cp/flow.sdc
 
+# Partition abstract
+SRAM_LIB_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CELL_LIB_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lib
+CORNER_slow    = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+CORNER_fast    = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+CORNER_typ     = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+ABSTRACT_DIR   = $(FLOW_BUILD)/voxel_bank/abstract
+ABSTRACT_VIEWS = $(ABSTRACT_DIR)/voxel_bank.lef $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/voxel_bank_$(corner).lib)
+
 FLOW_COMMON = $(addprefix $(FLOW_DIR)/common/,library.tcl tracks.tcl layers.tcl parasitics.tcl)
 
 # Stock flow for one level: $(1) level, $(2) netlist, $(3) constraints
@@ -20,7 +29,7 @@ flow_results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM_NAME)/$(1)/base
 flow_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
   SDC_FILE=$(abspath $(3)) SYNTH_NETLIST_FILES=$(abspath $(2)) \
-  OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_DIR) \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # Each stage's scripts: a change removes that stage's database, and the stock
@@ -36,8 +45,9 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $(3)
 	echo "source $(abspath $(3))" > $$@
 	rm -f $(call flow_results,$(1))/1_synth.odb
 
-$(call flow_work,$(1))/stage/floorplan: $(FLOW_COMMON) $(FLOW_DIR)/$(1)/config.mk \
-    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/common/post_floorplan.tcl $(FLOW_DIR)/common/scan.tcl
+$(call flow_work,$(1))/stage/floorplan: $(FLOW_COMMON) $(FLOW_DIR)/$(1)/config.mk $(4) \
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/common/post_floorplan.tcl $(FLOW_DIR)/common/scan.tcl \
+    $(wildcard $(FLOW_DIR)/$(1)/keep_cells.tcl)
 	@mkdir -p $$(@D)
 	rm -f $(call flow_results,$(1))/2_1_floorplan.odb
 	touch $$@
@@ -53,7 +63,7 @@ $(call flow_work,$(1))/stage/rows: $(FLOW_DIR)/common/rows.tcl
 	touch $$@
 
 $(call flow_work,$(1))/stage/grid: $(FLOW_DIR)/$(1)/power_grid.tcl $(FLOW_DIR)/common/power.tcl \
-    $(FLOW_DIR)/common/post_power_grid.tcl
+    $(FLOW_DIR)/common/post_power_grid.tcl $(wildcard $(FLOW_DIR)/$(1)/post_power_grid.tcl)
 	@mkdir -p $$(@D)
 	rm -f $(call flow_results,$(1))/2_4_floorplan_pdn.odb
 	touch $$@
@@ -74,6 +84,7 @@ $(1)_FLOW_INPUTS = $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1
 endef
 
 $(eval $(call flow_stages,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)))
+$(eval $(call flow_stages,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC),$(ABSTRACT_VIEWS)))
 
 flow_check_tools = @test -n "$(PNR)" || { echo "The router is not set: include tools/tools.mk"; exit 1; }
 
@@ -97,6 +108,36 @@ voxel_bank.place: $(voxel_bank_FLOW_INPUTS)
 	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
 	  $(call flow_results,voxel_bank)/3_place.odb $(call flow_results,voxel_bank)/3_place.sdc
 
+# Partition abstract from the placed layout, one corner a session
+$(ABSTRACT_DIR)/voxel_bank_%.lib: $(call flow_results,voxel_bank)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(flow_check_tools)
+	ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(CORNER_$*)" ABSTRACT_ODB=$< \
+	  ABSTRACT_SDC=$(call flow_results,voxel_bank)/3_place.sdc ABSTRACT_LIB=$@ \
+	  $(if $(filter slow,$*),ABSTRACT_LEF=$(ABSTRACT_DIR)/voxel_bank.lef) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/abstract.tcl > $(@:.lib=.log) 2>&1 \
+	  || { tail -20 $(@:.lib=.log); exit 1; }
+	@tail -2 $(@:.lib=.log)
+
+$(ABSTRACT_DIR)/voxel_bank.lef: $(ABSTRACT_DIR)/voxel_bank_slow.lib
+
+.PHONY: voxel_bank.abstract
+voxel_bank.abstract: voxel_bank.place
+	$(MAKE) --no-print-directory $(ABSTRACT_VIEWS)
+
+# Top through detailed placement, on the partition's abstract
+.PHONY: snook_cp.floorplan snook_cp.place
+snook_cp.floorplan: voxel_bank.abstract $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(call flow_results,snook_cp)/2_floorplan.odb
+
+snook_cp.place: voxel_bank.abstract $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(call flow_results,snook_cp)/3_place.odb $(call flow_results,snook_cp)/3_place.sdc
+
 # Layout pictures
 OPENROAD ?= openroad
 PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_tech.lef \
@@ -108,3 +149,9 @@ flow_picture = PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_FILE
 .PHONY: voxel_bank.picture
 voxel_bank.picture: voxel_bank.place
 	$(call flow_picture,$(call flow_results,voxel_bank)/3_5_place_dp.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_placed.png,,1200)
+
+.PHONY: snook_cp.picture pictures
+snook_cp.picture: snook_cp.place
+	$(call flow_picture,$(call flow_results,snook_cp)/3_5_place_dp.def,$(FLOW_BUILD)/snook_cp/snook_cp_placed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
+
+pictures: voxel_bank.picture snook_cp.picture

@@ -50,16 +50,50 @@ proc check_constraints_file {sdc} {
   puts "Constraints read clean: $sdc"
 }
 
-# Fail on timing endpoints, clocks or loops that the constraints leave open
+# Fail on timing endpoints, clocks or loops that the constraints leave open.
+# An endpoint whose hold check is cut on purpose but whose setup check is
+# timed (a partition's reset pin) is listed and passes.
 proc check_constraints_cover {} {
   utl::redirectStringBegin
-  check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose
+  check_setup -unconstrained_endpoints -verbose
+  set endpoints [utl::redirectStringEnd]
+  set open {}
+  foreach line [split $endpoints "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      continue
+    }
+    if {[setup_timed $name]} {
+      puts "Setup timed, hold cut: $name"
+    } else {
+      lappend open $name
+    }
+  }
+
+  utl::redirectStringBegin
+  check_setup -no_clock -loops -generated_clocks -verbose
   set report [string trim [utl::redirectStringEnd]]
-  if {$report ne ""} {
+
+  if {$open ne "" || $report ne ""} {
+    puts [join $open "\n"]
     puts $report
-    flow_fail "constraints leave endpoints, clocks or loops open"
+    flow_fail "constraints leave [llength $open] endpoints, or clocks or loops, open"
   }
   puts "Every endpoint is constrained"
+}
+
+proc setup_timed {name} {
+  set pattern [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+  set object [get_pins -quiet $pattern]
+  if {$object eq ""} {
+    set object [get_ports -quiet $pattern]
+  }
+  if {$object eq ""} {
+    return 0
+  }
+  utl::redirectStringBegin
+  report_checks -to $object -path_delay max -format end
+  set paths [utl::redirectStringEnd]
+  return [regexp {\((MET|VIOLATED)\)} $paths]
 }
 
 # Fail on a macro that is unplaced, off the grid, outside the core or on

@@ -9,16 +9,26 @@ proc symmetric_strap_start {width pitch edge} {
 }
 
 # Vertical straps of both nets on one layer, symmetric about the die's
-# vertical centre line
-proc add_symmetric_straps {grid layer width pitch edge} {
+# vertical centre line, over the core or out to the die's edges
+proc add_symmetric_straps {grid layer width pitch edge {extent boundary}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set start [symmetric_strap_start [dbu_to_um [$die dx]] $pitch $edge]
-  set offset [expr {$start - $width / 2.0 - [dbu_to_um [expr {[$core xMin] - [$die xMin]}]]}]
+  set offset [expr {$start - [dbu_to_um [expr {[$core xMin] - [$die xMin]}]]}]
   add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2.0 - $width}] -offset $offset -starts_with POWER \
-    -extend_to_boundary
+    {*}[expr {$extent eq "boundary" ? "-extend_to_boundary" : ""}]
+}
+
+# A horizontal bar of one supply net, drawn as a special wire
+proc add_supply_bar {net_name layer_name x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $layer [um_to_dbu $x1] [um_to_dbu $y1] \
+    [um_to_dbu $x2] [um_to_dbu $y2] STRIPE
 }
 
 # Centres of a net's straps on one layer, in microns, for checks

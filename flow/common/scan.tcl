@@ -80,14 +80,14 @@ proc inst_centre {inst} {
 
 # A synchronizer's first stage must not drive a scan output
 proc is_sync_first_stage {inst} {
-  return [regexp {(^|\.)stage1(\$|\[|$)} [$inst getName]]
+  return [regexp {(^|\.)stage1($|[$\[\\])} [$inst getName]]
 }
 
-# Order flops into chains of nearly equal length by location. Flops are split
-# into sectors of equal count around the scan ports, and each sector is walked
+# Order flops into chains of the given lengths by location. Flops are split
+# into sectors of those counts around the scan ports, and each sector is walked
 # in bands of distance from the ports, turning at each band, so that a chain
 # starts by its ports and each step is short.
-proc scan_order {flops chains origin band} {
+proc scan_order {flops sizes origin band} {
   lassign $origin ox oy
   set polar {}
   foreach flop $flops {
@@ -98,11 +98,10 @@ proc scan_order {flops chains origin band} {
   }
   set polar [lsort -real -index 1 $polar]
 
-  set total [llength $polar]
   set ordered {}
   set start 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($total * ($chain + 1)) / $chains}]
+  foreach size $sizes {
+    set end [expr {$start + $size}]
     set sector [lrange $polar $start [expr {$end - 1}]]
     set start $end
 
@@ -212,7 +211,14 @@ proc scan_connect {chain in_port out_port} {
   $out_term connect $previous
 }
 
-# Write the chain order and a scan definition for the test hand-off
+# Describe a chain element for the hand-off: name, cell, input and output pin
+proc scan_element {inst} {
+  set in_pin [expr {[$inst findITerm SCD] ne "NULL" ? "SCD" : "D"}]
+  return [list [$inst getName] [[$inst getMaster] getName] $in_pin Q]
+}
+
+# Write the chain order and a scan definition for the test hand-off. Each
+# chain is a list of elements as scan_element gives them.
 proc write_scan_handoff {chains in_ports out_ports folder} {
   file mkdir $folder
   set design [[ord::get_db_block] getName]
@@ -229,14 +235,10 @@ proc write_scan_handoff {chains in_ports out_ports folder} {
     puts $def "- chain$index"
     puts $def "  + START PIN $in_port"
     puts $def "  + ORDERED"
-    foreach inst $chain {
-      set name [$inst getName]
-      puts $order "  $name [[$inst getMaster] getName]"
-      if {[$inst findITerm SCD] ne "NULL"} {
-        puts $def "    $name ( IN SCD ) ( OUT Q )"
-      } else {
-        puts $def "    $name ( IN D ) ( OUT Q )"
-      }
+    foreach element $chain {
+      lassign $element name cell in_pin out_pin
+      puts $order "  $name $cell $in_pin $out_pin"
+      puts $def "    $name ( IN $in_pin ) ( OUT $out_pin )"
     }
     puts $def "  + STOP PIN $out_port ;"
     incr index
@@ -248,11 +250,16 @@ proc write_scan_handoff {chains in_ports out_ports folder} {
   puts "Scan hand-off written to $folder"
 }
 
-proc report_chain_balance {chains} {
-  set lengths {}
-  foreach chain $chains {
-    lappend lengths [llength $chain]
+# Lengths that differ by at most one
+proc balanced_sizes {total chains} {
+  set sizes {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend sizes [expr {($total * ($chain + 1)) / $chains - ($total * $chain) / $chains}]
   }
+  return $sizes
+}
+
+proc report_chain_balance {lengths} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   puts "Scan chains: lengths $lengths, spread [format %.1f [expr {100.0 * ($longest - $shortest) / $longest}]]%"

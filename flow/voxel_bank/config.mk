@@ -19,8 +19,8 @@ export CORNERS              = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
 # Floorplan
-export DIE_AREA  = 0 0 1524.96 926.10
-export CORE_AREA = 2.88 3.78 1522.08 922.32
+export DIE_AREA  = 0 0 1512.00 933.66
+export CORE_AREA = 2.88 3.78 1509.12 929.88
 export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_COMMON_DIR)/layers.tcl
 export MIN_ROUTING_LAYER  = Metal2
@@ -38,12 +38,13 @@ export PDN_TCL            = $(FLOW_LEVEL_DIR)/power_grid.tcl
 export POST_PDN_TCL       = $(FLOW_COMMON_DIR)/post_power_grid.tcl
 
 # Power grid
-export PG_STRAP_PITCH = 77.76
+export PG_STRAP_PITCH = 73.44
 export PG_STRAP_WIDTH = 6
 export PG_STRAP_EDGE  = 20
 export PG_SRAM_STRAP_WIDTH  = 4
 export PG_SRAM_STRAP_PITCH  = 24
 export PG_SRAM_STRAP_OFFSET = 6
+export PG_SRAM_HALO         = 2
 
 # Scan
 export SCAN_CHAINS = 4

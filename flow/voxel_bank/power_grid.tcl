@@ -21,7 +21,7 @@ add_symmetric_straps core TopMetal1 $::env(PG_STRAP_WIDTH) $::env(PG_STRAP_PITCH
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps across the SRAMs' Metal4 supply pins, tied up to TopMetal1
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} -halo 2 \
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} -halo $::env(PG_SRAM_HALO) \
   -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(PG_SRAM_STRAP_WIDTH) \
   -pitch $::env(PG_SRAM_STRAP_PITCH) -offset $::env(PG_SRAM_STRAP_OFFSET)

@@ -20,9 +20,16 @@ foreach port [concat $in_ports $out_ports] {
 set origin [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 
-set chains [scan_order [scan_flops] $chain_count $origin [um_to_dbu 60]]
+set flops [scan_flops]
+set chains [scan_order $flops [balanced_sizes [llength $flops] $chain_count] $origin [um_to_dbu 60]]
+
+# Join the chains and write them out
+set elements {}
+set lengths {}
 foreach chain $chains in_port $in_ports out_port $out_ports {
   scan_connect $chain $in_port $out_port
+  lappend elements [lmap inst $chain {scan_element $inst}]
+  lappend lengths [llength $chain]
 }
-report_chain_balance $chains
-write_scan_handoff $chains $in_ports $out_ports $::env(WORK_HOME)/scan
+report_chain_balance $lengths
+write_scan_handoff $elements $in_ports $out_ports $::env(WORK_HOME)/scan

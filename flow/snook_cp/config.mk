@@ -1,0 +1,64 @@
+# Snook-CP top level settings
+
+export DESIGN_NAME = snook_cp
+export PLATFORM    = ihp-sg13g2
+
+export FLOW_LEVEL_DIR  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON_DIR := $(abspath $(FLOW_LEVEL_DIR)/../common)
+export FLOW_SDC_FILE   = $(SDC_FILE)
+
+# Libraries and views, with the partition's abstract
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM     = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/voxel_bank.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/voxel_bank_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/voxel_bank_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/voxel_bank_typ.lib
+export CORNERS              = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
+
+# Floorplan: a 30.24 um moat inside the die edge holds no cells
+export DIE_AREA  = 0 0 3114.72 3114.72
+export CORE_AREA = 30.24 30.24 3084.48 3084.48
+export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_COMMON_DIR)/layers.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+export PRE_FLOORPLAN_TCL  = $(FLOW_LEVEL_DIR)/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_COMMON_DIR)/post_macro_place.tcl
+export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/rows.tcl
+export MACRO_ROW_HALO     = 0.96
+export MACRO_PLACE_HALO   = 0 0
+export SRAM_HALO          = 10
+export SRAM_END_MARGIN    = 120
+export PIN_PITCH_SIDE     = 2.52
+export PIN_PITCH_SOUTH    = 0.96
+export PDN_TCL            = $(FLOW_LEVEL_DIR)/power_grid.tcl
+export POST_PDN_TCL       = $(FLOW_LEVEL_DIR)/post_power_grid.tcl
+
+# Power grid
+export PG_STRAP_PITCH = 73.44
+export PG_STRAP_WIDTH = 6
+export PG_STRAP_EDGE  = 20
+export PG_TOP_STRAP_WIDTH = 10
+export PG_BAR_WIDTH   = 12
+export PG_SRAM_STRAP_WIDTH  = 4
+export PG_SRAM_STRAP_PITCH  = 24
+export PG_SRAM_STRAP_OFFSET = 6
+export PG_SRAM_HALO         = $(MACRO_ROW_HALO)
+
+# Scan
+export SCAN_CHAINS = 4
+
+# Placement
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/post_first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL       = $(FLOW_COMMON_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,61 @@
+# Snook-CP partition and SRAM placement
+
+source $::env(FLOW_COMMON_DIR)/library.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set west [dbu_to_um [$core xMin]]
+set east [dbu_to_um [$core xMax]]
+set south [dbu_to_um [$core yMin]]
+set north [dbu_to_um [$core yMax]]
+
+proc place_at {name x y orient} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    flow_fail "no instance $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "$name at $x $y $orient"
+  return $inst
+}
+
+# Partitions in the corners, turned so that each pin group faces the centre
+set partition [[ord::get_db] findMaster voxel_bank]
+set width [dbu_to_um [$partition getWidth]]
+set height [dbu_to_um [$partition getHeight]]
+set east_x [expr {$east - $width}]
+set north_y [expr {$north - $height}]
+place_at u_bank0 $west $north_y R0
+place_at u_bank1 $east_x $north_y MY
+place_at u_bank2 $west $south MX
+place_at u_bank3 $east_x $south R180
+
+# SRAMs on the band's edges, pins toward its centre line: ingress at the west
+# end of the north edge, the output merge's pair at the east end, which keeps
+# the middle of the band clear for the crossbar
+set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set sram_width [dbu_to_um [$sram getWidth]]
+set sram_height [dbu_to_um [$sram getHeight]]
+set halo $::env(SRAM_HALO)
+set band_south [expr {$south + $height}]
+set band_north [expr {$north - $height}]
+set row_height 3.78
+set site_width 0.48
+set top_y [expr {$south + floor(($band_north - $halo - $sram_height - $south) / $row_height) * $row_height}]
+set bottom_y [expr {$south + ceil(($band_south + $halo - $south) / $row_height) * $row_height}]
+set west_x [expr {$west + ceil($::env(SRAM_END_MARGIN) / $site_width) * $site_width}]
+set east_sram_x [expr {$west + floor(($east - $::env(SRAM_END_MARGIN) - $sram_width - $west) / $site_width) * $site_width}]
+
+set srams [list \
+  [place_at u_ingress.u_buffer.u_sram.u_macro $west_x $top_y R0] \
+  [place_at u_output_merge.u_buffer_high.u_macro $east_sram_x $top_y R0] \
+  [place_at u_output_merge.u_buffer_low.u_macro $east_sram_x $bottom_y MX]]
+
+# Keep cells a halo away from the SRAMs' edges
+foreach inst $srams {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {[dbu_to_um [$box xMin]] - $halo}] [expr {[dbu_to_um [$box yMin]] - $halo}] \
+    [expr {[dbu_to_um [$box xMax]] + $halo}] [expr {[dbu_to_um [$box yMax]] + $halo}]]
+}

@@ -1,0 +1,61 @@
+# Snook-CP power grid
+
+source $::env(FLOW_COMMON_DIR)/library.tcl
+source $::env(FLOW_COMMON_DIR)/power.tcl
+
+# Supply nets of cells, SRAMs and partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# North-edge bars in the moat, one for each rail, on TopMetal1 under the
+# TopMetal2 straps. The chip grid feeds each bar at five points.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_east [dbu_to_um [$die xMax]]
+set die_north [dbu_to_um [$die yMax]]
+set bar $::env(PG_BAR_WIDTH)
+set gap 2.0
+set vdd_top [expr {$die_north - $gap}]
+set vss_top [expr {$vdd_top - $bar - $gap}]
+add_supply_bar VDD TopMetal1 $gap [expr {$vdd_top - $bar}] [expr {$die_east - $gap}] $vdd_top
+add_supply_bar VSS TopMetal1 $gap [expr {$vss_top - $bar}] [expr {$die_east - $gap}] $vss_top
+if {$vss_top - $bar < [dbu_to_um [$core yMax]]} {
+  flow_fail "the supply bars do not fit in the north moat"
+}
+
+# TopMetal2 straps run north to south over the whole die, each over a
+# TopMetal1 strap of the same net in the band and in the partitions. pdngen
+# draws straps only in a layer's preferred direction, so TopMetal2 is turned
+# vertical here and turned back once the grid is built.
+[[ord::get_db_tech] findLayer TopMetal2] setDirection VERTICAL
+
+# Rails and straps over the band and channels, with TopMetal2 as the pins
+set pitch $::env(PG_STRAP_PITCH)
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_symmetric_straps core TopMetal1 $::env(PG_STRAP_WIDTH) $pitch $::env(PG_STRAP_EDGE) core
+add_symmetric_straps core TopMetal2 $::env(PG_TOP_STRAP_WIDTH) $pitch $::env(PG_STRAP_EDGE)
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the bars to the straps
+define_pdn_grid -name bars -existing
+add_pdn_connect -grid bars -layers {TopMetal1 TopMetal2}
+
+# Partitions bring their own TopMetal1 straps as supply pins
+define_pdn_grid -name partitions -macro -cells {voxel_bank} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# Metal5 straps across the SRAMs' Metal4 supply pins
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} -halo $::env(PG_SRAM_HALO) \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(PG_SRAM_STRAP_WIDTH) \
+  -pitch $::env(PG_SRAM_STRAP_PITCH) -offset $::env(PG_SRAM_STRAP_OFFSET)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
