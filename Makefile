@@ -1,0 +1,173 @@
+# Snook-CP build
+
+THREADS ?= 4
+LEVEL ?= voxel_bank
+LEVELS := voxel_bank snook_cp
+COUNTED_ENGINES := 2 3 4
+
+# Add mutants to a level's CI checks once its bench passes
+CI_CHECKS_voxel_bank ?= lock,design,bench,mutants
+CI_CHECKS_snook_cp ?= lock,design,bench
+BUILD := $(CURDIR)/build
+
+export THREADS
+
+# Hand the synthesized netlists and the layout constraints to the flow
+VOXEL_BANK_NETLIST := $(BUILD)/synth/voxel_bank/voxel_bank.v
+VOXEL_BANK_SDC := $(CURDIR)/constraints/voxel_bank/flow.sdc
+SNOOK_CP_NETLIST := $(BUILD)/synth/snook_cp/snook_cp.v
+SNOOK_CP_SDC := $(CURDIR)/constraints/snook_cp/flow.sdc
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Name the placed partition for the equivalence and early checks
+PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
+PLACED_DEF = $(call flow_results,voxel_bank)/3_3_place_gp.def
+PLACED_DIR := $(BUILD)/flow/voxel_bank/placed
+PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help FORCE synth counts bench ci signoff views lock clean \
+	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
+	place-voxel_bank equiv-voxel_bank
+
+help:
+	@echo "make synth LEVEL=voxel_bank|snook_cp   synthesize one level"
+	@echo "make counts                           logic cells of both levels for 2 to 4 ray engines"
+	@echo "make bench LEVEL=...                  run the level's bench in the simulator"
+	@echo "make ci                               the checks that CI runs"
+	@echo "make signoff                          every level to GDS, then the sign-off command"
+	@echo "make views                            the hand-off views of both levels"
+
+# Read a list from a level's design description
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+
+RTL_voxel_bank := $(call design_list,voxel_bank,files)
+RTL_snook_cp := $(call design_list,snook_cp,files)
+BLACKBOXES_voxel_bank :=
+BLACKBOXES_snook_cp := voxel_bank
+CLOCKS_voxel_bank := clk
+
+# Record a stage's inputs by content, rewriting the stamp only when they change
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesize each level
+# The netlist is copied out of the run only when its content changed, so that
+# the flow is not redone for an edit that leaves the netlist alone.
+define synthesis_rules
+$(BUILD)/synth/$(1)/run/inputs.sha: FORCE
+	$$(call record_inputs,$$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl tools/tools.mk,$(1) $$(BLACKBOXES_$(1)))
+
+$(BUILD)/synth/$(1)/run/$(1).v: $(BUILD)/synth/$(1)/run/inputs.sha
+	$$(call synthesize,$(1),$$(@D),constraints/$(1)/func.sdc,$$(RTL_$(1)),$$(BLACKBOXES_$(1)),)
+
+$(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/run/$(1).v
+	@cmp -s $$< $$@ || cp $$< $$@
+	@cat $(BUILD)/synth/$(1)/run/counts.txt
+
+synth-$(1): $(BUILD)/synth/$(1)/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth: synth-$(LEVEL)
+
+# Count the cells of the top for each number of ray engines
+$(BUILD)/synth/engines_%/inputs.sha: FORCE
+	$(call record_inputs,$(RTL_snook_cp) constraints/snook_cp/func.sdc tools/synth.tcl tools/tools.mk,RAY_ENGINES=$*)
+
+$(BUILD)/synth/engines_%/snook_cp.v: $(BUILD)/synth/engines_%/inputs.sha
+	$(call synthesize,snook_cp,$(@D),constraints/snook_cp/func.sdc,$(RTL_snook_cp),voxel_bank,RAY_ENGINES=$*)
+
+$(BUILD)/synth/counts.txt: $(BUILD)/synth/voxel_bank/voxel_bank.v \
+    $(foreach count,$(COUNTED_ENGINES),$(BUILD)/synth/engines_$(count)/snook_cp.v)
+	@bank=$$(awk '$$1 == "logic_cells" {print $$2}' $(BUILD)/synth/voxel_bank/run/counts.txt); \
+	{ printf "%-12s %10s %10s %10s\n" ray_engines top_cells bank_cells all_cells; \
+	  for count in $(COUNTED_ENGINES); do \
+	    top=$$(awk '$$1 == "logic_cells" {print $$2}' $(BUILD)/synth/engines_$$count/counts.txt); \
+	    printf "%-12s %10s %10s %10s\n" $$count $$top $$bank $$((top + 4 * bank)); \
+	  done; } > $@
+	@cat $@
+
+counts: $(BUILD)/synth/counts.txt
+
+# Run the benches in the simulator
+define bench_rules
+bench-$(1):
+	$$(call simulate,designs/$(1).json,$(BUILD)/bench/$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
+
+bench: bench-$(LEVEL)
+
+# Check the sources alone
+define design_rules
+design-$(1):
+	$$(call sign_off,signoff/$(1).toml,--only $$(CI_CHECKS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
+
+lock:
+	$(SIGNOFF) lock
+
+# Place the partition and write its netlist
+$(PLACED_DIR)/inputs.sha: FORCE
+	$(call record_inputs,$(PLACED_ODB),write_verilog)
+
+$(PLACED_NETLIST): $(PLACED_DIR)/inputs.sha
+	printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_ODB) $@ > $(PLACED_DIR)/export.tcl
+	$(PNR) -exit $(PLACED_DIR)/export.tcl > $(PLACED_DIR)/export.log 2>&1 || { tail -20 $(PLACED_DIR)/export.log; exit 1; }
+
+place-voxel_bank: $(VOXEL_BANK_NETLIST)
+	$(MAKE) --no-print-directory voxel_bank.global_place
+	$(MAKE) --no-print-directory $(PLACED_NETLIST)
+
+# Prove the placed partition equal to its RTL
+equiv-voxel_bank: $(PLACED_NETLIST)
+	$(call prove,voxel_bank,$(PLACED_NETLIST),$(BUILD)/equiv/voxel_bank,$(RTL_voxel_bank),$(CLOCKS_voxel_bank),$(BUILD)/synth/voxel_bank/run)
+
+# Check the constraints of the placed partition and the synthesized top
+early-voxel_bank:
+	$(call sign_off,signoff/voxel_bank.toml,--early $(PLACED_DEF))
+
+early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
+	$(call sign_off,signoff/snook_cp.toml,--early $<)
+
+# Run the CI steps, counting passes and failures
+CI_STEPS := design-voxel_bank design-snook_cp place-voxel_bank equiv-voxel_bank \
+	early-voxel_bank early-snook_cp voxel_bank.check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Build every level to GDS, then sign off from the bottom up
+signoff:
+	$(MAKE) --no-print-directory voxel_bank.final voxel_bank.abstract
+	$(call sign_off,signoff/voxel_bank.toml)
+	$(MAKE) --no-print-directory snook_cp.final
+	$(call sign_off,signoff/snook_cp.toml)
+	$(MAKE) --no-print-directory voxel_bank.check snook_cp.check
+
+# Build the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+views:
+	$(MAKE) --no-print-directory voxel_bank.abstract voxel_bank.final snook_cp.final
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/signoff
+
+FORCE:
