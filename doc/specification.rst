@@ -312,3 +312,62 @@ It is shared as 1.1% for the top, from the north-edge taps to the partition pins
 The sign-off run checks the functional workload at each level.
 A project script repeats the analysis with the activity of the shift simulation and of the sweep window, scales each case to 1.25 times the larger power, and adds the two levels' drops.
 The partition's own workload keeps its bank at one update per cycle, so the banks' share of the peak does not depend on the number of ray engines.
+
+Partition port budgets
+----------------------
+
+``voxel_bank`` is timed alone against budgets at its ports, and the top meets the same budgets at the partition's pins.
+Every partition port is registered inside, so the partition needs little of the period, and the budgets are set by the top's longest wires.
+Minimum delays are 0 at every port.
+
+The partition's pins sit at its inner corner, but a pin can still be up to 1.5 mm of routed wire from the top register that launches or captures it.
+At the slow corner a path from a top register into the partition takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay
+   * - Clock to output of the top register
+     - 0.6 ns
+   * - 1.5 mm of Metal3 or Metal4 in four ``sg13g2_buf_8`` stages of 375 um
+     - 0.9 ns
+   * - Skew between the top's clock tree and the partition's clock
+     - 0.3 ns
+   * - 5% derate
+     - 0.1 ns
+   * - Total
+     - 1.9 ns
+
+The input budget is 3.0 ns, which leaves about 1 ns for detours in the channels.
+A path out of the partition runs the same wire into a top register, 0.9 ns with 0.22 ns of setup and the skew, and is held to 3.0 ns as well.
+The partition then keeps 8.70 - 3.0 - 0.26 = 5.44 ns for its port paths, which start or end at a register.
+
+In shift the partition's clock rises 1.0 ns to 10 ns after the top group's clock.
+Its inputs then arrive earlier, never later, so they keep 3.0 ns, and the hold-only exception at the top covers what arrives before the partition's edge.
+Its outputs are captured by top registers whose edge comes up to 10 ns before the partition's next edge, so they get 3.0 + 10 = 13.0 ns.
+The scan inputs come from the top's lockup latches, which open when the top group's clock falls, 10 ns after it rises, and arrive within 10 + 0.5 ns (latch) + 1.0 ns (wire) = 11.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` and ``capture``
+     - ``shift``
+   * - ``upd_valid``, ``upd_op``, ``upd_addr``, ``out_credit``, ``cfg_*`` (inputs)
+     - 3.0 ns
+     - 3.0 ns
+   * - ``upd_credit``, ``out_valid``, ``out_data``, ``frame_sweeping`` (outputs)
+     - 3.0 ns
+     - 13.0 ns
+   * - ``scan_in``
+     - Not timed
+     - 11.5 ns
+   * - ``scan_out``
+     - Not timed
+     - 13.0 ns
+   * - ``rst_n``
+     - At most 8.70 ns, no hold check
+     - At most 8.70 ns, no hold check
+
+If the partition's pins or the crossbar move, recompute the wire term before you change a budget.
