@@ -140,7 +140,7 @@ early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
 
 # Run the CI steps, counting passes and failures
 CI_STEPS := design-voxel_bank design-snook_cp place-voxel_bank equiv-voxel_bank \
-	early-voxel_bank early-snook_cp voxel_bank.check
+	early-voxel_bank early-snook_cp flow-check
 
 ci:
 	@passed=0; failed=0; \
@@ -161,7 +161,7 @@ signoff:
 	$(call sign_off,signoff/voxel_bank.toml)
 	$(MAKE) --no-print-directory snook_cp.final
 	$(call sign_off,signoff/snook_cp.toml)
-	$(MAKE) --no-print-directory voxel_bank.check snook_cp.check
+	$(MAKE) --no-print-directory flow-own-checks
 
 # Build the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 views:
