@@ -29,7 +29,7 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help FORCE synth counts bench ci signoff views lock clean \
+.PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
 	place-voxel_bank equiv-voxel_bank
 
@@ -114,6 +114,13 @@ $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
 lock:
 	$(SIGNOFF) lock
+
+# Check that the machine has every tool that the build calls
+check-tools:
+	@for command in $(TOOL_COMMANDS) verilator openroad python3 sha256sum; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+	@echo "every tool is installed"
 
 # Place the partition and write its netlist
 $(PLACED_DIR)/inputs.sha: FORCE
