@@ -155,3 +155,22 @@ snook_cp.picture: snook_cp.place
 	$(call flow_picture,$(call flow_results,snook_cp)/3_5_place_dp.def,$(FLOW_BUILD)/snook_cp/snook_cp_placed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
 
 pictures: voxel_bank.picture snook_cp.picture
+
+# Floorplan and scan targets on the placed layouts
+CHECK_LEFS = $(PICTURE_LEFS)
+flow_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  CHECK_LEFS="$(CHECK_LEFS) $(3)" CHECK_PARTITION_CHAINS=$(FLOW_BUILD)/voxel_bank/scan/voxel_bank.chains \
+  $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+.PHONY: flow-check flow-check-top flow-own-checks
+
+# The partition, placed on from where the CI flow left it
+flow-check: voxel_bank.place
+	$(call flow_check,voxel_bank,$(call flow_results,voxel_bank)/3_5_place_dp.def)
+
+flow-check-top:
+	$(call flow_check,snook_cp,$(call flow_results,snook_cp)/3_5_place_dp.def,$(ABSTRACT_DIR)/voxel_bank.lef)
+
+flow-own-checks:
+	$(call flow_check,voxel_bank,$(call flow_results,voxel_bank)/3_5_place_dp.def)
+	$(call flow_check,snook_cp,$(call flow_results,snook_cp)/3_5_place_dp.def,$(ABSTRACT_DIR)/voxel_bank.lef)

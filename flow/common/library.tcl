@@ -198,3 +198,14 @@ proc report_placed_timing {file} {
   report_design_area
   puts "Worst paths written to $file"
 }
+
+# Hard placement blockage around a macro, clipped to the die
+proc block_around {inst halo} {
+  set box [$inst getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  create_blockage -region [list \
+    [expr {max([dbu_to_um [$die xMin]], [dbu_to_um [$box xMin]] - $halo)}] \
+    [expr {max([dbu_to_um [$die yMin]], [dbu_to_um [$box yMin]] - $halo)}] \
+    [expr {min([dbu_to_um [$die xMax]], [dbu_to_um [$box xMax]] + $halo)}] \
+    [expr {min([dbu_to_um [$die yMax]], [dbu_to_um [$box yMax]] + $halo)}]]
+}

@@ -54,8 +54,5 @@ set srams [list \
 
 # Keep cells a halo away from the SRAMs' edges
 foreach inst $srams {
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {[dbu_to_um [$box xMin]] - $halo}] [expr {[dbu_to_um [$box yMin]] - $halo}] \
-    [expr {[dbu_to_um [$box xMax]] + $halo}] [expr {[dbu_to_um [$box yMax]] + $halo}]]
+  block_around $inst $halo
 }

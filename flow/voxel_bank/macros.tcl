@@ -38,3 +38,9 @@ foreach macro $macros slot $slots {
   $macro setPlacementStatus FIRM
   puts "[$macro getName] at $x $y $orient"
 }
+
+
+# Keep cells a halo away from the SRAMs' edges, in global placement too
+foreach macro $macros {
+  block_around $macro $::env(MACRO_ROW_HALO)
+}

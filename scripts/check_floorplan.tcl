@@ -1,0 +1,466 @@
+# Floorplan and scan targets
+
+set level $::env(CHECK_LEVEL)
+set failures 0
+
+proc report {passed name detail} {
+  global failures
+  if {$passed} {
+    puts [format "PASS %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-22s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc near {a b} {
+  return [expr {abs($a - $b) < 0.01}]
+}
+
+# Read the layout and the flow's settings
+puts "Reading $::env(CHECK_DEF)"
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set settings [dict create]
+set source [open $::env(CHECK_CONFIG) r]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> key value]} {
+    dict set settings $key [string trim $value]
+  }
+}
+close $source
+
+# Targets of each level
+switch $level {
+  voxel_bank {
+    set targets [dict create utilization 52.0 tolerance 2.0 sram_halo 10.0 pin_gap 100.0 \
+      chains 4 top_layer Metal5 supply_layer TopMetal1 channel 30.24]
+  }
+  snook_cp {
+    set targets [dict create sram_halo 10.0 moat 30.24 channel 30.24 corridor 1000.0 \
+      chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0]
+  }
+  default {
+    puts "FAIL unknown level $level"
+    exit 1
+  }
+}
+
+# Sort the instances
+set srams {}
+set partitions {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq "voxel_bank"} {
+      lappend partitions $inst
+    } else {
+      lappend srams $inst
+    }
+  } elseif {![string match "sg13g2_fill*" [$master getName]] && ![string match "sg13g2_decap*" [$master getName]]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set width [um [$die dx]]
+set height [um [$die dy]]
+puts [format "Die %.2f x %.2f um, %d cells, %d SRAMs, %d partitions" \
+  $width $height [llength $cells] [llength $srams] [llength $partitions]]
+
+# Every cell placed inside the core
+set outside 0
+set unplaced 0
+foreach inst $cells {
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+report [expr {$unplaced == 0}] placed "$unplaced of [llength $cells] cells unplaced"
+report [expr {$outside == 0}] core "$outside cells outside the core"
+
+# Outline from the settings
+lassign [dict get $settings DIE_AREA] x0 y0 x1 y1
+report [expr {[near $width [expr {$x1 - $x0}]] && [near $height [expr {$y1 - $y0}]]}] outline \
+  [format "%.2f x %.2f um against %s" $width $height [dict get $settings DIE_AREA]]
+
+# No cell within the SRAM halo
+proc boxes_apart {a b gap} {
+  return [expr {[$a xMax] + $gap <= [$b xMin] || [$b xMax] + $gap <= [$a xMin] ||
+                [$a yMax] + $gap <= [$b yMin] || [$b yMax] + $gap <= [$a yMin]}]
+}
+set halo [expr {round([dict get $targets sram_halo] * [[ord::get_db_tech] getDbUnitsPerMicron]) - 1}]
+set crowded 0
+foreach sram $srams {
+  foreach inst $cells {
+    if {![boxes_apart [$sram getBBox] [$inst getBBox] $halo]} {
+      incr crowded
+    }
+  }
+}
+report [expr {$crowded == 0}] sram_keepout "$crowded cells within [dict get $targets sram_halo] um of an SRAM"
+
+# Pins on their own layers
+set wrong_layer {}
+set supply_pins 0
+set supply_wrong 0
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$term getSigType] in {POWER GROUND}} {
+        incr supply_pins
+        if {$layer ne [dict get $targets supply_layer]} {
+          incr supply_wrong
+        }
+      } elseif {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer [dict get $targets top_layer]] getRoutingLevel]} {
+        lappend wrong_layer [$term getName]
+      }
+    }
+  }
+}
+report [expr {$wrong_layer eq ""}] pin_layers "[llength $wrong_layer] signal pins above [dict get $targets top_layer]"
+report [expr {$supply_pins > 0 && $supply_wrong == 0}] supply_pins \
+  "$supply_pins supply pin shapes, $supply_wrong not on [dict get $targets supply_layer]"
+
+# Routing layers of the flow
+set low [dict get $settings MIN_ROUTING_LAYER]
+set high [dict get $settings MAX_ROUTING_LAYER]
+report [expr {$low eq "Metal2" && $high eq [dict get $targets top_layer]}] routing_layers "$low to $high"
+
+proc pin_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_side {name} {
+  lassign [pin_centre $name] x y
+  set die [[ord::get_db_block] getDieArea]
+  set sides [list west [expr {$x - [um [$die xMin]]}] east [expr {[um [$die xMax]] - $x}] \
+                  south [expr {$y - [um [$die yMin]]}] north [expr {[um [$die yMax]] - $y}]]
+  set best ""
+  set distance 1e9
+  foreach {side gap} $sides {
+    if {$gap < $distance} {
+      set best $side
+      set distance $gap
+    }
+  }
+  return $best
+}
+
+if {$level eq "voxel_bank"} {
+  # SRAM rows: outer (north) R0 with pins down, inner (south) MX with pins up
+  set north {}
+  set south {}
+  foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box yMin] > [$die yMax] / 2} {
+      lappend north "[$sram getName]:[$sram getOrient]"
+    } else {
+      lappend south "[$sram getName]:[$sram getOrient]"
+    }
+  }
+  set orientations_ok [expr {[llength $north] == 2 && [llength $south] == 2}]
+  foreach entry $north {
+    if {![string match *:R0 $entry]} {
+      set orientations_ok 0
+    }
+  }
+  foreach entry $south {
+    if {![string match *:MX $entry]} {
+      set orientations_ok 0
+    }
+  }
+  report $orientations_ok macro_orientation "north [join $north] south [join $south]"
+
+  # Pins on the south edge, east of the inner SRAM row
+  set row_east 0
+  foreach sram $srams {
+    set row_east [expr {max($row_east, [um [[$sram getBBox] xMax]])}]
+  }
+  set gap [expr {$width - $row_east}]
+  report [expr {$gap >= [dict get $targets pin_gap]}] pin_gap [format "%.1f um east of the inner row" $gap]
+  set misplaced {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [pin_centre [$term getName]] x y
+    if {[pin_side [$term getName]] ne "south" || $x < $row_east} {
+      lappend misplaced [$term getName]
+    }
+  }
+  report [expr {$misplaced eq ""}] pin_sides "[llength $misplaced] pins off the south-east corner [lrange $misplaced 0 4]"
+
+  # Utilization at 52%, and the outline's aspect for the record
+  report [expr {abs($utilization - [dict get $targets utilization]) <= [dict get $targets tolerance]}] \
+    utilization [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+    $utilization $cell_area $macro_area $core_area]
+  puts [format "NOTE %-22s %.2f:1" aspect [expr {$width / $height}]]
+
+  # TopMetal1 straps symmetric about the centre line, and a whole number of
+  # pitches over the partition and the top's channel
+  set pitch [dict get $settings PG_STRAP_PITCH]
+  set span [expr {($width + [dict get $targets channel]) / $pitch}]
+  report [near $span [expr {round($span)}]] strap_pitch [format "(width + channel) / pitch = %.3f" $span]
+  foreach net {VDD VSS} {
+    set centres {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+          lappend centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+    set centres [lsort -real -unique $centres]
+    set mirrored [lsort -real [lmap x $centres {expr {$width - $x}}]]
+    set symmetric [expr {[llength $centres] > 0}]
+    foreach a $centres b $mirrored {
+      if {![near $a $b]} {
+        set symmetric 0
+      }
+    }
+    report $symmetric strap_symmetry_$net "[llength $centres] TopMetal1 straps"
+  }
+} else {
+  # Partitions in the corners, turned so that their pin groups meet at the centre
+  set expected {u_bank0 {west north R0} u_bank1 {east north MY} u_bank2 {west south MX} u_bank3 {east south R180}}
+  set moat [dict get $targets moat]
+  foreach {name place} $expected {
+    lassign $place across along orient
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x_ok [expr {$across eq "west" ? [near [um [$box xMin]] $moat] : [near [um [$box xMax]] [expr {$width - $moat}]]}]
+    set y_ok [expr {$along eq "south" ? [near [um [$box yMin]] $moat] : [near [um [$box yMax]] [expr {$height - $moat}]]}]
+    report [expr {$x_ok && $y_ok && [$inst getOrient] eq $orient}] partition_$name \
+      "[$inst getOrient] at [um [$box xMin]] [um [$box yMin]], expected $across $along $orient"
+  }
+
+  # Channel between the west and east partitions
+  set channel_south [expr {[um [[[$block findInst u_bank3] getBBox] xMin]] - [um [[[$block findInst u_bank2] getBBox] xMax]]}]
+  set channel_north [expr {[um [[[$block findInst u_bank1] getBBox] xMin]] - [um [[[$block findInst u_bank0] getBBox] xMax]]}]
+  report [expr {[near $channel_south [dict get $targets channel]] && [near $channel_north [dict get $targets channel]]}] \
+    channel [format "%.2f um south, %.2f um north" $channel_south $channel_north]
+
+  # Moat free of cells
+  set in_moat 0
+  set limit [expr {round($moat * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box xMin] < $limit || [$box yMin] < $limit ||
+        [$box xMax] > [$die xMax] - $limit || [$box yMax] > [$die yMax] - $limit} {
+      incr in_moat
+    }
+  }
+  report [expr {$in_moat == 0}] moat "$in_moat cells within $moat um of the die edge"
+
+  # SRAMs on the band's edges facing its centre line, clear of the corridor
+  set band_south [um [[[$block findInst u_bank2] getBBox] yMax]]
+  set band_north [um [[[$block findInst u_bank0] getBBox] yMin]]
+  set middle [expr {$width / 2}]
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set top_half [expr {[um [$box yMin]] > ($band_south + $band_north) / 2}]
+    set orient_ok [expr {$top_half ? [$sram getOrient] eq "R0" : [$sram getOrient] eq "MX"}]
+    set clear [expr {[um [$box xMax]] < $middle - [dict get $targets corridor] / 2 ||
+                     [um [$box xMin]] > $middle + [dict get $targets corridor] / 2}]
+    report [expr {$orient_ok && $clear}] [lindex [split [$sram getName] .] end-1] \
+      "[$sram getOrient] at [um [$box xMin]] [um [$box yMin]]"
+  }
+
+  # Pin sides
+  set sides {west {det_* pass_in*} east {pnt_* pass_out*} south {ring_* scan_* clk rst_n}}
+  set misplaced {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$term getName]
+    set side [pin_side $name]
+    set wanted ""
+    foreach {edge patterns} $sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set wanted $edge
+        }
+      }
+    }
+    if {$side ne $wanted} {
+      lappend misplaced "$name:$side"
+    }
+  }
+  report [expr {$misplaced eq ""}] pin_sides "[llength $misplaced] pins on the wrong side [lrange $misplaced 0 4]"
+  foreach name {clk rst_n} {
+    lassign [pin_centre $name] x y
+    report [expr {abs($x - $middle) <= [dict get $targets centre_pins]}] pin_$name [format "%.2f um from the centre line" [expr {$x - $middle}]]
+  }
+}
+
+# Scan chains, traced through the layout from each input port. Repair may
+# have put buffers or inverter pairs on the scan nets, which are followed.
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Loads of a net that carry the scan data on, with the inversions to each
+proc scan_loads {net {inverted 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[is_repeater $inst]} {
+      set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+      lappend loads {*}[scan_loads [[$inst getFirstOutput] getNet] $flip]
+    } elseif {$pin eq "SCD" || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+      lappend loads [list $inst $pin $inverted]
+    } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match "scan_in*" $pin]} {
+      lappend loads [list $inst $pin $inverted]
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [string match "scan_out*" [$term getName]]} {
+      lappend loads [list port [$term getName] $inverted]
+    }
+  }
+  return $loads
+}
+
+proc trace_chain {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set members {}
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      return [list $members "fans out to [llength $loads] scan loads"]
+    }
+    lassign [lindex $loads 0] inst pin inverted
+    if {$inverted} {
+      return [list $members "inverts before $pin"]
+    }
+    if {$inst eq "port"} {
+      return [list $members $pin]
+    }
+    lappend members $inst
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      regsub {scan_in} $pin scan_out out_pin
+      set net [[$inst findITerm $out_pin] getNet]
+    } else {
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {[llength $members] > 100000} {
+      return [list $members "does not end"]
+    }
+  }
+}
+
+proc chain_lengths_from {file} {
+  set lengths {}
+  set source [open $file r]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^chain \d+ \S+ \S+ (\d+)$} $line -> count]} {
+      lappend lengths $count
+    }
+  }
+  close $source
+  return $lengths
+}
+
+proc spread {lengths} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  return [expr {100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+}
+
+set chain_count [dict get $targets chains]
+set flop_counts {}
+set traced 0
+set bad_ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [trace_chain "scan_in\[$chain\]"] members end
+  set flops 0
+  set latches 0
+  set blocks {}
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_dllrq_1"} {
+      incr latches
+    } elseif {$master eq "voxel_bank"} {
+      lappend blocks [$inst getName]
+    } else {
+      incr flops
+    }
+  }
+  if {$end eq "scan_out\[$chain\]"} {
+    incr traced
+  } else {
+    puts "Chain $chain from scan_in\[$chain\]: $end"
+  }
+  set last [lindex $members end]
+  if {$last ne "" && [regexp {(^|\.)stage1($|[$\[\\])} [$last getName]]} {
+    lappend bad_ends $chain
+  }
+  lappend flop_counts [list $chain $flops $latches $blocks]
+}
+report [expr {$traced == $chain_count}] chains "$traced of $chain_count chains run from scan_in to scan_out"
+report [expr {$bad_ends eq ""}] chain_ends "[llength $bad_ends] chains end on a synchronizer's first stage"
+
+if {$level eq "voxel_bank"} {
+  set lengths [lmap entry $flop_counts {lindex $entry 1}]
+  report [expr {[spread $lengths] <= 5.0}] chain_balance [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
+} else {
+  # Top chains 0 to 3 with one lockup latch between the core and ring trees
+  set top [lrange $flop_counts 0 3]
+  set lengths [lmap entry $top {lindex $entry 1}]
+  set latches [tcl::mathop::+ {*}[lmap entry $top {lindex $entry 2}]]
+  report [expr {[spread $lengths] <= 5.0}] chain_balance_top [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
+  report [expr {$latches >= 1}] lockup_ring "$latches lockup latches in the top chains"
+
+  # Partition chains 4k+4 to 4k+7: two top registers and a lockup latch
+  # around one chain of bank k, balanced with the partition's own lengths
+  set shape_ok 1
+  foreach entry [lrange $flop_counts 4 end] {
+    lassign $entry chain flops latches blocks
+    set bank [expr {($chain - 4) / 4}]
+    if {$flops != 2 || $latches != 1 || $blocks ne "u_bank$bank"} {
+      set shape_ok 0
+      puts "Chain $chain: $flops top registers, $latches latches, through $blocks"
+    }
+  }
+  report $shape_ok partition_chains "16 chains of head register, lockup latch, bank chain and tail register"
+  set bank_lengths [chain_lengths_from $::env(CHECK_PARTITION_CHAINS)]
+  set group [lmap length $bank_lengths {expr {$length + 2}}]
+  report [expr {[llength $bank_lengths] == 4 && [spread $group] <= 5.0}] chain_balance_banks \
+    [format "lengths %s, spread %.1f%%" $group [spread $group]]
+}
+
+if {$failures > 0} {
+  puts "$level: $failures checks failed"
+  exit 1
+}
+puts "$level: every check passed"
