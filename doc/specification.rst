@@ -371,3 +371,173 @@ The scan inputs come from the top's lockup latches, which open when the top grou
      - At most 8.70 ns, no hold check
 
 If the partition's pins or the crossbar move, recompute the wire term before you change a budget.
+
+Floorplan
+---------
+
+Both levels are laid out by the flow under ``flow/``, which runs the stock flow from the synthesized netlist with the project's own floorplan, grid, pin, scan and check scripts.
+You build the partition with ``make voxel_bank.place`` and the top, which needs the partition's abstract, with ``make snook_cp.place``.
+Each stage writes its database and a DEF, and a change to a stage's script reruns the flow from that stage.
+
+The partition's width is set by its SRAMs.
+Two SRAMs of 685.49 um lie side by side in each row with a 20 um gap, and about 118 um is left east of the rows for the pins and the logic behind them, which gives 1512.00 um.
+The width is chosen so that the width plus the 30.24 um channel is a whole number of strap pitches (see `Power grid`_), and the moat and channel are 30.24 um (8 rows, 63 sites) so that every edge lies on the row and site grid.
+The height follows from 52% utilization, counted as standard cells plus SRAMs over the core.
+The placed partition holds 122,000 um² of cells (scan registers, port buffers and repair included) and 602,601 um² of SRAMs, so the core needs 1.39 mm², and with a core width of 1506.24 um that is 245 rows (926.10 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - ``voxel_bank``
+     - ``snook_cp``
+   * - Die
+     - 1512.00 x 933.66 um
+     - 3114.72 x 3114.72 um
+   * - Core
+     - 2.88 um in from each side, 3.78 um from top and bottom
+     - 30.24 um in from every edge (the moat)
+   * - Derivation
+     - SRAM rows across, 52% utilization down
+     - 2 x 30.24 + 2 x 1512.00 + 30.24 across, the same down
+   * - Logic
+     - Band of 483 um between the SRAM rows, and a column of 118 um east of them
+     - Band of 1186.92 um (314 rows) between the partitions
+   * - Utilization at placement
+     - 51.9%
+     - Not a target
+
+The plan's 1.3:1 outline cannot hold this netlist at 52%: at 1.3:1 the core would be 1351 um wide, narrower than two SRAMs side by side, and at 1512 um wide a 1.3:1 outline would be 41% full.
+The partition is therefore 1.62:1, and the top's band is 1186.92 um high instead of about 740 um, while the die keeps its planned size of about 3.1 mm.
+
+In the partition the two outer SRAMs sit at the north edge in R0, pins down, and the two inner SRAMs at the south edge in MX, pins up, so that all four face the logic band.
+Both rows start at the core's west edge, which leaves the south-east corner free.
+The pins are placed there on the south edge, on Metal4 at a 0.96 um pitch, in this order from west to east: ``scan_in``, ``scan_en``, ``scan_mode``, ``cfg_*``, ``rst_n``, ``clk``, the update channel, ``frame_sweeping``, the point channel and ``scan_out``.
+
+The top places the four copies in the corners, flush with the moat, turned so that each pin group lies at the copy's corner nearest the die's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Lower left (um)
+   * - ``u_bank0``
+     - North-west
+     - R0
+     - 30.24, 2150.82
+   * - ``u_bank1``
+     - North-east
+     - MY
+     - 1572.48, 2150.82
+   * - ``u_bank2``
+     - South-west
+     - MX
+     - 30.24, 30.24
+   * - ``u_bank3``
+     - South-east
+     - R180
+     - 1572.48, 30.24
+   * - ``u_ingress`` SRAM
+     - Band, north edge, west end
+     - R0
+     - 150.24, 1920.24
+   * - ``u_output_merge`` high SRAM
+     - Band, north edge, east end
+     - R0
+     - 2278.56, 1920.24
+   * - ``u_output_merge`` low SRAM
+     - Band, south edge, east end
+     - MX
+     - 2278.56, 975.24
+
+The band between the partitions carries the data flow from west to east, and the middle 1000 um of it is kept clear of SRAMs for the crossbar.
+The 30.24 um channel between the west and east partitions has rows, which take the repeaters of the south ports' nets and the partition chains' scan registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Layer and pitch
+     - Position
+   * - ``det_*``, ``pass_in``
+     - West
+     - Metal3, 2.52 um
+     - ``pass_in`` centred on the band's centre line, ``det_*`` above it
+   * - ``pnt_*``, ``pass_out``
+     - East
+     - Metal3, 2.52 um
+     - ``pass_out`` centred on the band's centre line, ``pnt_*`` above it
+   * - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``
+     - South
+     - Metal4, 0.96 um
+     - ``clk`` on the die's vertical centre line, under the channel
+
+Cells keep 10 um from every SRAM, by cut rows in the partition and by placement blockages at both levels, and no cell lies in the moat.
+Rows stop 0.96 um short of the partitions.
+The partition routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
+
+``scripts/check_floorplan.tcl`` holds a placed DEF and the level's settings to these figures, to the strap pattern below and to the scan chains, and prints one line per check.
+``make flow-check`` runs it on the placed partition and ``make flow-own-checks`` on both levels.
+
+Power grid
+----------
+
+The partition's grid is Metal1 rails along the rows and TopMetal1 straps, which are also its supply pins.
+Each net has straps 6 um wide at a pitch of 73.44 um, running from the south edge to the north edge: VDD at 21.60 um from the west edge and every 73.44 um after, VSS halfway between.
+The pattern is symmetric about the partition's vertical centre line, and 1512.00 + 30.24 = 21 x 73.44, so the straps of all four copies, mirrored or not, fall on one lattice in the top's coordinates, with VDD at 51.84 + 73.44 k um.
+Over each SRAM, Metal5 straps 4 um wide at a 24 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to the TopMetal1 straps above.
+
+The top repeats the TopMetal1 straps on the same lattice in the band and the channel, with the same SRAM grid, and adds TopMetal2 straps 10 um wide over every TopMetal1 strap, from the south edge of the die to the north edge.
+TopVia2 arrays join them wherever they cross a TopMetal1 strap of their net, in the band or on a partition.
+In the north moat two bars on TopMetal1, each 12 um wide and 2 um apart, collect the straps: VDD at the die edge (y 3100.72 to 3112.72 um) and VSS below it (y 3086.72 to 3098.72 um).
+The chip grid feeds each rail at five points on TopMetal2, where a strap of that rail crosses its bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed points on TopMetal2 (x in um)
+     - y (um)
+   * - VDD
+     - 345.60, 933.12, 1520.64, 2181.60, 2769.12
+     - 3106.72
+   * - VSS
+     - 308.88, 896.40, 1557.36, 2218.32, 2805.84
+     - 3092.72
+
+The flow checks that every supply pin is on its net and that each net's shapes join up, and fails otherwise.
+The static drop of this grid against the budget in `IR budget`_ is not measured yet.
+
+Scan
+----
+
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` after the floorplan and before the power grid, with ``SCE`` on ``scan_en``.
+The placement repair then gives ``scan_en`` a buffer tree within the library's fanout limit of 8.
+After a first global placement the flops are stitched by location: they are split into sectors of equal count around the scan ports, and each sector is walked in 60 um bands of distance from the ports, turning at each band, so that a chain starts by its input port.
+A chain never ends on a synchronizer's first stage.
+The final global placement then runs with the chains in place.
+
+The partition has four chains from ``scan_in[k]`` to ``scan_out[k]``.
+At the top, chains 0 to 3 hold the top's own registers.
+The ring registers close chain 0, behind a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) whose gate is the clock of the core register before it.
+Each partition chain 4k + 4 to 4k + 7 starts at a head register and ends at a tail register on the top group's clock, fixed in the channel's south rows by the scan ports.
+A lockup latch on the same clock follows the head register and drives the bank's ``scan_in``.
+The head and tail registers take their own output on ``D``, so that they hold their bit in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Chains
+     - Registers a chain
+   * - Top
+     - 0 to 3
+     - 1058 to 1059, with one lockup latch in chain 0
+   * - ``u_bank0`` to ``u_bank3``
+     - 4 to 19
+     - 276 to 277 (274 or 275 in the bank, the head and the tail), with one lockup latch each
+
+The flow writes each level's chain order and a scan definition under ``build/flow/LEVEL/scan/`` for the test hand-off.
