@@ -29,6 +29,7 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
+.SECONDARY:
 .PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
 	place-voxel_bank equiv-voxel_bank
