@@ -509,7 +509,8 @@ The chip grid feeds each rail at five points on TopMetal2, where a strap of that
      - 3092.72
 
 The flow checks that every supply pin is on its net and that each net's shapes join up, and fails otherwise.
-The static drop of this grid against the budget in `IR budget`_ is not measured yet.
+An estimate on the placed partition, at the typical corner with 20% activity on every net (25.7 mW) and fed at its TopMetal1 pins, drops 0.13% on VDD and 0.17% on VSS, against 0.5% in `IR budget`_.
+The top's drop from the feed points is not measured yet.
 
 Scan
 ----

@@ -72,5 +72,13 @@ At global placement the tie cells that drive the SRAMs' unused inputs still lie 
 What was not checked
 --------------------
 
-The clock trees, hold, the fast corner, routing, antennas, flat timing across the hierarchy and the grid's static drop were not run.
+An estimate of the partition's static drop at placement, at the typical corner with 20% activity on every net, gave:
+
+.. code-block:: text
+
+   Total power      : 2.57e-02 W
+   Worstcase IR drop: 1.55e-03 V
+   Percentage drop  : 0.13 %        (VDD; VSS 0.17 %)
+
+The clock trees, hold, the fast corner, routing, antennas, flat timing across the hierarchy and the top's static drop were not run.
 At the top, the logic gathers around the partitions' pin groups at the centre of the band rather than spreading from west to east.
