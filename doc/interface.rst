@@ -249,7 +249,7 @@ A voxel with no hit is never emitted, whatever the threshold.
 Within one bank the points of a frame come out in sweep order: word 0 of lanes 0, 1, 2, 3, then word 1 of lanes 0 to 3, and so on.
 The interleaving of points from different banks is free.
 
-A sweep takes 2,048 cycles per bank.
+A sweep takes 2,048 cycles per bank, and longer when its points leave the bank faster than the output merge takes them, since the sweep stalls rather than drop a point.
 The ingress buffer holds 512 words, which covers a sweep at one detection every 4 cycles or slower; at higher input rates ``det_tready`` falls until the sweep ends.
 
 Point record
@@ -296,7 +296,7 @@ Where two engines need one bank in the same cycle, one of them waits a cycle; wh
 Pass-through bus
 ----------------
 
-``pass_out`` equals ``pass_in`` delayed by exactly two ``clk`` cycles: a value sampled on edge k appears on ``pass_out`` just after edge k + 2.
+``pass_out`` equals ``pass_in`` delayed by exactly two ``clk`` cycles: the value that ``pass_in`` holds in cycle c is on ``pass_out`` in cycle c + 2.
 The bus has two register stages, one by the west edge and one by the east edge, and no other function.
 While the core reset is asserted both stages hold 0.
 

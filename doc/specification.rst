@@ -150,7 +150,8 @@ Ingress
 Words enter a 512-word buffer in one two-port SRAM.
 ``det_tready`` comes from a register and falls while the buffer has fewer than three free words, so that words already in flight always fit.
 The SRAM's read data is registered with no logic in between, because its clock-to-output time is 6.6 ns at the slow corner.
-A detection then passes through a line-of-sight pipeline: the row and column products, their sum, a range product over two stages, the hit voxel and its grid check, and the per-axis distances and walk products for the engine.
+A detection then passes through a line-of-sight pipeline that handles one axis per cycle, so that one set of multipliers serves all three axes: the row and column products, their sum, a range product over two stages, the hit voxel and its grid check, and the per-axis distances and walk products for the engine.
+Ingress thus hands out one detection every three cycles at most, which is faster than four engines need.
 All multipliers are pipelined over at least two stages.
 
 At a marker, ingress waits until every engine is idle and then asks the crossbar for frame-end tokens.
@@ -273,8 +274,9 @@ Each of the five groups (the top and ``u_bank0`` to ``u_bank3``) has its own clo
 The stagger lines sit on the scan clock's branch alone, in series: the top group takes ``scan_clk`` directly and bank k takes it after k + 1 lines.
 
 With r the slow-to-fast delay ratio of a built line, each step s must satisfy ``s >= 1.0 ns`` at the fast corner and ``4 r s <= 10 ns`` at the slow corner.
-The kit's delay cells give r between 2.07 and 2.16, so s must lie between 1.0 ns and about 1.16 ns at the fast corner.
-The target is 1.10 ns, which gives about 9.5 ns from the top group to bank 3 at the slow corner.
+The kit's Liberty gives ``sg13g2_dlygate4sd3_1`` 0.25 ns at the fast corner and 0.58 ns at the slow corner at light load, so r is about 2.3 and s must lie between 1.0 ns and about 1.08 ns at the fast corner.
+Whole cells give 1.00 ns (four) or 1.25 ns (five) per step, so each line has four cells and the rest of the step comes from small trim cells and the clock routing, placed by hand.
+Four steps of four cells give about 9.3 ns from the top group to bank 3 at the slow corner.
 A step includes the difference between the top's clock tree and the partition's clock path, so the first line has its own length.
 
 Each level synchronizes its own resets (``rst_n`` on the core clock, ``ring_rst_n`` on the ring clock) with asynchronous assertion and release after two edges.
