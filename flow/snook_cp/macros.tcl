@@ -40,8 +40,9 @@ set sram_height [dbu_to_um [$sram getHeight]]
 set halo $::env(SRAM_HALO)
 set band_south [expr {$south + $height}]
 set band_north [expr {$north - $height}]
-set row_height 3.78
-set site_width 0.48
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [dbu_to_um [$site getHeight]]
+set site_width [dbu_to_um [$site getWidth]]
 set top_y [expr {$south + floor(($band_north - $halo - $sram_height - $south) / $row_height) * $row_height}]
 set bottom_y [expr {$south + ceil(($band_south + $halo - $south) / $row_height) * $row_height}]
 set west_x [expr {$west + ceil($::env(SRAM_END_MARGIN) / $site_width) * $site_width}]

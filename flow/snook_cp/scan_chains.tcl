@@ -97,7 +97,7 @@ if {[llength $slots] < 32} {
 proc fix_cell {inst slot offset} {
   lassign $slot x y orient
   $inst setOrient $orient
-  $inst setLocation [expr {$x + [um_to_dbu $offset]}] $y
+  $inst setLocation [expr {$x + $offset}] $y
   $inst setPlacementStatus FIRM
 }
 
@@ -152,9 +152,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
     $out_term connect $tail_q
 
+    set head_width [[$head getMaster] getWidth]
+    set lockup_width [[$lockup getMaster] getWidth]
     fix_cell $head [lindex $slots $slot] 0
-    fix_cell $lockup [lindex $slots $slot] 16.8
-    fix_cell $tie [lindex $slots $slot] 24.48
+    fix_cell $lockup [lindex $slots $slot] $head_width
+    fix_cell $tie [lindex $slots $slot] [expr {$head_width + $lockup_width}]
     fix_cell $tail [lindex $slots [expr {$slot + 1}]] 0
     incr slot 2
 

@@ -41,7 +41,8 @@ set die_east [dbu_to_um [[$block getDieArea] xMax]]
 set pitch $::env(PIN_PITCH)
 set span [expr {$pitch * ([llength $ports] - 1)}]
 set gap_centre [expr {($row_end + $::env(MACRO_ROW_HALO) + $die_east) / 2}]
-set x [expr {round(($gap_centre - $span / 2) / 0.48) * 0.48}]
+set site_width [dbu_to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set x [expr {round(($gap_centre - $span / 2) / $site_width) * $site_width}]
 if {$x < $row_end + $::env(MACRO_ROW_HALO)} {
   flow_fail "[llength $ports] pins do not fit east of the inner SRAM row"
 }

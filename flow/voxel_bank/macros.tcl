@@ -8,8 +8,9 @@ source $::env(FLOW_COMMON_DIR)/library.tcl
 # which leaves the south-east corner free for the pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set site_width 0.48
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [dbu_to_um [$site getHeight]]
+set site_width [dbu_to_um [$site getWidth]]
 
 set macros [block_macros]
 if {[llength $macros] != 4} {
