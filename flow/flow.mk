@@ -23,7 +23,7 @@ ABSTRACT_VIEWS = $(ABSTRACT_DIR)/voxel_bank.lef $(foreach corner,slow fast typ,$
 
 FLOW_COMMON = $(addprefix $(FLOW_DIR)/common/,library.tcl tracks.tcl layers.tcl parasitics.tcl)
 
-# Stock flow for one level: $(1) level, $(2) netlist, $(3) constraints
+# Stock flow for one level, given its name, netlist and constraints
 flow_work    = $(FLOW_BUILD)/$(1)
 flow_results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM_NAME)/$(1)/base
 flow_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,7 +32,7 @@ flow_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_DIR) \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
-# Each stage's scripts: a change removes that stage's database, and the stock
+# A change to a stage's scripts removes that stage's database, and the stock
 # flow then reruns from there
 define flow_stages
 $(call flow_results,$(1))/1_2_yosys.v: $(2)

@@ -172,7 +172,7 @@ proc pin_side {name} {
 }
 
 if {$level eq "voxel_bank"} {
-  # SRAM rows: outer (north) R0 with pins down, inner (south) MX with pins up
+  # Check the outer (north) SRAM row in R0, pins down, and the inner (south) in MX
   set north {}
   set south {}
   foreach sram $srams {
@@ -441,7 +441,7 @@ if {$level eq "voxel_bank"} {
   report [expr {[spread $lengths] <= 5.0}] chain_balance_top [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
   report [expr {$latches >= 1}] lockup_ring "$latches lockup latches in the top chains"
 
-  # Partition chains 4k+4 to 4k+7: two top registers and a lockup latch
+  # Partition chains 4k+4 to 4k+7 hold two top registers and a lockup latch
   # around one chain of bank k, balanced with the partition's own lengths
   set shape_ok 1
   foreach entry [lrange $flop_counts 4 end] {

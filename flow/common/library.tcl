@@ -1,6 +1,6 @@
 # Flow library
 
-# Stop the stage with a message; the make call then fails
+# Stop the stage, which fails the make call
 proc flow_fail {message} {
   puts "FLOW-FAIL: $message"
   exit 1

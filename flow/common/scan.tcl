@@ -211,7 +211,7 @@ proc scan_connect {chain in_port out_port} {
   $out_term connect $previous
 }
 
-# Describe a chain element for the hand-off: name, cell, input and output pin
+# Describe a chain element for the hand-off by name, cell, input and output pin
 proc scan_element {inst} {
   set in_pin [expr {[$inst findITerm SCD] ne "NULL" ? "SCD" : "D"}]
   return [list [$inst getName] [[$inst getMaster] getName] $in_pin Q]

@@ -18,7 +18,7 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTIT
 export CORNERS              = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
-# Floorplan: a 30.24 um moat inside the die edge holds no cells
+# Floorplan, with a 30.24 um moat inside the die edge that holds no cells
 export DIE_AREA  = 0 0 3114.72 3114.72
 export CORE_AREA = 30.24 30.24 3084.48 3084.48
 export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl

@@ -45,15 +45,15 @@ proc place_edge_pins {ports layer edge middle pitch centre} {
   }
 }
 
-# West: the pass-through bus on the band's centre line, detections above it
+# Put the bus on the band's centre line at the west edge, detections above
 set west [ports_in_order {det_tdata* det_tvalid det_tready pass_in*}]
 place_edge_pins [lreverse $west] Metal3 west $band_middle $::env(PIN_PITCH_SIDE) "pass_in\[72\]"
 
-# East: the bus leaves on the centre line, points above it
+# Put the bus on the centre line at the east edge, points above
 set east [ports_in_order {pnt_tdata* pnt_tvalid pnt_tlast pnt_tready pass_out*}]
 place_edge_pins [lreverse $east] Metal3 east $band_middle $::env(PIN_PITCH_SIDE) "pass_out\[72\]"
 
-# South: ring and scan ports either side of the clock and reset, which sit at
+# Put the ring and scan ports either side of the clock and reset, which sit at
 # the die's centre line under the channel between the south partitions
 set south [ports_in_order {ring_in* ring_rst_n ring_clk ring_out* scan_in* rst_n clk scan_clk scan_en scan_mode scan_out*}]
 place_edge_pins $south Metal4 south $die_middle $::env(PIN_PITCH_SOUTH) clk

@@ -31,9 +31,9 @@ place_at u_bank1 $east_x $north_y MY
 place_at u_bank2 $west $south MX
 place_at u_bank3 $east_x $south R180
 
-# SRAMs on the band's edges, pins toward its centre line: ingress at the west
-# end of the north edge, the output merge's pair at the east end, which keeps
-# the middle of the band clear for the crossbar
+# SRAMs sit on the band's edges with their pins toward its centre line. The
+# ingress SRAM takes the west end of the north edge and the output merge's
+# pair the east end, which keeps the middle of the band clear for the crossbar.
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sram_width [dbu_to_um [$sram getWidth]]
 set sram_height [dbu_to_um [$sram getHeight]]

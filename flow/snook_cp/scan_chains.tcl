@@ -79,7 +79,7 @@ proc make_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Slots for the partition chains' own cells: rows of the channel between the
+# Find slots for the partition chains' own cells in the channel between the
 # south partitions, from its south end up
 set west_edge [[[$block findInst u_bank2] getBBox] xMax]
 set east_edge [[[$block findInst u_bank3] getBBox] xMin]
@@ -126,7 +126,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set bank_q [make_net scan_bank_${chain}_out]
     set tail_q [make_net scan_tail_${chain}_q]
 
-    # A register that holds its bit in capture: D takes its own output
+    # Let each register hold its bit in capture by taking its own output on D
     foreach {flop scan_input output} [list $head [$in_term getNet] $head_q $tail $bank_q $tail_q] {
       connect_pin $flop SCD $scan_input
       connect_pin $flop D $output
