@@ -48,7 +48,7 @@ switch $level {
   }
   snook_cp {
     set targets [dict create sram_halo 10.0 moat 30.24 channel 30.24 corridor 1000.0 \
-      chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0]
+      chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0 end_distance 200.0]
   }
   default {
     puts "FAIL unknown level $level"
@@ -152,6 +152,11 @@ report [expr {$low eq "Metal2" && $high eq [dict get $targets top_layer]}] routi
 
 proc pin_centre {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_centre_of_inst {inst} {
+  set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
@@ -430,6 +435,66 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 report [expr {$traced == $chain_count}] chains "$traced of $chain_count chains run from scan_in to scan_out"
 report [expr {$bad_ends eq ""}] chain_ends "[llength $bad_ends] chains end on a synchronizer's first stage"
 
+# At the top the first and last register of every chain lie by the scan
+# ports, on the top group's clock
+if {$level eq "snook_cp"} {
+  set port_x {}
+  set port_y {}
+  foreach term [$block getBTerms] {
+    if {[string match scan_in* [$term getName]] || [string match scan_out* [$term getName]]} {
+      lassign [pin_centre [$term getName]] x y
+      lappend port_x $x
+      lappend port_y $y
+    }
+  }
+  set port_middle [list [expr {[tcl::mathop::+ {*}$port_x] / [llength $port_x]}] \
+                        [expr {[tcl::mathop::+ {*}$port_y] / [llength $port_y]}]]
+
+  proc clock_source {net} {
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return NULL
+      }
+      set inst [$driver getInst]
+      if {[regexp {^sg13g2_mux2_} [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set next NULL
+      foreach pin {CLK A} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    return NULL
+  }
+
+  set far_ends {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [trace_chain "scan_in\[$chain\]"] members end
+    foreach inst [list [lindex $members 0] [lindex $members end]] {
+      if {$inst eq "" || ![regexp {^sg13g2_sdfrbpq?_} [[$inst getMaster] getName]]} {
+        lappend far_ends "$chain:not a register"
+        continue
+      }
+      lassign [pin_centre_of_inst $inst] x y
+      set distance [expr {hypot($x - [lindex $port_middle 0], $y - [lindex $port_middle 1])}]
+      if {$distance > [dict get $targets end_distance]} {
+        lappend far_ends [format "%d:%.0f um" $chain $distance]
+      }
+      if {[clock_source [[$inst findITerm CLK] getNet]] ne "u_test_clocking.u_mux_top.u_cell"} {
+        lappend far_ends "$chain:[$inst getName] not on the top group's clock"
+      }
+    }
+  }
+  report [expr {$far_ends eq ""}] chain_end_registers \
+    "[llength $far_ends] chain ends away from the scan ports or off the top group's clock [lrange $far_ends 0 3]"
+}
+
 if {$level eq "voxel_bank"} {
   set lengths [lmap entry $flop_counts {lindex $entry 1}]
   report [expr {[spread $lengths] <= 5.0}] chain_balance [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
@@ -437,9 +502,9 @@ if {$level eq "voxel_bank"} {
   # Top chains 0 to 3 with one lockup latch between the core and ring trees
   set top [lrange $flop_counts 0 3]
   set lengths [lmap entry $top {lindex $entry 1}]
-  set latches [tcl::mathop::+ {*}[lmap entry $top {lindex $entry 2}]]
+  set latches [lmap entry $top {lindex $entry 2}]
   report [expr {[spread $lengths] <= 5.0}] chain_balance_top [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
-  report [expr {$latches >= 1}] lockup_ring "$latches lockup latches in the top chains"
+  report [expr {$latches eq {2 0 0 0}}] lockup_ring "lockup latches $latches in chains 0 to 3, two where chain 0 enters and leaves the ring registers"
 
   # Partition chains 4k+4 to 4k+7 hold two top registers and a lockup latch
   # around one chain of bank k, balanced with the partition's own lengths

@@ -84,9 +84,10 @@ proc is_sync_first_stage {inst} {
 }
 
 # Order flops into chains of the given lengths by location. Flops are split
-# into sectors of those counts around the scan ports, and each sector is walked
-# in bands of distance from the ports, turning at each band, so that a chain
-# starts by its ports and each step is short.
+# into sectors of those counts around the scan ports. Each sector is halved by
+# angle, and the chain walks out through one half and back through the other
+# in bands of distance from the ports, turning at each band, so that it starts
+# and ends by its ports and each step is short.
 proc scan_order {flops sizes origin band} {
   lassign $origin ox oy
   set polar {}
@@ -104,24 +105,10 @@ proc scan_order {flops sizes origin band} {
     set end [expr {$start + $size}]
     set sector [lrange $polar $start [expr {$end - 1}]]
     set start $end
-
-    # Walk the sector band by band, alternating direction
-    set bands {}
-    foreach entry $sector {
-      dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
-    }
-    set walk {}
-    set forward 1
-    foreach key [lsort -integer [dict keys $bands]] {
-      set row [lsort -real -index 1 [dict get $bands $key]]
-      if {!$forward} {
-        set row [lreverse $row]
-      }
-      set forward [expr {!$forward}]
-      foreach entry $row {
-        lappend walk [lindex $entry 0]
-      }
-    }
+    set half [expr {[llength $sector] / 2}]
+    set walk [concat \
+      [band_walk [lrange $sector 0 [expr {$half - 1}]] $band increasing] \
+      [band_walk [lrange $sector $half end] $band decreasing]]
 
     # Keep a synchronizer's first stage away from the chain's end
     set last [expr {[llength $walk] - 1}]
@@ -137,6 +124,31 @@ proc scan_order {flops sizes origin band} {
     lappend ordered $walk
   }
   return $ordered
+}
+
+# Walk flops band by band of distance, outward or inward, turning at each band
+proc band_walk {entries band direction} {
+  set bands {}
+  foreach entry $entries {
+    dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {$direction eq "decreasing"} {
+    set keys [lreverse $keys]
+  }
+  set walk {}
+  set forward 1
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    set forward [expr {!$forward}]
+    foreach entry $row {
+      lappend walk [lindex $entry 0]
+    }
+  }
+  return $walk
 }
 
 # Remove what drove an output port before stitching, with any cell left

@@ -37,7 +37,8 @@ proc clock_root {net roots} {
 }
 
 # Sort the top's flops by clock tree
-set top_clock [output_pin_net u_test_clocking.u_mux_top.u_cell X]
+set ::top_clock [output_pin_net u_test_clocking.u_mux_top.u_cell X]
+set top_clock $::top_clock
 set ring_clock [output_pin_net u_test_clocking.u_mux_ring.u_cell X]
 set core_flops {}
 set ring_flops {}
@@ -54,8 +55,8 @@ foreach flop [scan_flops] {
   }
 }
 puts "Top flops: [llength $core_flops] on the core clock, [llength $ring_flops] on the ring clock"
-set core_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
-set enable_net [[$block findBTerm scan_en] getNet]
+set ::core_reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
+set ::enable_net [[$block findBTerm scan_en] getNet]
 
 # Start the chains at the middle of the south ports
 set xs {}
@@ -79,8 +80,8 @@ proc make_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Find slots for the partition chains' own cells in the channel between the
-# south partitions, from its south end up
+# Find slots for the chains' own cells in the channel between the south
+# partitions, from its south end up
 set west_edge [[[$block findInst u_bank2] getBBox] xMax]
 set east_edge [[[$block findInst u_bank3] getBBox] xMin]
 set slots {}
@@ -90,8 +91,8 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
     lappend slots [list [$box xMin] [$box yMin] [$row getOrient]]
   }
 }
-if {[llength $slots] < 32} {
-  flow_fail "the channel has [llength $slots] rows, too few for the partition chains' cells"
+if {[llength $slots] < 40} {
+  flow_fail "the channel has [llength $slots] rows, too few for the chains' own cells"
 }
 
 proc fix_cell {inst slot offset} {
@@ -101,47 +102,73 @@ proc fix_cell {inst slot offset} {
   $inst setPlacementStatus FIRM
 }
 
-# Partition chains 4 to 19. Each starts and ends at a top register on the
-# core clock by the south ports, and a lockup latch after the first register
-# holds its bit while the later bank clock edge arrives.
-set partition_chains {}
+# A register on the core clock that holds its bit in capture by taking its own
+# output on D. The nets it shares are global, because the flow sources this
+# file inside a procedure.
+proc make_scan_register {name} {
+  set flop [make_cell $::scan_flop_master $name]
+  set output [make_net ${name}_q]
+  connect_pin $flop D $output
+  connect_pin $flop Q $output
+  connect_pin $flop CLK $::top_clock
+  connect_pin $flop SCE $::enable_net
+  connect_pin $flop RESET_B $::core_reset
+  return $flop
+}
+
+# A lockup latch open while the given clock is low, with its reset tied off
+proc make_lockup {name clock} {
+  set lockup [make_cell $::scan_lockup_master $name]
+  set tie [make_cell sg13g2_tiehi ${name}_tie]
+  set high [make_net ${name}_high]
+  connect_pin $tie L_HI $high
+  connect_pin $lockup GATE_N $clock
+  connect_pin $lockup RESET_B $high
+  return [list $lockup $tie]
+}
+
+# Every chain starts and ends at a top register on the core clock, fixed by
+# the south ports, so that the scan ports are timed against the top group.
+set heads {}
+set tails {}
 set slot 0
+for {set chain 0} {$chain < 20} {incr chain} {
+  set head [make_scan_register scan_head_$chain]
+  set tail [make_scan_register scan_tail_$chain]
+  fix_cell $head [lindex $slots $slot] 0
+  fix_cell $tail [lindex $slots [expr {$slot + 1}]] 0
+  incr slot 2
+  lappend heads $head
+  lappend tails $tail
+}
+
+# Partition chains 4 to 19. A lockup latch after the head register holds its
+# bit while the later bank clock edge arrives.
+set partition_chains {}
 for {set bank 0} {$bank < 4} {incr bank} {
   set partition [$block findInst u_bank$bank]
   for {set lane 0} {$lane < 4} {incr lane} {
     set chain [expr {4 * $bank + 4 + $lane}]
-    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set head [lindex $heads $chain]
+    set tail [lindex $tails $chain]
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set bank_in [$partition findITerm "scan_in\[$lane\]"]
     set bank_out [$partition findITerm "scan_out\[$lane\]"]
     $bank_in disconnect
 
-    set head [make_cell $::scan_flop_master scan_head_$chain]
-    set lockup [make_cell $::scan_lockup_master scan_lockup_$chain]
-    set tie [make_cell sg13g2_tiehi scan_tie_$chain]
-    set tail [make_cell $::scan_flop_master scan_tail_$chain]
+    lassign [make_lockup scan_lockup_$chain $top_clock] lockup tie
+    set head_width [[$head getMaster] getWidth]
+    fix_cell $lockup [lindex $slots [expr {2 * $chain}]] $head_width
+    fix_cell $tie [lindex $slots [expr {2 * $chain}]] [expr {$head_width + [[$lockup getMaster] getWidth]}]
 
-    set head_q [make_net scan_head_${chain}_q]
+    connect_pin $head SCD $in_net
+    connect_pin $lockup D [pin_net $head Q]
     set lockup_q [make_net scan_lockup_${chain}_q]
-    set tie_high [make_net scan_tie_${chain}_high]
-    set bank_q [make_net scan_bank_${chain}_out]
-    set tail_q [make_net scan_tail_${chain}_q]
-
-    # Let each register hold its bit in capture by taking its own output on D
-    foreach {flop scan_input output} [list $head [$in_term getNet] $head_q $tail $bank_q $tail_q] {
-      connect_pin $flop SCD $scan_input
-      connect_pin $flop D $output
-      connect_pin $flop Q $output
-      connect_pin $flop CLK $top_clock
-      connect_pin $flop SCE $enable_net
-      connect_pin $flop RESET_B $core_reset
-    }
-    connect_pin $tie L_HI $tie_high
-    connect_pin $lockup D $head_q
-    connect_pin $lockup GATE_N $top_clock
-    connect_pin $lockup RESET_B $tie_high
     connect_pin $lockup Q $lockup_q
     $bank_in connect $lockup_q
+    set bank_q [make_net scan_bank_${chain}_out]
     $bank_out connect $bank_q
+    connect_pin $tail SCD $bank_q
 
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_term getNet]
@@ -150,54 +177,47 @@ for {set bank 0} {$bank < 4} {incr bank} {
     if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
       odb::dbNet_destroy $old_net
     }
-    $out_term connect $tail_q
-
-    set head_width [[$head getMaster] getWidth]
-    set lockup_width [[$lockup getMaster] getWidth]
-    fix_cell $head [lindex $slots $slot] 0
-    fix_cell $lockup [lindex $slots $slot] $head_width
-    fix_cell $tie [lindex $slots $slot] [expr {$head_width + $lockup_width}]
-    fix_cell $tail [lindex $slots [expr {$slot + 1}]] 0
-    incr slot 2
+    $out_term connect [pin_net $tail Q]
 
     lappend partition_chains [list \
       [scan_element $head] \
-      [list [$lockup getName] $::scan_lockup_master D Q] \
+      [scan_element $lockup] \
       [list u_bank$bank voxel_bank "scan_in\[$lane\]" "scan_out\[$lane\]"] \
       [scan_element $tail]]
   }
 }
 
-# Top chains 0 to 3, balanced. The ring registers close chain 0 behind a
-# lockup latch on the clock of the core register before it.
+# Top chains 0 to 3, balanced. The ring registers sit where chain 0 turns
+# back, between two lockup latches, each on the clock of the register before it.
 set total [expr {[llength $core_flops] + [llength $ring_flops]}]
 set sizes [balanced_sizes $total $chain_count]
 set core_sizes [lreplace $sizes 0 0 [expr {[lindex $sizes 0] - [llength $ring_flops]}]]
 set band [um_to_dbu 60]
 set top_chains [scan_order $core_flops $core_sizes $origin $band]
 set ring_chain [lindex [scan_order $ring_flops [list [llength $ring_flops]] $origin $band] 0]
-set last_core [lindex $top_chains 0 end]
-set lockup [make_cell $::scan_lockup_master scan_lockup_ring]
-set tie [make_cell sg13g2_tiehi scan_tie_ring]
-set tie_high [make_net scan_tie_ring_high]
-connect_pin $tie L_HI $tie_high
-connect_pin $lockup GATE_N [pin_net $last_core CLK]
-connect_pin $lockup RESET_B $tie_high
-foreach inst [list $lockup $tie] {
-  $inst setLocation {*}[$last_core getLocation]
+
+set walk [lindex $top_chains 0]
+set turn [expr {[llength $walk] / 2}]
+set out_half [lrange $walk 0 [expr {$turn - 1}]]
+set back_half [lrange $walk $turn end]
+lassign [make_lockup scan_lockup_to_ring [pin_net [lindex $out_half end] CLK]] to_ring to_ring_tie
+lassign [make_lockup scan_lockup_to_core [pin_net [lindex $ring_chain end] CLK]] to_core to_core_tie
+foreach {inst near} [list $to_ring [lindex $out_half end] $to_ring_tie [lindex $out_half end] \
+                          $to_core [lindex $ring_chain end] $to_core_tie [lindex $ring_chain end]] {
+  $inst setLocation {*}[$near getLocation]
   $inst setPlacementStatus PLACED
 }
-lset top_chains 0 [concat [lindex $top_chains 0] [list $lockup] $ring_chain]
+lset top_chains 0 [concat $out_half [list $to_ring] $ring_chain [list $to_core] $back_half]
 
 set elements {}
 set lengths {}
 set in_ports {}
 set out_ports {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $top_chains $chain]
+  set members [concat [list [lindex $heads $chain]] [lindex $top_chains $chain] [list [lindex $tails $chain]]]
   scan_connect $members "scan_in\[$chain\]" "scan_out\[$chain\]"
   lappend elements [lmap inst $members {scan_element $inst}]
-  lappend lengths [llength [lsearch -all -inline -not -exact $members $lockup]]
+  lappend lengths [llength [lsearch -all -inline -not -regexp [lmap inst $members {$inst getName}] {^scan_lockup}]]
   lappend in_ports "scan_in\[$chain\]"
   lappend out_ports "scan_out\[$chain\]"
 }
