@@ -519,16 +519,17 @@ Scan
 
 Every flop is replaced by ``sg13g2_sdfrbpq_1`` after the floorplan and before the power grid, with ``SCE`` on ``scan_en``.
 The placement repair then gives ``scan_en`` a buffer tree within the library's fanout limit of 8.
-After a first global placement the flops are stitched by location: they are split into sectors of equal count around the scan ports, and each sector is walked in 60 um bands of distance from the ports, turning at each band, so that a chain starts by its input port.
+After a first global placement the flops are stitched by location.
+They are split into sectors of equal count around the scan ports, each sector is halved by angle, and the chain walks out through one half and back through the other in 60 um bands of distance from the ports, turning at each band.
 A chain never ends on a synchronizer's first stage.
 The final global placement then runs with the chains in place.
 
 The partition has four chains from ``scan_in[k]`` to ``scan_out[k]``.
-At the top, chains 0 to 3 hold the top's own registers.
-The ring registers close chain 0, behind a lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) whose gate is the clock of the core register before it.
-Each partition chain 4k + 4 to 4k + 7 starts at a head register and ends at a tail register on the top group's clock, fixed in the channel's south rows by the scan ports.
-A lockup latch on the same clock follows the head register and drives the bank's ``scan_in``.
-The head and tail registers take their own output on ``D``, so that they hold their bit in capture.
+At the top every chain starts at a head register and ends at a tail register on the top group's clock, fixed in the channel's south rows by the scan ports.
+These registers take their own output on ``D``, so that they hold their bit in capture.
+Chains 0 to 3 hold the top's own registers between them.
+The ring registers sit where chain 0 turns back, between two lockup latches (``sg13g2_dllrq_1``, ``RESET_B`` tied high), each gated by the clock of the register before it.
+Each partition chain 4k + 4 to 4k + 7 is the head register, a lockup latch on the top group's clock, the bank's chain from ``scan_in`` to ``scan_out``, and the tail register.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +539,7 @@ The head and tail registers take their own output on ``D``, so that they hold th
      - Registers a chain
    * - Top
      - 0 to 3
-     - 1058 to 1059, with one lockup latch in chain 0
+     - 1060 to 1061, with two lockup latches in chain 0
    * - ``u_bank0`` to ``u_bank3``
      - 4 to 19
      - 276 to 277 (274 or 275 in the bank, the head and the tail), with one lockup latch each
