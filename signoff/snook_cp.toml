@@ -72,6 +72,13 @@ modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_bank*.rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset into its own synchronizer, which the partition's sign-off checks as a reset scheme"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
