@@ -7,7 +7,7 @@ COUNTED_ENGINES := 2 3 4
 
 # Add mutants to a level's CI checks once its bench passes
 CI_CHECKS_voxel_bank ?= lock,design,bench,mutants
-CI_CHECKS_snook_cp ?= lock,design,bench
+CI_CHECKS_snook_cp ?= lock,design,bench,mutants
 BUILD := $(CURDIR)/build
 
 export THREADS
