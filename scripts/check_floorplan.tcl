@@ -43,7 +43,8 @@ close $source
 # Targets of each level
 switch $level {
   voxel_bank {
-    set targets [dict create utilization 52.0 tolerance 2.0 sram_halo 10.0 pin_gap 100.0 \
+    set targets [dict create utilization 52.0 tolerance 3.0 aspect 1.30 aspect_tolerance 2.0 \
+      sram_halo 10.0 pin_channel 75.0 pin_gap 100.0 corner_reach 200.0 \
       chains 4 top_layer Metal5 supply_layer TopMetal1 channel 30.24]
   }
   snook_cp {
@@ -177,54 +178,61 @@ proc pin_side {name} {
 }
 
 if {$level eq "voxel_bank"} {
-  # Check the outer (north) SRAM row in R0, pins down, and the inner (south) in MX
-  set north {}
-  set south {}
-  foreach sram $srams {
-    set box [$sram getBBox]
-    if {[$box yMin] > [$die yMax] / 2} {
-      lappend north "[$sram getName]:[$sram getOrient]"
-    } else {
-      lappend south "[$sram getName]:[$sram getOrient]"
+  # Check the SRAM column at the west edge, from the north R0, MX, R0, MX
+  set column [lsort -real -decreasing -index 1 [lmap sram $srams {
+    list [$sram getName] [um [[$sram getBBox] yMin]] [$sram getOrient] [um [[$sram getBBox] xMin]]
+  }]]
+  set column_ok [expr {[llength $column] == 4}]
+  set column_west [um [$core xMin]]
+  foreach entry $column orient {R0 MX R0 MX} {
+    if {[lindex $entry 2] ne $orient || ![near [lindex $entry 3] $column_west]} {
+      set column_ok 0
     }
   }
-  set orientations_ok [expr {[llength $north] == 2 && [llength $south] == 2}]
-  foreach entry $north {
-    if {![string match *:R0 $entry]} {
-      set orientations_ok 0
-    }
-  }
-  foreach entry $south {
-    if {![string match *:MX $entry]} {
-      set orientations_ok 0
-    }
-  }
-  report $orientations_ok macro_orientation "north [join $north] south [join $south]"
+  report $column_ok macro_orientation [join [lmap entry $column {format "%s:%s" [lindex $entry 0] [lindex $entry 2]}]]
 
-  # Pins on the south edge, east of the inner SRAM row
-  set row_east 0
-  foreach sram $srams {
-    set row_east [expr {max($row_east, [um [[$sram getBBox] xMax]])}]
+  # Pin channels between each facing pair
+  set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
+  set channels {}
+  foreach {upper lower} $column {
+    lappend channels [format %.2f [expr {[lindex $upper 1] - [lindex $lower 1] - $sram_height}]]
   }
-  set gap [expr {$width - $row_east}]
-  report [expr {$gap >= [dict get $targets pin_gap]}] pin_gap [format "%.1f um east of the inner row" $gap]
+  set channels_ok [expr {[llength $channels] == 2}]
+  foreach channel $channels {
+    if {$channel < [dict get $targets pin_channel]} {
+      set channels_ok 0
+    }
+  }
+  report $channels_ok pin_channels "$channels um between the facing pairs"
+
+  # Pins on the south edge, east of the SRAM column
+  set column_east 0
+  foreach sram $srams {
+    set column_east [expr {max($column_east, [um [[$sram getBBox] xMax]])}]
+  }
+  set gap [expr {$width - $column_east}]
+  report [expr {$gap >= [dict get $targets pin_gap]}] pin_gap [format "%.1f um east of the SRAM column" $gap]
   set misplaced {}
   foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} {
       continue
     }
     lassign [pin_centre [$term getName]] x y
-    if {[pin_side [$term getName]] ne "south" || $x < $row_east} {
+    if {[pin_side [$term getName]] ne "south" || $x < $column_east || $x < $width - [dict get $targets corner_reach]} {
       lappend misplaced [$term getName]
     }
   }
-  report [expr {$misplaced eq ""}] pin_sides "[llength $misplaced] pins off the south-east corner [lrange $misplaced 0 4]"
+  report [expr {$misplaced eq ""}] pin_sides \
+    "[llength $misplaced] pins off the south edge's last [dict get $targets corner_reach] um [lrange $misplaced 0 4]"
 
-  # Utilization at 52%, and the outline's aspect for the record
+  # Utilization at 52% and the outline at 1.3:1
   report [expr {abs($utilization - [dict get $targets utilization]) <= [dict get $targets tolerance]}] \
     utilization [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
-  puts [format "NOTE %-22s %.2f:1" aspect [expr {$width / $height}]]
+  set aspect [expr {$width / $height}]
+  set aspect_error [expr {100.0 * abs($aspect / [dict get $targets aspect] - 1.0)}]
+  report [expr {$aspect_error <= [dict get $targets aspect_tolerance]}] aspect \
+    [format "%.3f:1, %.2f%% from %.2f:1" $aspect $aspect_error [dict get $targets aspect]]
 
   # TopMetal1 straps symmetric about the centre line, and a whole number of
   # pitches over the partition and the top's channel

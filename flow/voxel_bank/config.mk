@@ -19,8 +19,8 @@ export CORNERS              = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
 # Floorplan
-export DIE_AREA  = 0 0 1512.00 933.66
-export CORE_AREA = 2.88 3.78 1509.12 929.88
+export DIE_AREA  = 0 0 1365.12 1050.84
+export CORE_AREA = 2.88 3.78 1362.24 1047.06
 export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_COMMON_DIR)/layers.tcl
 export MIN_ROUTING_LAYER  = Metal2
@@ -29,11 +29,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_COMMON_DIR)/post_macro_place.tcl
 export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/rows.tcl
-export MACRO_GAP          = 20
 export MACRO_ROW_HALO     = 10
 export MACRO_PLACE_HALO   = $(MACRO_ROW_HALO) $(MACRO_ROW_HALO)
 export PIN_LAYER          = Metal4
 export PIN_PITCH          = 0.96
+export PIN_CORNER_MARGIN  = 20
 export PDN_TCL            = $(FLOW_LEVEL_DIR)/power_grid.tcl
 export POST_PDN_TCL       = $(FLOW_COMMON_DIR)/post_power_grid.tcl
 

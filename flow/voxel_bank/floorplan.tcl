@@ -1,9 +1,8 @@
 # Voxel bank pins
 
-# The pins group on the south edge east of the inner SRAM row, at the corner
-# that the four copies turn toward the crossbar. From west to east: scan and
-# configuration, reset and clock, the update channel, the point channel, and
-# the scan outputs.
+# The pins group on the south edge at the east (inner) corner, which the four
+# copies turn toward the crossbar. From west to east: scan and configuration,
+# reset and clock, the update channel, the point channel, and the scan outputs.
 set pin_order {
   scan_in* scan_en scan_mode
   cfg_threshold* cfg_w_exposure* cfg_w_hit*
@@ -33,18 +32,16 @@ foreach term [$block getBTerms] {
   }
 }
 
-# Centre the group in the gap east of the inner SRAM row
+# End the group a margin short of the south-east corner
 set core [$block getCoreArea]
-set macro_width [dbu_to_um [[[lindex [block_macros] 0] getMaster] getWidth]]
-set row_end [expr {[dbu_to_um [$core xMin]] + 2 * $macro_width + $::env(MACRO_GAP)}]
+set column_east [expr {[dbu_to_um [$core xMin]] + [dbu_to_um [[[lindex [block_macros] 0] getMaster] getWidth]]}]
 set die_east [dbu_to_um [[$block getDieArea] xMax]]
 set pitch $::env(PIN_PITCH)
 set span [expr {$pitch * ([llength $ports] - 1)}]
-set gap_centre [expr {($row_end + $::env(MACRO_ROW_HALO) + $die_east) / 2}]
 set site_width [dbu_to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set x [expr {round(($gap_centre - $span / 2) / $site_width) * $site_width}]
-if {$x < $row_end + $::env(MACRO_ROW_HALO)} {
-  flow_fail "[llength $ports] pins do not fit east of the inner SRAM row"
+set x [expr {floor(($die_east - $::env(PIN_CORNER_MARGIN) - $span) / $site_width) * $site_width}]
+if {$x < $column_east + $::env(MACRO_ROW_HALO)} {
+  flow_fail "[llength $ports] pins do not fit east of the SRAM column"
 }
 foreach port $ports {
   place_pin -pin_name $port -layer $::env(PIN_LAYER) -location [list $x 0] \
