@@ -131,3 +131,24 @@ What was not checked
 
 Other Verilator versions and the full mutant draw were not run.
 The gate-level netlists were not examined for the same pattern.
+
+Recoding of the write
+---------------------
+
+The last-record addresses are now held as four 9-bit registers written by index (``last_address[last_write[1:0]]``), which is the same logic with no variable part-select for synthesis to turn into a shift.
+The comment above the write says why.
+With that change, at the commit that introduced it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (``--out build/lead/top_bench2`` and ``build/lead/top_mut2``)
+     - Result
+   * - Design and bench
+     - pass, 14 and 15 items, 9 cycles per detection
+   * - Coverage
+     - pass
+   * - Mutants
+     - runs now pass with no mutant on; 22 of 30 caught (at least 26), control bar passed
+
+The eight survivors are listed in the check's report and get better tests next.
