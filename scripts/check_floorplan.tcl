@@ -102,10 +102,17 @@ foreach inst $cells {
 report [expr {$unplaced == 0}] placed "$unplaced of [llength $cells] cells unplaced"
 report [expr {$outside == 0}] core "$outside cells outside the core"
 
-# Outline from the settings
-lassign [dict get $settings DIE_AREA] x0 y0 x1 y1
+# Outline from the settings, or at the top from the partition's outline: a
+# square of two partitions, the channel and two moats
+if {$level eq "snook_cp"} {
+  set side [expr {2 * [um [[[ord::get_db] findMaster voxel_bank] getWidth]] + [dict get $targets channel] + 2 * [dict get $targets moat]}]
+  set expected [list 0 0 $side $side]
+} else {
+  set expected [dict get $settings DIE_AREA]
+}
+lassign $expected x0 y0 x1 y1
 report [expr {[near $width [expr {$x1 - $x0}]] && [near $height [expr {$y1 - $y0}]]}] outline \
-  [format "%.2f x %.2f um against %s" $width $height [dict get $settings DIE_AREA]]
+  [format "%.2f x %.2f um against %s" $width $height $expected]
 
 # No cell within the SRAM halo
 proc boxes_apart {a b gap} {

@@ -18,9 +18,19 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTIT
 export CORNERS              = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
 
-# Floorplan, with a 30.24 um moat inside the die edge that holds no cells
-export DIE_AREA  = 0 0 3114.72 3114.72
-export CORE_AREA = 30.24 30.24 3084.48 3084.48
+# Floorplan from the partition's outline in its abstract: two partitions across
+# with a 30.24 um channel between them, and a 30.24 um moat inside the die edge
+# that holds no cells. The die is square, and the band between the partition
+# rows takes what the two rows leave of its height.
+MOAT := 30.24
+PARTITION_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(PARTITION_VIEWS)/voxel_bank.lef 2>/dev/null)
+ifeq ($(PARTITION_WIDTH),)
+  $(error no partition outline in $(PARTITION_VIEWS)/voxel_bank.lef)
+endif
+DIE_SIZE  := $(shell awk 'BEGIN {printf "%.2f", 2 * $(PARTITION_WIDTH) + 3 * $(MOAT)}')
+CORE_EDGE := $(shell awk 'BEGIN {printf "%.2f", $(DIE_SIZE) - $(MOAT)}')
+export DIE_AREA  = 0 0 $(DIE_SIZE) $(DIE_SIZE)
+export CORE_AREA = $(MOAT) $(MOAT) $(CORE_EDGE) $(CORE_EDGE)
 export MAKE_TRACKS        = $(FLOW_COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_COMMON_DIR)/layers.tcl
 export MIN_ROUTING_LAYER  = Metal2
