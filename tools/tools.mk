@@ -20,3 +20,8 @@ prove = THREADS=$(THREADS) bash tools/equiv.sh $(1) $(2) $(3) "$(5)" $(6)/stages
 
 # Run sign-off checks: $(call sign_off,CONFIG,OPTIONS)
 sign_off = $(SIGNOFF) run $(1) -j $(THREADS) $(2)
+
+# Clock tree options of the router's own, passed to the layout flow of a level.
+# They replace the flow's tree settings, so they repeat the fanout limit of 8.
+# -max_skew keeps the tree balanced, which the router otherwise trades for slack.
+PNR_FLOW_SETTINGS_voxel_bank = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15"
