@@ -30,7 +30,7 @@ flow_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
   SDC_FILE=$(abspath $(3)) SYNTH_NETLIST_FILES=$(abspath $(2)) \
   OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) PARTITION_VIEWS=$(ABSTRACT_DIR) \
-  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+  $(PNR_FLOW_SETTINGS_$(1)) -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # A change to a stage's scripts removes that stage's database, and the stock
 # flow then reruns from there
@@ -68,7 +68,8 @@ $(call flow_work,$(1))/stage/grid: $(FLOW_DIR)/$(1)/power_grid.tcl $(FLOW_DIR)/c
 	rm -f $(call flow_results,$(1))/2_4_floorplan_pdn.odb
 	touch $$@
 
-$(call flow_work,$(1))/stage/first_place: $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/common/post_first_place.tcl
+$(call flow_work,$(1))/stage/first_place: $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/common/post_first_place.tcl \
+    $(wildcard $(FLOW_DIR)/$(1)/stagger_lines.tcl)
 	@mkdir -p $$(@D)
 	rm -f $(call flow_results,$(1))/3_1_place_gp_skip_io.odb
 	touch $$@
@@ -79,8 +80,19 @@ $(call flow_work,$(1))/stage/place: $(FLOW_DIR)/common/post_global_place.tcl \
 	rm -f $(call flow_results,$(1))/3_3_place_gp.odb
 	touch $$@
 
+$(call flow_work,$(1))/stage/cts: $(FLOW_DIR)/common/post_cts.tcl $(PROJECT_DIR)/tools/tools.mk
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/4_1_cts.odb
+	touch $$@
+
+$(call flow_work,$(1))/stage/global_route: $(FLOW_DIR)/common/post_global_route.tcl \
+    $(wildcard $(FLOW_DIR)/$(1)/pre_global_route.tcl)
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/5_1_grt.odb
+	touch $$@
+
 $(1)_FLOW_INPUTS = $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
-  $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place)
+  $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place cts global_route)
 endef
 
 $(eval $(call flow_stages,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)))
@@ -108,12 +120,49 @@ voxel_bank.place: $(voxel_bank_FLOW_INPUTS)
 	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
 	  $(call flow_results,voxel_bank)/3_place.odb $(call flow_results,voxel_bank)/3_place.sdc
 
-# Partition abstract from the placed layout, one corner a session
-$(ABSTRACT_DIR)/voxel_bank_%.lib: $(call flow_results,voxel_bank)/3_place.odb $(FLOW_DIR)/common/abstract.tcl
+# Partition through the clock tree and its timing repair
+.PHONY: voxel_bank.cts voxel_bank.global_route voxel_bank.route voxel_bank.final
+voxel_bank.cts: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/4_cts.odb
+
+# Partition through global routing and antenna repair
+voxel_bank.global_route: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/5_1_grt.odb
+
+# Partition through detailed routing and fill
+voxel_bank.route: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/5_route.odb
+
+# Partition's final layout, netlist and GDS
+voxel_bank.final: $(voxel_bank_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
+	  $(call flow_results,voxel_bank)/6_final.gds $(call flow_results,voxel_bank)/6_final.v
+
+# Parasitics of the final layout, one file a corner. OpenROAD scales them,
+# from the DEF, because the router cannot.
+VOXEL_BANK_FINAL = $(call flow_results,voxel_bank)/6_final.odb
+$(ABSTRACT_DIR)/voxel_bank_%.spef: $(VOXEL_BANK_FINAL) $(FLOW_DIR)/common/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_CORNER=$* EXTRACT_DEF=$(call flow_results,voxel_bank)/6_final.def EXTRACT_SPEF=$@ \
+	  EXTRACT_LEFS="$(PICTURE_LEFS)" EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
+	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(@:.spef=_spef.log) 2>&1 \
+	  || { tail -20 $(@:.spef=_spef.log); exit 1; }
+	@tail -1 $(@:.spef=_spef.log)
+
+# Partition abstract from the final layout, one corner a session
+$(ABSTRACT_DIR)/voxel_bank_%.lib: $(VOXEL_BANK_FINAL) $(ABSTRACT_DIR)/voxel_bank_%.spef $(FLOW_DIR)/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(flow_check_tools)
 	ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(CORNER_$*)" ABSTRACT_ODB=$< \
-	  ABSTRACT_SDC=$(call flow_results,voxel_bank)/3_place.sdc ABSTRACT_LIB=$@ \
+	  ABSTRACT_SDC=$(VOXEL_BANK_SDC) ABSTRACT_LIB=$@ \
+	  ABSTRACT_SPEF=$(ABSTRACT_DIR)/voxel_bank_$*.spef \
 	  $(if $(filter slow,$*),ABSTRACT_LEF=$(ABSTRACT_DIR)/voxel_bank.lef) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
 	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/abstract.tcl > $(@:.lib=.log) 2>&1 \
@@ -122,21 +171,109 @@ $(ABSTRACT_DIR)/voxel_bank_%.lib: $(call flow_results,voxel_bank)/3_place.odb $(
 
 $(ABSTRACT_DIR)/voxel_bank.lef: $(ABSTRACT_DIR)/voxel_bank_slow.lib
 
-.PHONY: voxel_bank.abstract
-voxel_bank.abstract: voxel_bank.place
-	$(MAKE) --no-print-directory $(ABSTRACT_VIEWS)
+# Netlist and the constraints of each mode, beside the views
+$(ABSTRACT_DIR)/voxel_bank.v: $(call flow_results,voxel_bank)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
 
-# Top through detailed placement, on the partition's abstract
+$(ABSTRACT_DIR)/voxel_bank.%.sdc: $(PROJECT_DIR)/constraints/voxel_bank/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS = $(ABSTRACT_VIEWS) $(ABSTRACT_DIR)/voxel_bank.v \
+  $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/voxel_bank_$(corner).spef) \
+  $(foreach mode,func shift capture,$(ABSTRACT_DIR)/voxel_bank.$(mode).sdc)
+
+.PHONY: voxel_bank.abstract
+voxel_bank.abstract: voxel_bank.final
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
+
+# Top through detailed placement, on the partition's abstract. The top's
+# targets take the abstract as it stands, and the partition's own targets
+# rebuild it.
 .PHONY: snook_cp.floorplan snook_cp.place
-snook_cp.floorplan: voxel_bank.abstract $(snook_cp_FLOW_INPUTS)
+snook_cp.floorplan: $(snook_cp_FLOW_INPUTS)
 	$(flow_check_tools)
 	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
 	  $(call flow_results,snook_cp)/2_floorplan.odb
 
-snook_cp.place: voxel_bank.abstract $(snook_cp_FLOW_INPUTS)
+snook_cp.place: $(snook_cp_FLOW_INPUTS)
 	$(flow_check_tools)
 	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
 	  $(call flow_results,snook_cp)/3_place.odb $(call flow_results,snook_cp)/3_place.sdc
+
+# Top through the clock tree, global routing and detailed routing
+.PHONY: snook_cp.cts snook_cp.global_route snook_cp.route
+snook_cp.cts: $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(call flow_results,snook_cp)/4_cts.odb
+
+snook_cp.global_route: $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(call flow_results,snook_cp)/5_1_grt.odb
+
+snook_cp.route: $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(call flow_results,snook_cp)/5_route.odb
+
+# Top's final layout with fill, its netlist and parasitics, and the GDS with
+# the partition's own GDS merged in
+SNOOK_CP_FINAL = $(call flow_results,snook_cp)/6_final
+.PHONY: snook_cp.final
+snook_cp.final: $(snook_cp_FLOW_INPUTS)
+	$(flow_check_tools)
+	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
+	  $(SNOOK_CP_FINAL).odb $(SNOOK_CP_FINAL).def $(SNOOK_CP_FINAL).v
+	$(MAKE) --no-print-directory $(SNOOK_CP_FINAL).gds
+
+$(SNOOK_CP_FINAL).gds: $(SNOOK_CP_FINAL).def $(call flow_results,voxel_bank)/6_final.gds \
+    $(PROJECT_DIR)/scripts/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_DIR)/scripts/merge_gds.py \
+	  -rd design=snook_cp -rd routed=$< -rd out=$@ \
+	  -rd tech=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/sg13g2.lyt \
+	  -rd lefs="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" \
+	  -rd gds="$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/gds/sg13g2_stdcell.gds \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	    $(call flow_results,voxel_bank)/6_final.gds"
+
+# Top's views: netlist, parasitics at both corners and the constraints of
+# every mode, written against the final layout
+SNOOK_CP_VIEWS_DIR = $(FLOW_BUILD)/snook_cp/views
+.PHONY: snook_cp.views
+snook_cp.views: snook_cp.final
+	@rm -rf $(SNOOK_CP_VIEWS_DIR) && mkdir -p $(SNOOK_CP_VIEWS_DIR)
+	$(flow_check_tools)
+	$(foreach mode,func shift capture,VIEWS_MODE=$(mode) VIEWS_ODB=$(SNOOK_CP_FINAL).odb \
+	  VIEWS_DIR=$(SNOOK_CP_VIEWS_DIR) VIEWS_LIBS="$(CORNER_slow) $(ABSTRACT_DIR)/voxel_bank_slow.lib" \
+	  PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/snook_cp/write_views.tcl > $(SNOOK_CP_VIEWS_DIR)/$(mode).log 2>&1 \
+	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(mode).log; exit 1; };)
+	$(foreach corner,slow fast,EXTRACT_CORNER=$(corner) EXTRACT_ODB=$(SNOOK_CP_FINAL).odb \
+	  EXTRACT_SPEF=$(SNOOK_CP_VIEWS_DIR)/snook_cp_$(corner).spef \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
+	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log 2>&1 \
+	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log; exit 1; };)
+	@ls $(SNOOK_CP_VIEWS_DIR)
+
+# Stagger of the shift clock's groups at both corners, on the latest top
+# layout that has a clock tree
+STAGGER_DB ?= $(firstword $(wildcard $(SNOOK_CP_FINAL).odb $(call flow_results,snook_cp)/5_route.odb \
+  $(call flow_results,snook_cp)/5_1_grt.odb $(call flow_results,snook_cp)/4_cts.odb))
+STAGGER_SPEF ?=
+stagger_check = STAGGER_CORNER=$(1) STAGGER_DB=$(STAGGER_DB) STAGGER_SPEF=$(STAGGER_SPEF) \
+  STAGGER_LIBS="$(CORNER_$(1)) $(ABSTRACT_DIR)/voxel_bank_$(1).lib" \
+  STAGGER_SDC=$(PROJECT_DIR)/constraints/snook_cp/shift.sdc \
+  $(PNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/stagger_spacing.tcl
+
+.PHONY: snook_cp.stagger
+snook_cp.stagger:
+	@test -n "$(STAGGER_DB)" || { echo "no top layout with a clock tree"; exit 1; }
+	$(flow_check_tools)
+	$(call stagger_check,fast)
+	$(call stagger_check,slow)
 
 # Layout pictures
 OPENROAD ?= openroad

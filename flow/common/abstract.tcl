@@ -23,9 +23,18 @@ foreach line $constraints {
   }
 }
 close $sink
-read_sdc $stripped
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Time a routed layout on its extracted wires with the tree propagated, and a
+# placed one on estimates
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $stripped
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  read_sdc $stripped
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Count no source latency into the arcs
 set_clock_latency -source 0 [all_clocks]

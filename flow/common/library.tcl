@@ -209,3 +209,25 @@ proc block_around {inst halo} {
     [expr {min([dbu_to_um [$die xMax]], [dbu_to_um [$box xMax]] + $halo)}] \
     [expr {min([dbu_to_um [$die yMax]], [dbu_to_um [$box yMax]] + $halo)}]]
 }
+
+# Report the clock's latency and skew at every register
+proc report_clock_tree_summary {file} {
+  report_clock_skew -setup -digits 3 > $file
+  report_clock_skew -hold -digits 3 >> $file
+  report_clock_latency -digits 3 >> $file
+  puts [exec cat $file]
+}
+
+# Report setup at the slow corner and hold at the fast one
+proc report_clocked_timing {file} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded >> $file
+  report_design_area
+  puts "Worst paths written to $file"
+}

@@ -58,3 +58,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_COMMON_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, with the timing repair after it in the hook. The tree's own
+# options, with the fanout limit of 8, come from the make include of the
+# team's tools.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Fill, without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
