@@ -20,7 +20,7 @@ The last column says where that test stands; a row whose test has not run yet sa
      - The frame-end token used its own port and bypassed the bank's update FIFO. The last update of frame k, still queued, would be written after the sweep had zeroed its voxel and leak into frame k+1, and next-frame updates already queued would read voxels not yet cleared.
      - High
      - The token travels in band on the update channel and takes a credit and a FIFO entry. The sweep starts when the token reaches the FIFO head, its operations go through the lanes with forwarding, and later updates wait until the last zero is written. The end-of-sweep record follows the bank's last point in band.
-     - Top bench run ``frame_edge`` and bank bench run ``sweep_edge``
+     - Top bench run ``frame_edge`` and bank bench run ``sweep_edge``, both passing
    * - R2
      - In shift, the scan flops' D checks do not depend on scan enable, so the functional paths from the top into a partition several stagger steps later missed hold by up to 7.5 ns, and padding them would break the functional period.
      - High
@@ -40,7 +40,7 @@ The last column says where that test stands; a row whose test has not run yet sa
      - With a threshold of 0 or below, every untouched voxel scored 0 and passed, so a frame emitted all 8,192 voxels, 16 times the output buffer.
      - Medium
      - A voxel is emitted only with at least one hit and a score at or above the threshold.
-     - Top bench run ``thresholds`` and bank bench run ``thresholds``
+     - Top bench run ``thresholds`` and bank bench run ``thresholds``, both passing
    * - R6
      - A sweep of all four lanes at once was the real functional power peak, about 144 mW against 36 mW for the specified stream, so the IR case missed it.
      - Medium
@@ -60,32 +60,32 @@ The last column says where that test stands; a row whose test has not run yet sa
      - Choosing the number of ray engines by cell count can cut throughput: a partition 5% over its estimate makes three engines the nearest fit, at 11 cycles per detection.
      - Medium
      - Kept as the statement of work sets it. The throughput goal follows the chosen number, and the banks' power peak comes from the partition's own one-update-per-cycle workload.
-     - Cell-count record of the first synthesis and the bank bench run ``workload``
+     - The first synthesis's cell-count record (four engines kept) and the bank bench run ``workload``, passing
    * - R10
      - The update three ahead writes a word on the same edge on which this update reads it, and the SRAM states no read-during-write behaviour.
      - Low
      - Port A's memory enable is dropped on that match, and the forwarded value is used.
-     - Bank bench run ``collide`` and top bench run ``collide``
+     - Bank bench run ``collide`` and top bench run ``collide``, both passing
    * - S1
      - The test controller clocks every scan port from the one ``scan_clk``, but the first and last registers of bank 3's chains were clocked four stagger steps later. At the fast corner the entry register takes the next bit 4.4 ns after the controller changed it, and at the slow corner ``scan_out[19]`` leaves 0.5 ns of the period. Sign-off stayed clean because each port was timed against its own staggered group.
      - High
      - The first and last register of every chain is on the top group's clock, and a lockup latch, open while that clock is low, follows the first register of each partition chain. Every scan port is timed against ``scan_clk_top``.
-     - Shift-mode timing at the top and the scan shift simulation (not built yet)
+     - Built into the chain stitching and the shift constraints; shift-mode timing at the top and the scan shift simulation not run yet
    * - S2
      - Per-frame origin and direction vectors had no defined path or switching point, so detections queued in the ingress buffer could be placed with the next frame's orientation.
      - Medium
      - Geometry is committed over the ring and held as pending. Each frame takes the pending geometry when it starts, after the previous frame's updates have left for the banks, and waits for a commit if none is pending. Points are converted with settings only, so they never depend on the next frame's geometry.
-     - Top bench run ``config``
+     - Top bench run ``config``, passing
    * - S3
      - The effect of resetting one clock domain alone was undefined. Banks that read the ring registers directly would score with reset weights after a ring reset, and a core copy would be lost after a core reset with nothing to reload it.
      - Medium
      - The core holds its own settings, loaded only by the commit handshake. A ring reset leaves them unchanged. After a core reset the core asks the ring for its committed set again, and the banks take no update until their clear has ended.
-     - Top bench runs ``reset_core`` and ``reset_ring``
+     - Top bench runs ``reset_core`` and ``reset_ring``, both passing
    * - S4
      - No rule covered detections and walks that leave the voxel grid, so coordinates could wrap into the 13-bit address and land in unrelated voxels.
      - Medium
      - Coordinates keep their full width. A detection whose hit voxel is outside the grid is dropped, and a walk ends when it would leave the grid.
-     - Top bench run ``edges``
+     - Top bench run ``edges``, passing
    * - S5
      - The ``scan_en`` rule asked only for ``scan_clk`` and ``clk`` to be low. Switching while ``ring_clk`` is high gives the ring registers a spurious rising edge as their clock moves from the low scan clock to the high ring clock.
      - Medium
