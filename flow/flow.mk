@@ -226,7 +226,7 @@ SNOOK_CP_FINAL = $(call flow_results,snook_cp)/6_final
 snook_cp.final: $(snook_cp_FLOW_INPUTS)
 	$(flow_check_tools)
 	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(SNOOK_CP_FINAL).odb $(SNOOK_CP_FINAL).def $(SNOOK_CP_FINAL).v
+	  $(SNOOK_CP_FINAL).def $(SNOOK_CP_FINAL).v
 	$(MAKE) --no-print-directory $(SNOOK_CP_FINAL).gds
 
 $(SNOOK_CP_FINAL).gds: $(SNOOK_CP_FINAL).def $(call flow_results,voxel_bank)/6_final.gds \
@@ -265,7 +265,7 @@ STAGGER_DB ?= $(firstword $(wildcard $(SNOOK_CP_FINAL).odb $(call flow_results,s
 STAGGER_SPEF ?=
 stagger_check = STAGGER_CORNER=$(1) STAGGER_DB=$(STAGGER_DB) STAGGER_SPEF=$(STAGGER_SPEF) \
   STAGGER_LIBS="$(CORNER_$(1)) $(ABSTRACT_DIR)/voxel_bank_$(1).lib" \
-  STAGGER_SDC=$(PROJECT_DIR)/constraints/snook_cp/shift.sdc \
+  STAGGER_SDC=$(PROJECT_DIR)/constraints/snook_cp/shift.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
   $(PNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/stagger_spacing.tcl
 
 .PHONY: snook_cp.stagger
@@ -283,9 +283,12 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_tech.lef \
 flow_picture = PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(4) \
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
 
-.PHONY: voxel_bank.picture
+.PHONY: voxel_bank.picture voxel_bank.routed_picture
 voxel_bank.picture: voxel_bank.place
 	$(call flow_picture,$(call flow_results,voxel_bank)/3_5_place_dp.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_placed.png,,1200)
+
+voxel_bank.routed_picture: voxel_bank.final
+	$(call flow_picture,$(call flow_results,voxel_bank)/6_final.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_routed.png,,1200)
 
 .PHONY: snook_cp.picture pictures
 snook_cp.picture: snook_cp.place

@@ -66,7 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
-# Global route
+# Global route. The repairs keep a fifth of each pin's capacitance limit in
+# hand, because sign-off extracts the slow corner with 12% more capacitance
+# than the flow estimates.
+export CAP_MARGIN            = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
