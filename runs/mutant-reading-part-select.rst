@@ -152,3 +152,13 @@ With that change, at the commit that introduced it:
      - runs now pass with no mutant on; 22 of 30 caught (at least 26), control bar passed
 
 The eight survivors are listed in the check's report and get better tests next.
+
+Better tests for the survivors
+------------------------------
+
+The cases and the bench were extended (``walks`` with a distant sensor and a sensor inside the grid, distinct values in every staging register in ``config``, an exposure weight of 200 in ``thresholds``, hits every three cycles on one voxel in ``collide``, and a ``reset_core`` run in capture mode whose reset pulses cut a frame's point output).
+``signoff run signoff/snook_cp.toml --only coverage,mutants`` at commit ea7534e then caught 28 of 30 mutants over all modules and 20 of 20 in control logic, with coverage passing.
+
+Two survivors remain, both clock polarities into the banks.
+The scan clock inverted into the first stagger line reaches only the bank muxes' test inputs, which are selected only in shift, where the RTL has no chains yet, so the scan shift simulation is where it can be seen.
+The core clock inverted into bank 1's mux makes that bank work on the falling edge, and since every partition port is registered the records and frame boundaries stay the same, with some events a cycle earlier; the interface fixes no cycle-exact latency through a bank, and static timing is what sees this fault in silicon.
