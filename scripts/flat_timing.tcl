@@ -1,0 +1,194 @@
+# Flat timing across the partitions
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT_DIR)
+file mkdir $out_dir
+puts "Flat timing of mode $mode at the $corner corner"
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# Run a reading step and stop on any error
+proc must {description command} {
+  if {[catch {uplevel #0 $command} result]} {
+    fail "$description: $result"
+  }
+  puts "Read $description"
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    fail "missing input $path"
+  }
+}
+
+# Check every input before reading
+set partitions $::env(FLAT_PARTITIONS)
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) \
+  $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF)]
+foreach path $inputs {
+  need_file $path
+}
+if {[llength $partitions] == 0} {
+  fail "no partition instances named"
+}
+
+# Read the cells and macros of the corner
+foreach lib $::env(FLAT_LIBS) {
+  must "library [file tail $lib]" [list read_liberty $lib]
+}
+
+# Link the top with the partition's own netlist under every copy
+must "top netlist $::env(FLAT_TOP_NETLIST)" [list read_verilog $::env(FLAT_TOP_NETLIST)]
+must "partition netlist $::env(FLAT_PARTITION_NETLIST)" [list read_verilog $::env(FLAT_PARTITION_NETLIST)]
+must "design snook_cp, linked" {link_design -hier snook_cp}
+foreach instance $partitions {
+  if {[get_cells -quiet $instance] eq ""} {
+    fail "no partition instance $instance in the top netlist"
+  }
+}
+
+# Annotate each level's wires
+proc read_wires {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $::env(FLAT_PARTITIONS) {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  }
+}
+must "parasitics of the top and of [llength $partitions] partition copies" read_wires
+
+# Read the top's constraints with the tree built, so that the port delays
+# count from the mean arrival at the registers
+set ::clock_tree_built 1
+must "constraints $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, because the loads that the constraints set after
+# a first reading are timed wrongly until then
+must "parasitics again after the port loads" read_wires
+
+# Fail on a loaded net without wires. A driver whose net has no load (an
+# unused SRAM output or input port) has no wires to extract, so it passes.
+proc has_load {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  puts $annotation
+  fail "no count of unannotated drivers in the annotation report"
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    fail "unannotated driver $name is not in the design"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [has_load $net]} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+set annotation_file $out_dir/unannotated.txt
+set channel [open $annotation_file w]
+puts $channel [join $unannotated "\n"]
+close $channel
+puts "Drivers without parasitics: [llength $unannotated] on loaded nets, $unloaded with no load"
+if {[llength $unannotated] > 0} {
+  puts "Loaded nets without parasitics are listed in $annotation_file"
+}
+
+# Report slack and the worst paths of each side
+set paths_file $out_dir/paths.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $paths_file
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $paths_file
+set violations_file $out_dir/violations.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 100000 -format end -digits 3 > $violations_file
+report_checks -path_delay min -slack_max 0 -group_path_count 100000 -format end -digits 3 >> $violations_file
+
+proc slack_of {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 4]
+  if {![regexp {(-?[0-9.]+(e-?\d+)?)\s*$} [string trim $text] -> value]} {
+    fail "no worst $side slack in '$text'"
+  }
+  return $value
+}
+
+proc total_of {side} {
+  with_output_to_variable text [list report_tns -$side -digits 4]
+  if {![regexp {(-?[0-9.]+(e-?\d+)?)\s*$} [string trim $text] -> value]} {
+    fail "no total negative $side slack in '$text'"
+  }
+  return $value
+}
+
+set setup_worst [slack_of max]
+set setup_total [total_of max]
+set hold_worst [slack_of min]
+set hold_total [total_of min]
+
+# Name the endpoint of the worst path on each side
+proc worst_end {side} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return "-"
+  }
+  return [get_full_name [get_property $path endpoint]]
+}
+set setup_end [worst_end max]
+set hold_end [worst_end min]
+
+set verdict PASS
+set reasons {}
+if {$setup_worst < 0} {
+  lappend reasons "setup"
+}
+if {$hold_worst < 0} {
+  lappend reasons "hold"
+}
+if {[llength $unannotated] > 0} {
+  lappend reasons "[llength $unannotated] loaded nets unannotated"
+}
+if {[llength $reasons] > 0} {
+  set verdict FAIL
+}
+
+# Write the row of this session for the summary table
+set row [format "%-8s %-5s %9.3f %10.3f %9.3f %10.3f %6d %-4s %s | %s" $mode $corner \
+  $setup_worst $setup_total $hold_worst $hold_total [llength $unannotated] $verdict $setup_end $hold_end]
+set channel [open $out_dir/row.txt w]
+puts $channel $row
+close $channel
+
+puts [format "Setup worst %.3f ns, total %.3f ns, at %s" $setup_worst $setup_total $setup_end]
+puts [format "Hold worst %.3f ns, total %.3f ns, at %s" $hold_worst $hold_total $hold_end]
+puts "Worst paths in $paths_file, every failing endpoint in $violations_file"
+if {$verdict eq "FAIL"} {
+  fail "flat timing of $mode at $corner: [join $reasons {, }]"
+}
+puts "PASS flat timing of $mode at $corner"

@@ -1,0 +1,303 @@
+# Static drop of one level in one window
+
+set level $::env(IR_LEVEL)
+set window $::env(IR_WINDOW)
+set out_dir $::env(IR_OUT_DIR)
+set supply $::env(IR_SUPPLY)
+file mkdir $out_dir
+puts "IR drop of $level in the $window window"
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc must {description command} {
+  if {[catch {uplevel #0 $command} result]} {
+    fail "$description: $result"
+  }
+  puts "Read $description"
+}
+
+# Check every input before reading
+foreach path [concat $::env(IR_LEFS) $::env(IR_LIBS) $::env(IR_DEF) $::env(IR_SDC) \
+                $::env(IR_SPEF) $::env(IR_ACTIVITY)] {
+  if {![file isfile $path]} {
+    fail "missing input $path"
+  }
+}
+
+# Read the layout and the typical corner
+foreach lef $::env(IR_LEFS) {
+  must "LEF [file tail $lef]" [list read_lef $lef]
+}
+foreach lib $::env(IR_LIBS) {
+  must "library [file tail $lib]" [list read_liberty $lib]
+}
+must "layout $::env(IR_DEF)" [list read_def $::env(IR_DEF)]
+set ::clock_tree_built 1
+must "constraints $::env(IR_SDC)" [list read_sdc $::env(IR_SDC)]
+set_propagated_clock [all_clocks]
+must "parasitics $::env(IR_SPEF)" [list read_spef $::env(IR_SPEF)]
+
+# Give every pin of a net the toggle rate and duty that the simulation
+# measured on it. The simulation names nets, not cell pins, so its file is
+# read here rather than by read_saif.
+proc read_toggle_rates {file scope} {
+  set design_nets [dict create]
+  foreach net [get_nets *] {
+    dict set design_nets [string map {\\ ""} [get_full_name $net]] $net
+  }
+  set channel [open $file r]
+  set path {}
+  set duration 0
+  set unit_ns 1e-3
+  set matched 0
+  set missed 0
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(DURATION\s+([0-9.eE+-]+)} $line -> duration]} {
+      continue
+    }
+    if {[regexp {^\(TIMESCALE\s+([0-9.]+)\s*(\w+)} $line -> count unit]} {
+      set unit_ns [expr {$count * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
+      continue
+    }
+    if {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
+      lappend path $name
+      continue
+    }
+    if {[regexp {^\(NET\y} $line]} {
+      lappend path NET
+      continue
+    }
+    if {$line eq ")"} {
+      set path [lrange $path 0 end-1]
+      continue
+    }
+    if {[lindex $path end] ne "NET" || [join [lrange $path 0 end-1] /] ne $scope} {
+      continue
+    }
+    if {![regexp {^\((\S+)\s+\(T0\s+(\d+)\)\s+\(T1\s+(\d+)\).*\(TC\s+(\d+)\)} $line -> name low high toggles]} {
+      continue
+    }
+    set key [string map {\\ ""} $name]
+    if {![dict exists $design_nets $key]} {
+      incr missed
+      continue
+    }
+    incr matched
+    set net [dict get $design_nets $key]
+    set density [expr {$toggles / ($duration * $unit_ns)}]
+    set duty [expr {double($high) / $duration}]
+    set pins [get_pins -quiet -of_objects $net]
+    if {$pins ne ""} {
+      set_power_activity -pins $pins -density $density -duty $duty
+    }
+    set ports [get_ports -quiet -of_objects $net]
+    if {$ports ne ""} {
+      set_power_activity -input_ports $ports -density $density -duty $duty
+    }
+  }
+  close $channel
+  if {$duration <= 0 || $matched == 0} {
+    fail "no nets of scope $scope in $file"
+  }
+  puts [format "Toggle rates of %d nets from %s over %.1f us, %d names not in the design" \
+    $matched [file tail $file] [expr {$duration * $unit_ns / 1000.0}] $missed]
+}
+
+proc read_activity {file scope} {
+  if {[string match *.saif $file]} {
+    read_toggle_rates $file $scope
+  } else {
+    must "activity of $scope in [file tail $file]" [list read_vcd -nets -scope $scope $file]
+  }
+
+  # Hold the activity to the share of pins that the power check asks of a run
+  with_output_to_variable text {report_activity_annotation}
+  set own 0
+  set none 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\w+)\s+(\d+)$} [string trim $line] -> source count]} {
+      if {$source eq "unannotated"} {
+        set none $count
+      } else {
+        incr own $count
+      }
+    }
+  }
+  if {$own + $none == 0} {
+    fail "no pin counts in the activity report"
+  }
+  set share [expr {100.0 * $own / ($own + $none)}]
+  puts [format "Activity on %.1f%% of %d pins" $share [expr {$own + $none}]]
+  if {$share < $::env(IR_LEAST_ACTIVITY_PCT)} {
+    fail [format "activity on only %.1f%% of the pins of $scope" $share]
+  }
+}
+
+proc total_power {} {
+  with_output_to_variable text {report_power -digits 4}
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
+    fail "no total in the power report"
+  }
+  return $watts
+}
+
+# Worst drop of a rail and the drop at each named instance, from the voltage
+# of every instance pin
+proc rail_drop {net vsrc instances} {
+  set csv $::out_dir/[string tolower $net].csv
+  set command [list analyze_power_grid -net $net -voltage_file $csv]
+  if {$vsrc ne ""} {
+    lappend command -vsrc $vsrc
+  } else {
+    lappend command -source_type FULL
+  }
+  if {[catch {uplevel #0 $command} result]} {
+    fail "analysis of $net: $result"
+  }
+  set level [expr {$net eq "VDD" ? $::supply : 0.0}]
+  set worst 0.0
+  set worst_at ""
+  set at_instances [dict create]
+  set channel [open $csv r]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] instance terminal layer x y volts
+    set drop [expr {abs($level - $volts)}]
+    if {$drop > $worst || ($drop == $worst && [string match FILLER* $worst_at])} {
+      set worst $drop
+      set worst_at "$instance ($x, $y)"
+    }
+    if {$instance in $instances} {
+      dict set at_instances $instance $drop
+    }
+  }
+  close $channel
+  foreach instance $instances {
+    if {![dict exists $at_instances $instance]} {
+      fail "no $net voltage at $instance"
+    }
+  }
+  return [list $worst $worst_at $at_instances]
+}
+
+proc feed_points {rail xs} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $rail]
+  if {$net eq "NULL"} {
+    fail "no net $rail"
+  }
+  set bar ""
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$box getDX] > [$box getDY]} {
+        if {$bar eq "" || [$box yMax] > [$bar yMax]} {
+          set bar $box
+        }
+      } elseif {$layer eq "TopMetal2"} {
+        lappend straps $box
+      }
+    }
+  }
+  if {$bar eq ""} {
+    fail "no TopMetal1 bar of $rail"
+  }
+  set y [expr {([$bar yMin] + [$bar yMax]) / 2}]
+  set points {}
+  foreach x $xs {
+    set at [expr {round($x * $dbu)}]
+    set found 0
+    foreach box $straps {
+      if {[$box xMin] <= $at && $at <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      fail [format "no TopMetal2 strap of %s crosses its bar at x %.2f um" $rail $x]
+    }
+    lappend points $x [format %.2f [expr {double($y) / $dbu}]]
+  }
+  puts "Feed points of $rail: $points"
+  return $points
+}
+
+set results [open $out_dir/results.txt w]
+set scopes $::env(IR_SCOPES)
+set copies $::env(IR_COPIES)
+foreach rail {VDD VSS} {
+  set_pdnsim_net_voltage -net $rail -voltage [expr {$rail eq "VDD" ? $supply : 0.0}]
+}
+
+if {$level eq "voxel_bank"} {
+  # Take each copy's own activity, and analyze the grid with the busiest
+  foreach scope $scopes copy $copies {
+    read_activity $::env(IR_ACTIVITY) $scope
+    set power($copy) [total_power]
+    puts [format "Power of %s: %.3f mW" $copy [expr {$power($copy) * 1e3}]]
+    puts $results "power $copy $power($copy)"
+  }
+  set busiest [lindex $copies 0]
+  foreach copy $copies {
+    if {$power($copy) > $power($busiest)} {
+      set busiest $copy
+    }
+  }
+  if {$busiest ne [lindex $copies end]} {
+    read_activity $::env(IR_ACTIVITY) [lindex $scopes [lsearch $copies $busiest]]
+  }
+  puts $results "analyzed $busiest $power($busiest)"
+
+  # Feed the grid over its TopMetal1 pins, as the top does
+  foreach rail {VDD VSS} {
+    lassign [rail_drop $rail "" {}] worst worst_at
+    puts [format "%s drop %.2f mV (%.3f%%) at %s, %s activity" $rail [expr {$worst * 1e3}] \
+      [expr {100.0 * $worst / $supply}] $worst_at $busiest]
+    puts $results "drop $rail $worst"
+  }
+} else {
+  read_activity $::env(IR_ACTIVITY) [lindex $scopes 0]
+  set own [total_power]
+  puts [format "Power of the top's own cells and SRAMs: %.3f mW" [expr {$own * 1e3}]]
+  puts $results "power top $own"
+
+  # Load each partition with its own run's power, which its view lacks
+  set total $own
+  foreach {copy watts} $::env(IR_INSTANCE_POWER) {
+    set_pdnsim_inst_power -inst $copy -power $watts
+    set total [expr {$total + $watts}]
+  }
+  puts [format "Power with the partitions: %.3f mW" [expr {$total * 1e3}]]
+  puts $results "power total $total"
+
+  # Feed each rail only where its TopMetal2 straps at the given x cross its
+  # bar in the north moat. The bar is found in the layout, so that the points
+  # follow the die's height.
+  foreach rail {VDD VSS} {
+    set vsrc $out_dir/[string tolower $rail].vsrc
+    set channel [open $vsrc w]
+    foreach {x y} [feed_points $rail $::env(IR_FEED_X_$rail)] {
+      puts $channel "$x,$y,$::env(IR_FEED_SIZE),[expr {$rail eq "VDD" ? $supply : 0.0}]"
+    }
+    close $channel
+    lassign [rail_drop $rail $vsrc $copies] worst worst_at at_copies
+    puts [format "%s drop %.2f mV (%.3f%%) at %s" $rail [expr {$worst * 1e3}] \
+      [expr {100.0 * $worst / $supply}] $worst_at]
+    puts $results "drop $rail $worst"
+    dict for {copy drop} $at_copies {
+      puts [format "%s drop at %s %.2f mV (%.3f%%)" $rail $copy [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply}]]
+      puts $results "pins $rail $copy $drop"
+    }
+  }
+}
+close $results
+puts "Results in $out_dir/results.txt"

@@ -1,0 +1,155 @@
+# Own sign-off checks
+
+CHECKS_DIR ?= $(BUILD)/checks2
+CHECKS_THREADS ?= 2
+CHECK_PARTITIONS = u_bank0 u_bank1 u_bank2 u_bank3
+CHECK_MODES = func shift capture
+TOP_RESULTS = $(call flow_results,snook_cp)
+BANK_RESULTS = $(call flow_results,voxel_bank)
+FINAL_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/voxel_bank.v
+
+.PHONY: flat-timing ir-windows hold-buffers
+
+# Flat timing: the top's netlist with the partition's linked under every copy
+FLAT_TOP_SPEF_slow ?= $(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef
+FLAT_TOP_SPEF_fast ?= $(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef
+FLAT_PARTITION_SPEF_slow ?= $(ABSTRACT_DIR)/voxel_bank_slow.spef
+FLAT_PARTITION_SPEF_fast ?= $(ABSTRACT_DIR)/voxel_bank_fast.spef
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
+
+# Run one session a mode and corner, so that each corner's clock latencies
+# stay apart, and collect a row of each into the summary
+flat-timing:
+	$(flow_check_tools)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(CORNER_slow)"; top_spef=$(FLAT_TOP_SPEF_slow); bank_spef=$(FLAT_PARTITION_SPEF_slow) ;; \
+	      fast) libs="$(CORNER_fast)"; top_spef=$(FLAT_TOP_SPEF_fast); bank_spef=$(FLAT_PARTITION_SPEF_fast) ;; \
+	    esac; \
+	    out=$(FLAT_DIR)/$${mode}_$$corner; \
+	    mkdir -p $$out; \
+	    echo "flat-timing: $$mode at $$corner"; \
+	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT_DIR=$$out FLAT_LIBS="$$libs" \
+	      FLAT_SDC=$(PROJECT_DIR)/constraints/snook_cp/$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
+	      FLAT_PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$$bank_spef \
+	      FLAT_PARTITIONS="$(CHECK_PARTITIONS)" \
+	      $(PNR) -threads $(CHECKS_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl > $$out/session.log 2>&1; then \
+	      grep -E '^(Setup|Hold|Drivers) ' $$out/session.log; \
+	    else \
+	      failed=$$((failed + 1)); \
+	      grep -E '^(Setup|Hold|Drivers|FAIL) ' $$out/session.log || tail -5 $$out/session.log; \
+	    fi; \
+	    test -f $$out/row.txt || printf "%-8s %-5s %s\n" $$mode $$corner "no result, see $$out/session.log" > $$out/row.txt; \
+	  done; \
+	done; \
+	{ printf "%-8s %-5s %9s %10s %9s %10s %6s %-4s %s\n" mode corner setup_wns setup_tns hold_wns hold_tns unann verdict "worst setup end | worst hold end"; \
+	  for mode in $(CHECK_MODES); do for corner in slow fast; do cat $(FLAT_DIR)/$${mode}_$$corner/row.txt; done; done; } \
+	  > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	echo "flat-timing: $$failed of 6 sessions failed, table in $(FLAT_DIR)/summary.txt"; \
+	test $$failed -eq 0
+
+# IR drop in three windows: the workload's steady stream, the frame-end sweep
+# and scan shift. A run of the bench on the RTL finds the two functional
+# windows, and runs on the final netlists count their toggles. The shift
+# window is the activity that the scan shift simulation writes.
+IR_DIR = $(CHECKS_DIR)/ir_windows
+IR_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+IR_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+IR_PARTITION_DEF ?= $(BANK_RESULTS)/6_final.def
+IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/voxel_bank_typ.spef
+IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/voxel_bank.lef
+IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/voxel_bank_typ.lib
+SHIFT_ACTIVITY ?= $(BUILD)/checks/scan_shift/snook_cp_shift.vcd
+SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
+IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +period_ns=8.70
+
+# Feed points of the chip grid on TopMetal2, x in um, from the specification,
+# section Power grid. Their y is that of each rail's bar in the layout.
+IR_FEED_X_VDD ?= 345.60 933.12 1520.64 2181.60 2769.12
+IR_FEED_X_VSS ?= 308.88 896.40 1557.36 2218.32 2805.84
+
+record_activity = bash $(PROJECT_DIR)/tools/activity.sh
+
+ir-windows:
+	$(flow_check_tools)
+	@for file in $(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(SHIFT_ACTIVITY); do \
+	  test -f $$file || { echo "ir-windows: FAIL missing input $$file"; exit 1; }; \
+	done
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	@echo "ir-windows: finding the windows in the workload run"
+	@cd $(PROJECT_DIR) && $(record_activity) --top snook_cp_tb --top sweep_window_probe --log $(IR_DIR)/workload_rtl.log \
+	  $(foreach file,$(RTL_snook_cp),$(PROJECT_DIR)/$(file)) $(PROJECT_DIR)/tb/sweep_window_probe.sv $(IR_BENCH)
+	@python3 $(PROJECT_DIR)/scripts/ir_windows.py windows $(IR_DIR)/workload_rtl.log $(IR_DIR)/windows.txt
+	@cd $(PROJECT_DIR) && jobs=""; \
+	for window in func sweep; do \
+	  set -- $$(awk -v name=$$window '$$1 == name {print $$2, $$3}' $(IR_DIR)/windows.txt); \
+	  $(record_activity) --top snook_cp_tb --log $(IR_DIR)/$$window.log --saif $(IR_DIR)/$$window.saif \
+	    --scope snook_cp_tb.dut --from-ns $$1 --to-ns $$2 \
+	    $(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(IR_BENCH) & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	test $$failed -eq 0
+	python3 $(PROJECT_DIR)/scripts/ir_windows.py analyze --pnr "$(PNR)" --threads $(CHECKS_THREADS) --out $(IR_DIR) \
+	  --window func:$(IR_DIR)/func.saif:snook_cp_tb/dut:func \
+	  --window sweep:$(IR_DIR)/sweep.saif:snook_cp_tb/dut:func \
+	  --window shift:$(SHIFT_ACTIVITY):$(SHIFT_SCOPE):shift \
+	  --copies "$(CHECK_PARTITIONS)" \
+	  --lefs "$(PICTURE_LEFS)" --libs "$(CORNER_typ)" \
+	  --bank-lef $(IR_PARTITION_LEF) --bank-lib $(IR_PARTITION_LIB) \
+	  --bank-def $(IR_PARTITION_DEF) --bank-spef $(IR_PARTITION_SPEF) \
+	  --top-def $(IR_TOP_DEF) --top-spef $(IR_TOP_SPEF) \
+	  --top-sdc-func $(PROJECT_DIR)/constraints/snook_cp/func.sdc \
+	  --top-sdc-shift $(PROJECT_DIR)/constraints/snook_cp/shift.sdc \
+	  --bank-sdc-func $(PROJECT_DIR)/constraints/voxel_bank/func.sdc \
+	  --bank-sdc-shift $(PROJECT_DIR)/constraints/voxel_bank/shift.sdc \
+	  --feed-vdd "$(IR_FEED_X_VDD)" --feed-vss "$(IR_FEED_X_VSS)"
+
+# Hold buffer share of the standard-cell area of each level. The layout after
+# global placement comes before every repair, since the placement stage
+# already repairs hold.
+HOLD_DIR = $(CHECKS_DIR)/hold_buffers
+HOLD_DB_voxel_bank ?= $(BANK_RESULTS)/6_final.odb
+HOLD_DB_snook_cp ?= $(TOP_RESULTS)/6_final.odb
+HOLD_BEFORE_voxel_bank ?= $(BANK_RESULTS)/3_3_place_gp.odb
+HOLD_BEFORE_snook_cp ?= $(TOP_RESULTS)/3_3_place_gp.odb
+HOLD_PATTERN ?= hold*
+HOLD_DELAY_CELLS ?= sg13g2_dlygate*
+HOLD_LIMIT_PCT ?= 10
+
+hold-buffers:
+	$(flow_check_tools)
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@failed=0; \
+	for level in voxel_bank snook_cp; do \
+	  case $$level in \
+	    voxel_bank) final=$(HOLD_DB_voxel_bank); before=$(HOLD_BEFORE_voxel_bank) ;; \
+	    snook_cp) final=$(HOLD_DB_snook_cp); before=$(HOLD_BEFORE_snook_cp) ;; \
+	  esac; \
+	  echo "hold-buffers: $$level"; \
+	  if ! HOLD_LEVEL=$$level HOLD_DB=$$before HOLD_NAMES_OUT=$(HOLD_DIR)/$$level.before \
+	    $(PNR) -threads $(CHECKS_THREADS) -exit $(PROJECT_DIR)/scripts/hold_buffers.tcl > $(HOLD_DIR)/$$level.before.log 2>&1; then \
+	    grep '^FAIL' $(HOLD_DIR)/$$level.before.log || tail -3 $(HOLD_DIR)/$$level.before.log; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if HOLD_LEVEL=$$level HOLD_DB=$$final HOLD_BEFORE_NAMES=$(HOLD_DIR)/$$level.before \
+	    HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	    HOLD_OUT=$(HOLD_DIR)/$$level.row \
+	    $(PNR) -threads $(CHECKS_THREADS) -exit $(PROJECT_DIR)/scripts/hold_buffers.tcl > $(HOLD_DIR)/$$level.log 2>&1; then \
+	    grep -E '^(  |Hold|PASS)' $(HOLD_DIR)/$$level.log; \
+	  else \
+	    grep -E '^(  |Hold|FAIL)' $(HOLD_DIR)/$$level.log || tail -3 $(HOLD_DIR)/$$level.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	{ printf "%-10s %6s %6s %12s %12s %6s\n" level named other hold_um2 cells_um2 pct; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
+	cat $(HOLD_DIR)/summary.txt; \
+	echo "hold-buffers: $$failed of 2 levels failed, limit $(HOLD_LIMIT_PCT)%"; \
+	test $$failed -eq 0
