@@ -115,7 +115,7 @@ dict for {master count} $by_master {
   puts [format "  %-24s %6d" $master $count]
 }
 if {$resized_count > 0} {
-  puts [format "  %-24s %6d (%.1f um2 of growth) "other new delay cells" $resized_count $resized_area]
+  puts [format "  %-24s %6d (%.1f um2 of growth)" "other new delay cells" $resized_count $resized_area]
 }
 puts [format "Hold cells %d named and %d other delay cells, %.1f um2 of %.1f um2 of standard cells, %.2f%% against %.1f%%" \
   $hold_count $resized_count $hold_area $cell_area $share $::env(HOLD_LIMIT_PCT)]

@@ -23,9 +23,10 @@ FLAT_DIR = $(CHECKS_DIR)/flat_timing
 flat-timing:
 	$(flow_check_tools)
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@failed=0; \
+	@failed=0; sessions=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
+	    sessions=$$((sessions + 1)); \
 	    case $$corner in \
 	      slow) libs="$(CORNER_slow)"; top_spef=$(FLAT_TOP_SPEF_slow); bank_spef=$(FLAT_PARTITION_SPEF_slow) ;; \
 	      fast) libs="$(CORNER_fast)"; top_spef=$(FLAT_TOP_SPEF_fast); bank_spef=$(FLAT_PARTITION_SPEF_fast) ;; \
@@ -51,7 +52,7 @@ flat-timing:
 	  for mode in $(CHECK_MODES); do for corner in slow fast; do cat $(FLAT_DIR)/$${mode}_$$corner/row.txt; done; done; } \
 	  > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; \
-	echo "flat-timing: $$failed of 6 sessions failed, table in $(FLAT_DIR)/summary.txt"; \
+	echo "flat-timing: $$failed of $$sessions sessions failed, table in $(FLAT_DIR)/summary.txt"; \
 	test $$failed -eq 0
 
 # IR drop in three windows: the workload's steady stream, the frame-end sweep
