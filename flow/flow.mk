@@ -86,13 +86,18 @@ $(call flow_work,$(1))/stage/cts: $(FLOW_DIR)/common/post_cts.tcl $(PROJECT_DIR)
 	touch $$@
 
 $(call flow_work,$(1))/stage/global_route: $(FLOW_DIR)/common/post_global_route.tcl \
-    $(wildcard $(FLOW_DIR)/$(1)/pre_global_route.tcl)
+    $(wildcard $(FLOW_DIR)/$(1)/pre_global_route.tcl $(FLOW_DIR)/$(1)/routing_layers.tcl)
 	@mkdir -p $$(@D)
 	rm -f $(call flow_results,$(1))/5_1_grt.odb
 	touch $$@
 
+$(call flow_work,$(1))/stage/route: $(FLOW_DIR)/common/post_detail_route.tcl
+	@mkdir -p $$(@D)
+	rm -f $(call flow_results,$(1))/5_2_route.odb
+	touch $$@
+
 $(1)_FLOW_INPUTS = $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc \
-  $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place cts global_route)
+  $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place cts global_route route)
 endef
 
 $(eval $(call flow_stages,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)))
@@ -229,10 +234,13 @@ snook_cp.final: $(snook_cp_FLOW_INPUTS)
 	  $(SNOOK_CP_FINAL).def $(SNOOK_CP_FINAL).v
 	$(MAKE) --no-print-directory $(SNOOK_CP_FINAL).gds
 
+# Cells of the SRAM's bit kit that its GDS holds empty
+SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(SNOOK_CP_FINAL).gds: $(SNOOK_CP_FINAL).def $(call flow_results,voxel_bank)/6_final.gds \
     $(PROJECT_DIR)/scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_DIR)/scripts/merge_gds.py \
-	  -rd design=snook_cp -rd routed=$< -rd out=$@ \
+	  -rd design=snook_cp -rd routed=$< -rd out=$@ -rd empty='$(SRAM_EMPTY_CELLS)' \
 	  -rd tech=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/sg13g2.lyt \
 	  -rd lefs="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" \
 	  -rd gds="$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/gds/sg13g2_stdcell.gds \
@@ -293,6 +301,20 @@ voxel_bank.routed_picture: voxel_bank.final
 .PHONY: snook_cp.picture pictures
 snook_cp.picture: snook_cp.place
 	$(call flow_picture,$(call flow_results,snook_cp)/3_5_place_dp.def,$(FLOW_BUILD)/snook_cp/snook_cp_placed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
+
+# Routing congestion of the top's global route, to judge before detailed routing
+SNOOK_CP_GRT = $(call flow_results,snook_cp)/5_1_grt
+.PHONY: snook_cp.congestion_picture
+snook_cp.congestion_picture:
+	$(flow_check_tools)
+	printf 'read_db %s\nwrite_def %s\n' $(SNOOK_CP_GRT).odb $(SNOOK_CP_GRT).def > $(FLOW_BUILD)/snook_cp/grt_def.tcl
+	$(PNR) -exit $(FLOW_BUILD)/snook_cp/grt_def.tcl > $(FLOW_BUILD)/snook_cp/grt_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/snook_cp/grt_def.log; exit 1; }
+	PICTURE_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" PICTURE_DEF=$(SNOOK_CP_GRT).def \
+	  PICTURE_FILE=$(FLOW_BUILD)/snook_cp/snook_cp_congestion.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS=$(FLOW_DIR)/snook_cp/routing_layers.tcl FLOW_COMMON_DIR=$(FLOW_DIR)/common \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  CHANNEL_ADJUSTMENT=$(shell awk '$$2 == "CHANNEL_ADJUSTMENT" {print $$4}' $(FLOW_DIR)/snook_cp/config.mk) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/congestion_picture.tcl
 
 pictures: voxel_bank.picture snook_cp.picture
 

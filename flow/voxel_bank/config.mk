@@ -74,5 +74,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
+# Detailed route, with a capacitance repair on the extracted wires after it
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
+export ECO_CAP_MARGIN        = 15
+
 # Fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

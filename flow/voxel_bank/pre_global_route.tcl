@@ -2,9 +2,9 @@
 
 source $::env(FLOW_COMMON_DIR)/library.tcl
 
-# Put a diode by each input pin. The partition's abstract carries no gate
-# area, so the top's router cannot see the gates behind these pins, and a
-# long top wire would otherwise charge them unprotected.
+# Put a diode by each input pin, so that the gates behind it stay protected
+# however long the top's wire to the pin is. Sign-off judges antennas at the
+# top on the partition's abstract alone.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
