@@ -119,13 +119,18 @@ if {$resized_count > 0} {
 }
 puts [format "Hold cells %d named and %d other delay cells, %.1f um2 of %.1f um2 of standard cells, %.2f%% against %.1f%%" \
   $hold_count $resized_count $hold_area $cell_area $share $::env(HOLD_LIMIT_PCT)]
-set channel [open $::env(HOLD_OUT) w]
-puts $channel [format "%-10s %6d %6d %12.1f %12.1f %6.2f" $level $hold_count $resized_count $hold_area $cell_area $share]
-close $channel
+set reasons {}
 if {[llength $old_named] > 0} {
-  fail "[llength $old_named] cells named like $pattern were there before repair, first [lindex $old_named 0]"
+  lappend reasons "[llength $old_named] cells named like $pattern were there before repair, first [lindex $old_named 0]"
 }
 if {$share >= $::env(HOLD_LIMIT_PCT)} {
-  fail [format "hold cells of %s take %.2f%% of the cell area" $level $share]
+  lappend reasons [format "hold cells of %s take %.2f%% of the cell area" $level $share]
+}
+set verdict [expr {[llength $reasons] > 0 ? "FAIL" : "PASS"}]
+set channel [open $::env(HOLD_OUT) w]
+puts $channel [format "%-10s %6d %6d %12.1f %12.1f %6.2f %s" $level $hold_count $resized_count $hold_area $cell_area $share $verdict]
+close $channel
+if {$verdict eq "FAIL"} {
+  fail [join $reasons "; "]
 }
 puts "PASS hold buffers of $level"

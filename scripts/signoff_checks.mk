@@ -150,7 +150,7 @@ hold-buffers:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	{ printf "%-10s %6s %6s %12s %12s %6s\n" level named other hold_um2 cells_um2 pct; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
+	{ printf "%-10s %6s %6s %12s %12s %6s %s\n" level named other hold_um2 cells_um2 pct verdict; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
 	cat $(HOLD_DIR)/summary.txt; \
 	echo "hold-buffers: $$failed of 2 levels failed, limit $(HOLD_LIMIT_PCT)%"; \
 	test $$failed -eq 0
