@@ -43,7 +43,9 @@ if {$before_file ne ""} {
   }
   set channel [open $before_file r]
   while {[gets $channel line] >= 0} {
-    dict set before [lindex $line 0] [lindex $line 1]
+    if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
+      dict set before $name $master
+    }
   }
   close $channel
   if {[dict size $before] == 0} {
