@@ -59,7 +59,7 @@ def run_session(options, environment, log_path):
         status = subprocess.run(command, env={**os.environ, **environment}, stdout=log, stderr=subprocess.STDOUT)
     lines = log_path.read_text().splitlines()
     for line in lines:
-        if re.match(r"(Power|VDD|VSS|Activity|Toggle|Feed|FAIL) ", line):
+        if re.match(r"(Power|VDD|VSS|Activity|Toggle|Feed|FAIL) |SRAMs:", line):
             print(f"  {line}")
     if status.returncode != 0 or any(line.startswith("FAIL") for line in lines):
         fail(f"session failed, see {log_path}")
@@ -77,7 +77,7 @@ def analyze(options):
         windows.append((name, activity, scope, mode))
 
     common = {"IR_SUPPLY": str(options.supply), "IR_LEAST_ACTIVITY_PCT": str(options.least_activity),
-              "IR_COPIES": options.copies}
+              "IR_COPIES": options.copies, "IR_SRAM_CELLS": options.sram_cells}
     bank_design = {"IR_LEVEL": "voxel_bank", "IR_LEFS": options.lefs, "IR_LIBS": options.libs,
                    "IR_DEF": options.bank_def, "IR_SPEF": options.bank_spef}
     top_design = {"IR_LEVEL": "snook_cp", "IR_LEFS": f"{options.lefs} {options.bank_lef}",
@@ -193,6 +193,7 @@ def main():
     run.add_argument("--top-limit", type=float, default=1.1)
     run.add_argument("--bank-limit", type=float, default=0.5)
     run.add_argument("--least-activity", type=float, default=95.0)
+    run.add_argument("--sram-cells", default="RM_IHPSG13_*", help="SRAM masters whose power counts by access rate")
 
     options = parser.parse_args()
     if options.command == "windows":

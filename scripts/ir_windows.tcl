@@ -145,6 +145,95 @@ proc total_power {} {
   return $watts
 }
 
+# Energy of one access at each SRAM clock pin, by the enables that its
+# Liberty names, in joules
+proc access_energies {master} {
+  foreach lib $::env(IR_LIBS) {
+    set channel [open $lib r]
+    set text [read $channel]
+    close $channel
+    if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} {
+      continue
+    }
+    if {![regexp {internal_power\s+unit\s*:\s*"1e-12 \* J/toggle} $text]} {
+      fail "$lib gives internal power in a unit other than 1e-12 J a toggle"
+    }
+    set energies [dict create]
+    foreach port {A B} {
+      set start [string first "pin(${port}_CLK)" $text]
+      if {$start < 0} {
+        fail "no ${port}_CLK in $lib"
+      }
+      set end [string first "pin(" $text [expr {$start + 4}]]
+      set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+      foreach {- condition energy} [regexp -all -inline {when\s*:\s*"([^"]+)";\s*rise_power\("scalar"\)\s*\{\s*values\s*\(([0-9.eE+-]+)\)} $group] {
+        dict set energies $port [string map {" " ""} $condition] [expr {$energy * 1e-12}]
+      }
+    }
+    return $energies
+  }
+  fail "no Liberty of $master among the libraries read"
+}
+
+# The timer takes the enables of an SRAM access as independent, while the
+# design ties each port's memory enable to its read or write enable, which
+# puts SRAM power at about a quarter. Each SRAM's power is therefore its
+# access energy at the measured rate of enabled clock edges, with the
+# switching and leakage that the timer finds.
+proc sram_powers {} {
+  set powers [dict create]
+  foreach inst [get_cells -quiet * -filter "ref_name =~ $::env(IR_SRAM_CELLS)"] {
+    set master [get_property $inst ref_name]
+    if {![info exists ::energies($master)]} {
+      set ::energies($master) [access_energies $master]
+    }
+    set access 0.0
+    foreach port {A B} {
+      foreach signal {CLK MEN WEN REN} {
+        set pin [get_pins -of_objects $inst -filter "lib_pin_name == ${port}_$signal"]
+        lassign [get_property $pin activity] density($signal) duty($signal)
+      }
+      if {$duty(WEN) == 0 && $duty(REN) == 0} {
+        continue
+      }
+      set condition "${port}_MEN&[expr {$duty(WEN) > 0 ? "" : "!"}]${port}_WEN&[expr {$duty(REN) > 0 ? "" : "!"}]${port}_REN"
+      if {![dict exists $::energies($master) $port $condition]} {
+        fail "no access energy of $master for $condition"
+      }
+      set energy [dict get $::energies($master) $port $condition]
+      set access [expr {$access + $energy * $density(CLK) / 2.0 * $duty(MEN)}]
+    }
+    with_output_to_variable text [list report_power -instances $inst -digits 6]
+    set name [get_full_name $inst]
+    if {![regexp -line {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+$} [lindex [split [string trim $text] "\n"] end] -> internal switching leakage total]} {
+      fail "no power of $name"
+    }
+    dict set powers $name [list [expr {$access + $switching + $leakage}] $total]
+  }
+  return $powers
+}
+
+# Total power with the SRAMs' own figures, which also become the grid's
+proc level_power {} {
+  set total [total_power]
+  set srams [sram_powers]
+  dict for {name pair} $srams {
+    lassign $pair own timer
+    set total [expr {$total - $timer + $own}]
+    set_pdnsim_inst_power -inst $name -power $own
+  }
+  if {[dict size $srams] > 0} {
+    set own 0.0
+    set timer 0.0
+    dict for {name pair} $srams {
+      set own [expr {$own + [lindex $pair 0]}]
+      set timer [expr {$timer + [lindex $pair 1]}]
+    }
+    puts [format "SRAMs: %d at %.3f mW by access rate, %.3f mW by the timer" [dict size $srams] [expr {$own * 1e3}] [expr {$timer * 1e3}]]
+  }
+  return $total
+}
+
 # Worst drop of a rail and the drop at each named instance, from the voltage
 # of every instance pin
 proc rail_drop {net vsrc instances} {
@@ -242,7 +331,7 @@ if {$level eq "voxel_bank"} {
   # Take each copy's own activity, and analyze the grid with the busiest
   foreach scope $scopes copy $copies {
     read_activity $::env(IR_ACTIVITY) $scope
-    set power($copy) [total_power]
+    set power($copy) [level_power]
     puts [format "Power of %s: %.3f mW" $copy [expr {$power($copy) * 1e3}]]
     puts $results "power $copy $power($copy)"
   }
@@ -254,6 +343,7 @@ if {$level eq "voxel_bank"} {
   }
   if {$busiest ne [lindex $copies end]} {
     read_activity $::env(IR_ACTIVITY) [lindex $scopes [lsearch $copies $busiest]]
+    level_power
   }
   puts $results "analyzed $busiest $power($busiest)"
 
@@ -266,7 +356,7 @@ if {$level eq "voxel_bank"} {
   }
 } else {
   read_activity $::env(IR_ACTIVITY) [lindex $scopes 0]
-  set own [total_power]
+  set own [level_power]
   puts [format "Power of the top's own cells and SRAMs: %.3f mW" [expr {$own * 1e3}]]
   puts $results "power top $own"
 
