@@ -66,7 +66,7 @@ IR_PARTITION_DEF ?= $(BANK_RESULTS)/6_final.def
 IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/voxel_bank_typ.spef
 IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/voxel_bank.lef
 IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/voxel_bank_typ.lib
-SHIFT_ACTIVITY ?= $(BUILD)/checks/scan_shift/snook_cp_shift.vcd
+SHIFT_ACTIVITY ?= $(BUILD)/checks/shift/snook_cp_shift.vcd
 SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
 IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +period_ns=8.70
 
