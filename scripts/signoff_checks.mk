@@ -68,6 +68,7 @@ IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/voxel_bank.lef
 IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/voxel_bank_typ.lib
 SHIFT_ACTIVITY ?= $(BUILD)/checks/shift/snook_cp_shift.vcd
 SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
+IR_LEAST_ACTIVITY_PCT ?= 95
 IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +period_ns=8.70
 
 # Feed points of the chip grid on TopMetal2, x in um, from the specification,
@@ -111,7 +112,7 @@ ir-windows:
 	  --top-sdc-shift $(PROJECT_DIR)/constraints/snook_cp/shift.sdc \
 	  --bank-sdc-func $(PROJECT_DIR)/constraints/voxel_bank/func.sdc \
 	  --bank-sdc-shift $(PROJECT_DIR)/constraints/voxel_bank/shift.sdc \
-	  --feed-vdd "$(IR_FEED_X_VDD)" --feed-vss "$(IR_FEED_X_VSS)"
+	  --feed-vdd "$(IR_FEED_X_VDD)" --feed-vss "$(IR_FEED_X_VSS)" --least-activity $(IR_LEAST_ACTIVITY_PCT)
 
 # Hold buffer share of the standard-cell area of each level. The layout after
 # global placement comes before every repair, since the placement stage
