@@ -20,6 +20,8 @@ SNOOK_CP_SDC := $(CURDIR)/constraints/snook_cp/flow.sdc
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/signoff_checks.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -41,6 +43,10 @@ help:
 	@echo "make ci                               the checks that CI runs"
 	@echo "make signoff                          every level to GDS, then the sign-off command"
 	@echo "make views                            the hand-off views of both levels"
+	@echo "make own-checks                       the project's own checks on the built layouts"
+	@echo "make shift-sim, reset-xcheck          scan shift simulation, four-state reset check"
+	@echo "make flat-timing, ir-windows          flat timing of both levels, static drop in every window"
+	@echo "make hold-buffers                     hold repair's share of the cell area"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
@@ -169,7 +175,23 @@ signoff:
 	$(call sign_off,signoff/voxel_bank.toml)
 	$(MAKE) --no-print-directory snook_cp.final
 	$(call sign_off,signoff/snook_cp.toml)
-	$(MAKE) --no-print-directory flow-own-checks
+	$(MAKE) --no-print-directory own-checks
+
+# Run the project's own checks on the built layouts, every one even after a failure
+OWN_CHECKS := flow-own-checks reset-xcheck shift-sim flat-timing ir-windows hold-buffers
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "=== $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Build the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 views:
