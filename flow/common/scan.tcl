@@ -83,6 +83,28 @@ proc is_sync_first_stage {inst} {
   return [regexp {(^|\.)stage1($|[$\[\\])} [$inst getName]]
 }
 
+# End a chain only on a register that its reset clears, so that the scan
+# output is known after reset, and never on a synchronizer's first stage
+proc fits_chain_end {inst} {
+  if {[is_sync_first_stage $inst]} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$reset getNet]
+  if {[$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Order flops into chains of the given lengths by location. Flops are split
 # into sectors of those counts around the scan ports. Each sector is halved by
 # angle, and the chain walks out through one half and back through the other
@@ -110,11 +132,11 @@ proc scan_order {flops sizes origin band} {
       [band_walk [lrange $sector 0 [expr {$half - 1}]] $band increasing] \
       [band_walk [lrange $sector $half end] $band decreasing]]
 
-    # Keep a synchronizer's first stage away from the chain's end
+    # Swap a register that cannot end a chain for the nearest one that can
     set last [expr {[llength $walk] - 1}]
-    if {$last > 0 && [is_sync_first_stage [lindex $walk $last]]} {
+    if {$last > 0 && ![fits_chain_end [lindex $walk $last]]} {
       set i [expr {$last - 1}]
-      while {$i > 0 && [is_sync_first_stage [lindex $walk $i]]} {
+      while {$i > 0 && ![fits_chain_end [lindex $walk $i]]} {
         incr i -1
       }
       set swap [lindex $walk $i]
