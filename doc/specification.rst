@@ -378,14 +378,17 @@ Floorplan
 ---------
 
 Both levels are laid out by the flow under ``flow/``, which runs the stock flow from the synthesized netlist with the project's own floorplan, grid, pin, scan and check scripts.
-You build the partition with ``make voxel_bank.place`` and the top, which needs the partition's abstract, with ``make snook_cp.place``.
+You place the partition with ``make voxel_bank.place``, take it to GDS with ``make voxel_bank.final`` and write its views with ``make voxel_bank.abstract``.
+The top, which needs those views, is placed with ``make snook_cp.place``.
 Each stage writes its database and a DEF, and a change to a stage's script reruns the flow from that stage.
 
-The partition's width is set by its SRAMs.
-Two SRAMs of 685.49 um lie side by side in each row with a 20 um gap, and about 118 um is left east of the rows for the pins and the logic behind them, which gives 1512.00 um.
-The width is chosen so that the width plus the 30.24 um channel is a whole number of strap pitches (see `Power grid`_), and the moat and channel are 30.24 um (8 rows, 63 sites) so that every edge lies on the row and site grid.
-The height follows from 52% utilization, counted as standard cells plus SRAMs over the core.
-The placed partition holds 122,000 um² of cells (scan registers, port buffers and repair included) and 602,601 um² of SRAMs, so the core needs 1.39 mm², and with a core width of 1506.24 um that is 245 rows (926.10 um).
+The partition is sized for an outline of 1.3:1 and 52% utilization, counted as standard cells plus SRAMs over the core.
+Two SRAMs side by side need 1371 um of width with their keep-outs, and at that width 52% gives a core only about 930 um high, so the four SRAMs stand in one column at the outer (west) edge instead.
+The placed partition holds 124,400 um² of cells (7,336 cells, with scan registers and port buffers) and 602,601 um² of SRAMs.
+The clock tree and repairs were allowed 15 to 20% more cell area, or about 750,000 um² in all, and 52% of that is a core of 1.44 mm², about 1368 x 1052 um at 1.3:1.
+The width is then set so that the width plus the 30.24 um channel at the top is a whole number of strap pitches (see `Power grid`_): 1365.12 + 30.24 = 19 x 73.44, which is also 2844 sites.
+The height is 278 rows (1050.84 um), which gives 1.299:1 and a core of 1.418 mm², 51.3% full at placement.
+The routed partition holds 131,300 um² of cells, 5.5% more than at placement, and is 51.7% full.
 
 .. list-table::
    :header-rows: 1
@@ -394,27 +397,29 @@ The placed partition holds 122,000 um² of cells (scan registers, port buffers a
      - ``voxel_bank``
      - ``snook_cp``
    * - Die
-     - 1512.00 x 933.66 um
+     - 1365.12 x 1050.84 um
      - 3114.72 x 3114.72 um
    * - Core
      - 2.88 um in from each side, 3.78 um from top and bottom
      - 30.24 um in from every edge (the moat)
    * - Derivation
-     - SRAM rows across, 52% utilization down
+     - 52% at 1.3:1, width on the strap pitch, height on the row grid
      - 2 x 30.24 + 2 x 1512.00 + 30.24 across, the same down
    * - Logic
-     - Band of 483 um between the SRAM rows, and a column of 118 um east of them
+     - Band of 663.87 um east of the SRAM column, and two pin channels of 78.85 um inside it
      - Band of 1186.92 um (314 rows) between the partitions
    * - Utilization at placement
-     - 51.9%
+     - 51.3%
      - Not a target
 
-The plan's 1.3:1 outline cannot hold this netlist at 52%: at 1.3:1 the core would be 1351 um wide, narrower than two SRAMs side by side, and at 1512 um wide a 1.3:1 outline would be 41% full.
-The partition is therefore 1.62:1, and the top's band is 1186.92 um high instead of about 740 um, while the die keeps its planned size of about 3.1 mm.
+The moat and channel at the top are 30.24 um (8 rows, 63 sites), so that every edge lies on the row and site grid.
 
-In the partition the two outer SRAMs sit at the north edge in R0, pins down, and the two inner SRAMs at the south edge in MX, pins up, so that all four face the logic band.
-Both rows start at the core's west edge, which leaves the south-east corner free.
-The pins are placed there on the south edge, on Metal4 at a 0.96 um pitch, in this order from west to east: ``scan_in``, ``scan_en``, ``scan_mode``, ``cfg_*``, ``rst_n``, ``clk``, the update channel, ``frame_sweeping``, the point channel and ``scan_out``.
+In the partition the SRAMs form two facing pairs.
+From the north, lane 0 sits on the core's top row in R0 with its pins down, then comes the pin channel of lanes 0 and 1, then lane 1 in MX with its pins up.
+Lanes 2 and 3 follow the same way, with lane 3 on the core's bottom row, and lanes 1 and 2 stand back to back, 3.25 um apart.
+Each SRAM and the channel below or above it span 79 rows, so both channels are 78.85 um high and hold 15 rows between the keep-outs for the lanes' registers and tie cells.
+The logic band runs along the east (inner) side, and the pins are placed at its south-east corner on the south edge, on Metal4 at a 0.96 um pitch, ending 20 um short of the corner.
+Their order from west to east is ``scan_in``, ``scan_en``, ``scan_mode``, ``cfg_*``, ``rst_n``, ``clk``, the update channel, ``frame_sweeping``, the point channel and ``scan_out``.
 
 The top places the four copies in the corners, flush with the moat, turned so that each pin group lies at the copy's corner nearest the die's centre.
 
@@ -489,7 +494,7 @@ Power grid
 
 The partition's grid is Metal1 rails along the rows and TopMetal1 straps, which are also its supply pins.
 Each net has straps 6 um wide at a pitch of 73.44 um, running from the south edge to the north edge: VDD at 21.60 um from the west edge and every 73.44 um after, VSS halfway between.
-The pattern is symmetric about the partition's vertical centre line, and 1512.00 + 30.24 = 21 x 73.44, so the straps of all four copies, mirrored or not, fall on one lattice in the top's coordinates, with VDD at 51.84 + 73.44 k um.
+The pattern is symmetric about the partition's vertical centre line, and 1365.12 + 30.24 = 19 x 73.44, so the straps of all four copies, mirrored or not, fall on one lattice in the top's coordinates, with VDD at 51.84 + 73.44 k um.
 Over each SRAM, Metal5 straps 4 um wide at a 24 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to the TopMetal1 straps above.
 
 The top repeats the TopMetal1 straps on the same lattice in the band and the channel, with the same SRAM grid, and adds TopMetal2 straps 10 um wide over every TopMetal1 strap, from the south edge of the die to the north edge.
@@ -511,7 +516,7 @@ The chip grid feeds each rail at five points on TopMetal2, where a strap of that
      - 3092.72
 
 The flow checks that every supply pin is on its net and that each net's shapes join up, and fails otherwise.
-An estimate on the placed partition, at the typical corner with 20% activity on every net (25.7 mW) and fed at its TopMetal1 pins, drops 0.13% on VDD and 0.17% on VSS, against 0.5% in `IR budget`_.
+On the routed partition, fed at its TopMetal1 pins, sign-off's static analysis of the functional workload (9.0 mW at the typical corner) gives a worst drop of 0.03%, against 0.5% in `IR budget`_.
 The top's drop from the feed points is not measured yet.
 
 Scan
@@ -545,3 +550,52 @@ Each partition chain 4k + 4 to 4k + 7 is the head register, a lockup latch on th
      - 276 to 277 (274 or 275 in the bank, the head and the tail), with one lockup latch each
 
 The flow writes each level's chain order and a scan definition under ``build/flow/LEVEL/scan/`` for the test hand-off.
+
+Partition clock tree and routing
+--------------------------------
+
+The partition's clock tree is built from ``clk`` with leaf clusters of at most eight sinks, the library's fanout limit, and a skew bound of 0.15 ns.
+After the tree the flow reads the constraints again, so that the port delays count from the registers' mean clock arrival, and repairs setup and then hold at both corners.
+Hold is repaired to a margin of 0.1 ns, because SRAM hold times reach 0.4 ns at the fast corner.
+The top balances its own tree to the partition's insertion latency, which is the mean clock arrival at the partition's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion latency
+   * - Slow (1.08 V, 125 C)
+     - 0.824 ns
+   * - Typical (1.20 V, 25 C)
+     - 0.522 ns
+   * - Fast (1.32 V, -40 C)
+     - 0.355 ns
+
+The timing views carry these latencies in their clock-to-output and check arcs.
+
+The partition routes on Metal2 to Metal5.
+A diode (``sg13g2_antennanp``) sits by each input pin, so that the gates behind it are protected from the top's wires, and antennas are repaired after global and detailed routing.
+The repairs keep 20% of each capacitance limit in hand.
+After detailed routing the flow extracts the wires and buffers every pin that is over 85% of its capacitance limit, because the slow corner has 12% more capacitance than the extraction rules give.
+The rows are then filled with fill cells only, since the kit's decap cells break rule M1.b.
+
+The hand-off views are written into ``build/flow/voxel_bank/abstract`` from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract, with signal pins on Metal4 and supply pins on TopMetal1
+     - ``voxel_bank.lef``
+   * - Timing views
+     - ``voxel_bank_slow.lib``, ``voxel_bank_typ.lib``, ``voxel_bank_fast.lib``
+   * - Parasitics
+     - ``voxel_bank_slow.spef``, ``voxel_bank_typ.spef``, ``voxel_bank_fast.spef``
+   * - Netlist
+     - ``voxel_bank.v``
+   * - Constraints of each mode
+     - ``voxel_bank.func.sdc``, ``voxel_bank.shift.sdc``, ``voxel_bank.capture.sdc``
+
+Each timing view is written in a session that loads only its own corner, from the extracted wires and from the flow's constraints without ``set_driving_cell``, so that it carries its corner's clock-to-output and no port driver.
+The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and 0.88.
