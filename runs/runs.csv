@@ -1,4 +1,10 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-placement-first-pass,1a64761,voxel_bank,detailed placement,0.976,0,not run,not run,not run,,1512 x 933.66 um outline; 52.0% utilization; ideal clocks
-placement-first-pass,1a64761,snook_cp,detailed placement,-0.836,-9.195,not run,not run,not run,,before setup repair at placement
-placement-first-pass,1a64761,snook_cp,detailed placement,0.663,0,not run,not run,not run,,after setup repair at placement; ideal clocks
+placement-first-pass,94e95db,voxel_bank,detailed placement,1.014,0,,,,724838,two SRAM rows; 1512.00 x 933.66 um (1.62:1); 51.9%
+partition-floorplan-1-3,2629e5e,voxel_bank,detailed placement,0.704,0,,,,727009,SRAM column; 1365.12 x 1050.84 um (1.299:1); 51.3%
+partition-clock-tree-unbounded,2629e5e,voxel_bank,clock tree,1.161,0,0.100,,,731044,tree settings not yet committed; no skew bound; register arrivals 577 to 1131 ps; 106 hold buffers
+partition-clock-tree-bounded,4420502,voxel_bank,clock tree,0.889,0,0.100,,,732147,skew bound 0.15 ns; register arrivals 738 to 910 ps; 152 hold buffers
+partition-global-route,4420502,voxel_bank,global route,0.797,0,0.100,0,,734228,tightest gcell edge 80% full; no antenna fault
+partition-detailed-route,4420502,voxel_bank,detailed route,,,,0,0,734299,router violations 0 after 5 passes; antenna faults repaired by the router
+voxel_bank_full,4420502,voxel_bank,sign-off,0.765,0,0.040,0,0,734299,FAIL; capacitance at one SRAM read-data pin 66.5 fF (limit 64) and no recorded figures; rest of the failures were stale pending rows; 855 s
+voxel_bank_full2,8ead3e4,voxel_bank,sign-off,0.736,0,0.040,0,0,733896,FAIL on electrical alone; capacitance at another SRAM read-data pin 64.85 fF (limit 64); 27 checks passed; about 16 min
+voxel_bank_full3,89801d9,voxel_bank,sign-off,0.611,0,0.040,0,0,733903,PASS; one buffer from the capacitance stage after detailed routing; figures recorded; about 13 min
