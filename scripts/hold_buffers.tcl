@@ -63,8 +63,10 @@ proc master_area {master} {
 # repairs into delay cells. With a list from before repair, a cell under the
 # repair's name must be new, and every other delay cell that was not one then
 # counts: its growth if it was there, all of it if a later repair added it.
+# Delay cells that the flow places on purpose (the stagger trims) are left out.
 set pattern $::env(HOLD_PATTERN)
 set delay_pattern $::env(HOLD_DELAY_CELLS)
+set flow_cells $::env(HOLD_FLOW_CELLS)
 set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 set cell_area 0.0
 set hold_area 0.0
@@ -82,6 +84,9 @@ foreach inst [$block getInsts] {
   set area [master_area $master]
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
+  if {[string match $flow_cells $name]} {
+    continue
+  }
   set known [dict exists $before $name]
   if {[string match $pattern $name]} {
     if {$known} {

@@ -114,16 +114,17 @@ ir-windows:
 	  --bank-sdc-shift $(PROJECT_DIR)/constraints/voxel_bank/shift.sdc \
 	  --feed-vdd "$(IR_FEED_X_VDD)" --feed-vss "$(IR_FEED_X_VSS)" --least-activity $(IR_LEAST_ACTIVITY_PCT)
 
-# Hold buffer share of the standard-cell area of each level. The layout after
-# global placement comes before every repair, since the placement stage
-# already repairs hold.
+# Hold buffer share of the standard-cell area of each level. Repair at every
+# stage can add hold cells, from the floorplan on, so the synthesized layout
+# is the one before repair.
 HOLD_DIR = $(CHECKS_DIR)/hold_buffers
 HOLD_DB_voxel_bank ?= $(BANK_RESULTS)/6_final.odb
 HOLD_DB_snook_cp ?= $(TOP_RESULTS)/6_final.odb
-HOLD_BEFORE_voxel_bank ?= $(BANK_RESULTS)/3_3_place_gp.odb
-HOLD_BEFORE_snook_cp ?= $(TOP_RESULTS)/3_3_place_gp.odb
+HOLD_BEFORE_voxel_bank ?= $(BANK_RESULTS)/1_synth.odb
+HOLD_BEFORE_snook_cp ?= $(TOP_RESULTS)/1_synth.odb
 HOLD_PATTERN ?= hold*
 HOLD_DELAY_CELLS ?= sg13g2_dlygate*
+HOLD_FLOW_CELLS ?= stagger_trim_*
 HOLD_LIMIT_PCT ?= 10
 
 hold-buffers:
@@ -142,7 +143,7 @@ hold-buffers:
 	    failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if HOLD_LEVEL=$$level HOLD_DB=$$final HOLD_BEFORE_NAMES=$(HOLD_DIR)/$$level.before \
-	    HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	    HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' HOLD_FLOW_CELLS='$(HOLD_FLOW_CELLS)' HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
 	    HOLD_OUT=$(HOLD_DIR)/$$level.row \
 	    $(PNR) -threads $(CHECKS_THREADS) -exit $(PROJECT_DIR)/scripts/hold_buffers.tcl > $(HOLD_DIR)/$$level.log 2>&1; then \
 	    grep -E '^(  |Hold|PASS)' $(HOLD_DIR)/$$level.log; \
