@@ -2,6 +2,7 @@ First run of the flat timing, IR window and hold buffer checks
 =============================================================
 
 The three checks that the sign-off command does not make were run on the newest final layouts of both levels: the top with its 2820.96 um die and the partition with its abstract.
+The top was routed twice during the work, and the figures below are those of the later layout.
 You add them to the build with ``include scripts/signoff_checks.mk`` after the flow's include, and run ``make flat-timing``, ``make ir-windows`` and ``make hold-buffers``.
 Each writes its table and session logs under ``build/checks2/`` and exits non-zero on a miss or on a missing input.
 Every input is a make variable (``FINAL_TOP_NETLIST``, ``FLAT_TOP_SPEF_slow``, ``IR_TOP_DEF``, ``SHIFT_ACTIVITY``, ``HOLD_DB_snook_cp`` and so on), so you can point a check at other files without editing it.
@@ -25,37 +26,37 @@ The top's netlist is linked with the partition's final netlist under ``u_bank0``
      - Hold TNS (ns)
    * - ``func``
      - slow
-     - +0.731
+     - +0.617
      - 0
-     - +0.177
+     - +0.193
      - 0
    * - ``func``
      - fast
-     - +3.010
+     - +2.945
      - 0
      - +0.040
      - 0
    * - ``shift``
      - slow
-     - -1.823
-     - -121.452
-     - -9.552
-     - -1128.627
+     - -1.206
+     - -37.728
+     - -9.659
+     - -1124.476
    * - ``shift``
      - fast
-     - +1.698
+     - +1.995
      - 0
-     - -4.198
-     - -514.824
+     - -4.205
+     - -509.963
    * - ``capture``
      - slow
-     - +0.731
+     - +0.617
      - 0
-     - +0.177
+     - +0.193
      - 0
    * - ``capture``
      - fast
-     - +3.010
+     - +2.945
      - 0
      - +0.040
      - 0
@@ -63,11 +64,11 @@ The top's netlist is linked with the partition's final netlist under ``u_bank0``
 Every loaded net was annotated.
 The 622 drivers without parasitics are unused SRAM outputs and input bits, whose nets have no load.
 
-All 220 shift hold misses end at the partitions' input registers (``input_valid``, ``input_op``, ``input_address``, ``w_hit``, ``w_exposure``, ``threshold``):
+All 220 shift hold misses end at the partitions' input registers (``threshold``, ``input_address``, ``w_hit``, ``w_exposure``, ``input_op``, ``input_valid``, ``returned_credit``):
 
 .. code-block:: text
 
-   u_bank3/input_valid$_DFF_PP0_/D (sg13g2_sdfrbpq_1)  ...  -9.552 (VIOLATED)
+   Hold worst -9.659 ns, total -1124.476 ns, at u_bank3/returned_credit$_DFF_PP0_/D
 
 The shift constraints cut these paths for hold with ``-to`` on the partition's pins.
 In the flat view those are hierarchical pins, which end no path, so the exception matches nothing.
@@ -80,14 +81,14 @@ Written with ``-through`` on the same pins, it holds in both views:
      - ``-to`` (committed)
      - ``-through``
    * - Flat hold WNS
-     - -9.552 ns
-     - +0.177 ns
+     - -9.659 ns
+     - +0.193 ns
    * - Hold WNS with the partition's view
-     - +0.18 ns
-     - +0.18 ns
+     - +0.19 ns
+     - +0.19 ns
 
-The shift setup misses (209 endpoints, all in ``u_control_ring``) start at ``ring_in`` and ``ring_in_frame``.
-These ports keep their 16 ns budget in shift, and about 4.4 ns of logic follow them inside a 20 ns period, so the budget or the logic must change.
+The shift setup misses (85 endpoints, all in ``u_control_ring``) start at ``ring_in`` and ``ring_in_frame``.
+These ports keep their 16 ns budget in shift, and about 4.2 ns of logic follow them inside a 20 ns period, so the budget or the logic must change.
 This path does not cross a partition, so sign-off will report it too.
 
 IR drop by window
@@ -113,11 +114,13 @@ The check now counts each SRAM at its Liberty access energy times the measured r
    * - One partition
      - 7.36 mW
      - 13.73 mW
-   * - Whole block
+   * - Whole block (first layout)
      - 45.35 mW
      - 71.18 mW
 
-Drops below are percent of 1.2 V, the top's and the partition's at 1.0 times the peak power of their level, and the sum at 1.25 times.
+Drops below are percent of 1.2 V.
+The top's drop as run is at the window's own power, and the other drops are scaled to 1.0 times the peak power of their level, the sum to 1.25 times.
+The shift dump found activity for only 73.5% of the top's pins (see Open items), so its row, and the block's peak of 88.19 mW that it sets, are indicative only.
 
 .. list-table::
    :header-rows: 1
@@ -126,67 +129,74 @@ Drops below are percent of 1.2 V, the top's and the partition's at 1.0 times the
      - Rail
      - Block (mW)
      - Partition (mW)
+     - Top, as run
      - Top
      - Top at partition pins
      - Partition
      - Sum
    * - Steady
      - VDD
-     - 71.18
+     - 71.25
      - 13.73
-     - 1.565
-     - 0.412
+     - 1.257
+     - 1.556
+     - 0.508
      - 0.024
-     - 0.545
+     - 0.665
    * - Steady
      - VSS
-     - 71.18
+     - 71.25
      - 13.73
      - 0.436
-     - 0.436
+     - 0.540
+     - 0.540
      - 0.034
-     - 0.587
+     - 0.717
    * - Sweep
      - VDD
-     - 65.60
+     - 65.78
      - 12.01
-     - 1.656
-     - 0.380
+     - 1.215
+     - 1.629
+     - 0.466
      - 0.027
-     - 0.509
+     - 0.617
    * - Sweep
      - VSS
-     - 65.60
+     - 65.78
      - 12.01
-     - 0.422
-     - 0.400
+     - 0.372
+     - 0.498
+     - 0.495
      - 0.037
-     - 0.547
-   * - Shift (partial activity)
+     - 0.666
+   * - Shift
      - VDD
-     - 9.21
-     - 2.03
-     - 1.521
-     - 0.384
-     - 0.067
-     - 0.564
-   * - Shift (partial activity)
+     - 88.19
+     - 13.02
+     - 1.918
+     - 1.918
+     - 0.496
+     - 0.021
+     - 0.647
+   * - Shift
      - VSS
-     - 9.21
-     - 2.03
-     - 0.449
-     - 0.385
-     - 0.092
-     - 0.596
+     - 88.19
+     - 13.02
+     - 0.546
+     - 0.546
+     - 0.501
+     - 0.023
+     - 0.654
 
-The partition and the sum pass by a wide margin, but the top's VDD misses its 1.1% in every window:
+The partition and the sum pass by a wide margin, but the top's VDD misses its 1.1% in every window, already at the steady window's own power:
 
 .. code-block:: text
 
-   VDD drop 18.78 mV (1.565%) at clkbuf_0__00395_ (1421.7170, 253.7120)
-   VSS drop 5.23 mV (0.436%) at u_bank2 (712.8000, 555.6600)
+   VDD drop 15.08 mV (1.257%) at load_slew4431 (1418.8080, 215.1820)
+   VSS drop 5.24 mV (0.436%) at u_bank2 (712.8000, 555.6600)
 
-Every pin below 1.19 V lies in the channel between ``u_bank2`` and ``u_bank3`` (391 cells besides fill, up to the band), with the clock roots, the scan heads and tails and their hold cells among them.
+On the first layout every pin below 1.19 V lay in the channel between ``u_bank2`` and ``u_bank3`` (391 cells besides fill, up to the band), with the clock roots, the scan heads and tails and their hold cells among them, and the worst pin of the later layout is there too.
 In that channel VSS has a 6 um TopMetal1 strap at x 1410.48 um under a VSS TopMetal2 strap, but VDD has only a 3 um TopMetal1 strip at x 1401.38 um with no VDD TopMetal2 above it, so it is fed from its ends in the band, about 0.9 mm away.
 The channel's VDD needs its own TopMetal2 connection before the top can meet its share.
 
@@ -203,7 +213,8 @@ Hold buffers
 ------------
 
 Hold repair names its cells ``hold*``, and it also resizes buffers of other repairs into delay cells at global routing (76 in the partition).
-The check counts the named cells and every delay cell that was not one after global placement, which comes before all repair, since the placement stage already repairs hold.
+Repair adds hold cells at every stage from the floorplan on (two at the top's floorplan), so the check compares with the synthesized layout.
+It counts the named cells and every delay cell that was not one there, and leaves out the stagger trims, which the flow places on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +229,14 @@ The check counts the named cells and every delay cell that was not one after glo
      - 233
      - 77
      - 3,574
-     - 130,909
+     - 130,916
      - 2.73%
    * - ``snook_cp``
-     - 1,069
-     - 5
-     - 14,604
-     - 475,336
-     - 3.07%
+     - 840
+     - 4
+     - 9,972
+     - 469,264
+     - 2.13%
 
 Both levels are well under the 10% limit.
 
@@ -238,14 +249,13 @@ Each check was run once on a bad input and failed as it should:
   Cut in the middle of a net, the same file stops the reading: ``FAIL parasitics of the top and of 4 partition copies: STA-1670``.
 * IR drop without the shift dump: ``ir-windows: FAIL missing input .../snook_cp_shift.vcd``. With a dump that spans no time: ``FAIL activity on only 0.0% of the pins``.
 * Hold buffers with the final layout given as the one before repair: ``FAIL 233 cells named like hold* were there before repair, first hold3104``.
+  The same test caught the first choice of that layout, the one after global placement, which already held the floorplan's two hold cells.
 
 Open items
 ----------
 
-* The shift dump comes from the top's netlist after global placement, so only 72.0% of the final top's pins found their activity and the check fails on it.
+* The shift dump comes from the top's netlist after global placement, so only 73.5% of the final top's pins found their activity and the check fails on it.
   The shift row above is indicative only (``IR_LEAST_ACTIVITY_PCT=70``).
   The check passes its activity test once the scan shift simulation runs on the final netlists.
-* The top's layout was rerouted during this run, so the layout after global placement that the top's hold check compared with comes from the next run of the same synthesized netlist.
-  The instance names that it compares are those of synthesis and scan, which do not change between runs.
 * The final netlists leave out the antenna diodes, which the parasitics still name, so their pin loads are missing from the flat timing (warning STA-1647).
 * The drop at a partition's pins is read at the partition's supply terminal, one value a copy, and the largest of the four copies is added to the partition's own drop.
