@@ -273,6 +273,7 @@ proc rail_drop {net vsrc instances} {
   return [list $worst $worst_at $at_instances]
 }
 
+# Points where the rail's TopMetal2 straps at the given x cross its bar
 proc feed_points {rail xs} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -369,9 +370,8 @@ if {$level eq "voxel_bank"} {
   puts [format "Power with the partitions: %.3f mW" [expr {$total * 1e3}]]
   puts $results "power total $total"
 
-  # Feed each rail only where its TopMetal2 straps at the given x cross its
-  # bar in the north moat. The bar is found in the layout, so that the points
-  # follow the die's height.
+  # Feed each rail only at its north-edge points. The bar is found in the
+  # layout, so that the points follow the die's height.
   foreach rail {VDD VSS} {
     set vsrc $out_dir/[string tolower $rail].vsrc
     set channel [open $vsrc w]
