@@ -7,22 +7,35 @@ CHECK_MODES = func shift capture
 TOP_RESULTS = $(call flow_results,snook_cp)
 BANK_RESULTS = $(call flow_results,voxel_bank)
 FINAL_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FINAL_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/voxel_bank.v
 
 .PHONY: flat-timing ir-windows hold-buffers
 
 # Flat timing: the top's netlist with the partition's linked under every copy
-FLAT_TOP_SPEF_slow ?= $(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef
-FLAT_TOP_SPEF_fast ?= $(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_TOP_SPEF_slow ?= $(FLAT_DIR)/parasitics/snook_cp_slow.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_DIR)/parasitics/snook_cp_fast.spef
 FLAT_PARTITION_SPEF_slow ?= $(ABSTRACT_DIR)/voxel_bank_slow.spef
 FLAT_PARTITION_SPEF_fast ?= $(ABSTRACT_DIR)/voxel_bank_fast.spef
-FLAT_DIR = $(CHECKS_DIR)/flat_timing
+
+# Extract the top's parasitics of each corner with the flow's own script and
+# rules, from the final layout with the partition's abstract. The abstract is
+# no prerequisite, so that this check never starts the flow's view rules.
+$(FLAT_DIR)/parasitics/snook_cp_%.spef: $(FINAL_TOP_DEF) $(FLOW_DIR)/common/extract.tcl
+	@mkdir -p $(@D)
+	@echo "flat-timing: extracting the top's $* parasitics"
+	@EXTRACT_CORNER=$* EXTRACT_DEF=$(FINAL_TOP_DEF) EXTRACT_SPEF=$@ \
+	  EXTRACT_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
+	  $(OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -20 $(@:.spef=.log); exit 1; }
 
 # Run one session a mode and corner, so that each corner's clock latencies
 # stay apart, and collect a row of each into the summary
-flat-timing:
+flat-timing: $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast)
 	$(flow_check_tools)
-	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@rm -rf $(FLAT_DIR)/*_slow $(FLAT_DIR)/*_fast $(FLAT_DIR)/summary.txt
 	@failed=0; sessions=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
@@ -60,7 +73,7 @@ flat-timing:
 # windows, and runs on the final netlists count their toggles. The shift
 # window is the activity that the scan shift simulation writes.
 IR_DIR = $(CHECKS_DIR)/ir_windows
-IR_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+IR_TOP_DEF ?= $(FINAL_TOP_DEF)
 IR_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 IR_PARTITION_DEF ?= $(BANK_RESULTS)/6_final.def
 IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/voxel_bank_typ.spef
