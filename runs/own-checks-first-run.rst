@@ -7,8 +7,8 @@ You add them to the build with ``include scripts/signoff_checks.mk`` after the f
 Each writes its table and session logs under ``build/checks2/`` and exits non-zero on a miss or on a missing input.
 Every input is a make variable (``FINAL_TOP_NETLIST``, ``FLAT_TOP_SPEF_slow``, ``IR_TOP_DEF``, ``SHIFT_ACTIVITY``, ``HOLD_DB_snook_cp`` and so on), so you can point a check at other files without editing it.
 
-The top's per-corner parasitics, which ``make snook_cp.views`` should write, were not there, because that target hands the extraction script ``EXTRACT_ODB`` while the script reads ``EXTRACT_DEF`` and ``EXTRACT_LEFS``.
-For this run they were extracted from the top's final DEF with the same script and the partition's LEF, and passed in as ``FLAT_TOP_SPEF_slow`` and ``FLAT_TOP_SPEF_fast``.
+The flat timing check extracts the top's parasitics of each corner itself, with the flow's extraction script and the partition's LEF.
+The views that ``make snook_cp.views`` writes hold none yet, because that target hands the script ``EXTRACT_ODB`` while the script reads ``EXTRACT_DEF`` and ``EXTRACT_LEFS``.
 
 Flat timing
 -----------
