@@ -86,7 +86,7 @@ $(call flow_work,$(1))/stage/cts: $(FLOW_DIR)/common/post_cts.tcl $(PROJECT_DIR)
 	touch $$@
 
 $(call flow_work,$(1))/stage/global_route: $(FLOW_DIR)/common/post_global_route.tcl \
-    $(wildcard $(FLOW_DIR)/$(1)/pre_global_route.tcl $(FLOW_DIR)/$(1)/routing_layers.tcl)
+    $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,pre_global_route.tcl routing_layers.tcl))
 	@mkdir -p $$(@D)
 	rm -f $(call flow_results,$(1))/5_1_grt.odb
 	touch $$@
@@ -248,7 +248,8 @@ $(SNOOK_CP_FINAL).gds: $(SNOOK_CP_FINAL).def $(call flow_results,voxel_bank)/6_f
 	    $(call flow_results,voxel_bank)/6_final.gds"
 
 # Top's views: netlist, parasitics at both corners and the constraints of
-# every mode, written against the final layout
+# every mode, written against the final layout. OpenROAD scales the
+# parasitics to each corner, from the DEF, because the router cannot.
 SNOOK_CP_VIEWS_DIR = $(FLOW_BUILD)/snook_cp/views
 .PHONY: snook_cp.views
 snook_cp.views: snook_cp.final
@@ -259,19 +260,19 @@ snook_cp.views: snook_cp.final
 	  PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
 	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/snook_cp/write_views.tcl > $(SNOOK_CP_VIEWS_DIR)/$(mode).log 2>&1 \
 	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(mode).log; exit 1; };)
-	$(foreach corner,slow fast,EXTRACT_CORNER=$(corner) EXTRACT_ODB=$(SNOOK_CP_FINAL).odb \
-	  EXTRACT_SPEF=$(SNOOK_CP_VIEWS_DIR)/snook_cp_$(corner).spef \
+	$(foreach corner,slow fast,EXTRACT_CORNER=$(corner) EXTRACT_DEF=$(SNOOK_CP_FINAL).def \
+	  EXTRACT_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" EXTRACT_SPEF=$(SNOOK_CP_VIEWS_DIR)/snook_cp_$(corner).spef \
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
-	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log 2>&1 \
+	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log 2>&1 \
 	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log; exit 1; };)
 	@ls $(SNOOK_CP_VIEWS_DIR)
 
 # Stagger of the shift clock's groups at both corners, on the latest top
-# layout that has a clock tree
+# layout that has a clock tree, with the final layout's extracted parasitics
 STAGGER_DB ?= $(firstword $(wildcard $(SNOOK_CP_FINAL).odb $(call flow_results,snook_cp)/5_route.odb \
   $(call flow_results,snook_cp)/5_1_grt.odb $(call flow_results,snook_cp)/4_cts.odb))
-STAGGER_SPEF ?=
-stagger_check = STAGGER_CORNER=$(1) STAGGER_DB=$(STAGGER_DB) STAGGER_SPEF=$(STAGGER_SPEF) \
+stagger_spef = $(if $(filter $(SNOOK_CP_FINAL).odb,$(STAGGER_DB)),$(wildcard $(SNOOK_CP_VIEWS_DIR)/snook_cp_$(1).spef))
+stagger_check = STAGGER_CORNER=$(1) STAGGER_DB=$(STAGGER_DB) STAGGER_SPEF=$(call stagger_spef,$(1)) \
   STAGGER_LIBS="$(CORNER_$(1)) $(ABSTRACT_DIR)/voxel_bank_$(1).lib" \
   STAGGER_SDC=$(PROJECT_DIR)/constraints/snook_cp/shift.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
   $(PNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/stagger_spacing.tcl
@@ -313,7 +314,7 @@ snook_cp.congestion_picture:
 	  PICTURE_FILE=$(FLOW_BUILD)/snook_cp/snook_cp_congestion.png PICTURE_WIDTH=900 \
 	  PICTURE_LAYERS=$(FLOW_DIR)/snook_cp/routing_layers.tcl FLOW_COMMON_DIR=$(FLOW_DIR)/common \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  CHANNEL_ADJUSTMENT=$(shell awk '$$2 == "CHANNEL_ADJUSTMENT" {print $$4}' $(FLOW_DIR)/snook_cp/config.mk) \
+	  $(shell awk '$$2 ~ /^CHANNEL_(ADJUSTMENT|LINE_MARGIN)$$/ {print $$2 "=" $$4}' $(FLOW_DIR)/snook_cp/config.mk) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/congestion_picture.tcl
 
 pictures: voxel_bank.picture snook_cp.picture

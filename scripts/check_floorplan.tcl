@@ -49,7 +49,7 @@ switch $level {
   }
   snook_cp {
     set targets [dict create sram_halo 10.0 moat 30.24 channel 30.24 corridor 1000.0 \
-      chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0 end_distance 200.0]
+      chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0 end_distance 350.0]
   }
   default {
     puts "FAIL unknown level $level"

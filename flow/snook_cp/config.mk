@@ -46,6 +46,9 @@ export SRAM_HALO          = 10
 export SRAM_END_MARGIN    = 120
 export PIN_PITCH_SIDE     = 2.52
 export PIN_PITCH_SOUTH    = 0.96
+export CHANNEL_DENSITY    = 10
+export CHANNEL_FIXED_ROWS = 92
+export CHANNEL_MOUTH      = 600 100 50
 export PDN_TCL            = $(FLOW_LEVEL_DIR)/power_grid.tcl
 export POST_PDN_TCL       = $(FLOW_LEVEL_DIR)/post_power_grid.tcl
 
@@ -72,3 +75,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_COMMON_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Trim behind each shift stagger line, from bank 0 to bank 3, as cells in
+# series. The first line's trim also covers the top's tree against the
+# partition's clock path. The steps come out between 1.03 and 1.07 ns at the
+# fast corner, where more would take the five groups over 10 ns at the slow one.
+export STAGGER_TRIM = sg13g2_dlygate4sd1_1,sg13g2_buf_1 sg13g2_buf_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1
+
+# Clock tree, with the timing repair after it in the hook. The tree's skew
+# is bounded, or the tree builder spends it on setup.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Global route, with diodes at the partitions' pins placed first and the
+# channels given more of the routing layers
+export PARTITION_DIODE_CELL  = sg13g2_antennanp
+export CHANNEL_ADJUSTMENT   = 0
+export CHANNEL_LINE_MARGIN  = 7.2
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Fill, without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -57,3 +57,21 @@ set srams [list \
 foreach inst $srams {
   block_around $inst $halo
 }
+
+# Keep logic out of the channels, which carry the south ports' nets and hold
+# the chains' registers and the stagger lines, and thin it out at both mouths
+# of the south channel, where its nets turn into the band beside the
+# partitions' pin groups. Repair buffers may still go into the channels.
+set channel_west [expr {$west + $width}]
+set fixed_top [expr {$south + $::env(CHANNEL_FIXED_ROWS) * $row_height}]
+create_blockage -region [list $channel_west $fixed_top $east_x $band_south] -max_density $::env(CHANNEL_DENSITY)
+create_blockage -region [list $channel_west $band_north $east_x $north] -max_density $::env(CHANNEL_DENSITY)
+lassign $::env(CHANNEL_MOUTH) mouth_width mouth_depth mouth_density
+set channel_middle [expr {($channel_west + $east_x) / 2}]
+set mouth_west [expr {$channel_middle - $mouth_width / 2}]
+set mouth_east [expr {$channel_middle + $mouth_width / 2}]
+create_blockage -region [list $mouth_west $band_south $mouth_east [expr {$band_south + $mouth_depth}]] \
+  -max_density $mouth_density
+create_blockage -region [list $mouth_west [expr {$band_north - $mouth_depth}] $mouth_east $band_north] \
+  -max_density $mouth_density
+puts "Channels held to $::env(CHANNEL_DENSITY)% and their mouths to $mouth_density% over $mouth_width x $mouth_depth um"

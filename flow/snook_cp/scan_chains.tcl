@@ -80,15 +80,20 @@ proc make_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Find slots for the chains' own cells in the channel between the south
-# partitions, from its south end up
+# Find slots for the chains' own cells in every other row of the channel
+# between the south partitions, from its south end up. The rows between are
+# left to the nets that climb the channel from the south ports.
 set west_edge [[[$block findInst u_bank2] getBBox] xMax]
 set east_edge [[[$block findInst u_bank3] getBBox] xMin]
 set slots {}
+set channel_row 0
 foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
   set box [$row getBBox]
   if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge} {
-    lappend slots [list [$box xMin] [$box yMin] [$row getOrient]]
+    if {$channel_row % 2 == 0} {
+      lappend slots [list [$box xMin] [$box yMin] [$row getOrient]]
+    }
+    incr channel_row
   }
 }
 if {[llength $slots] < 40} {
@@ -229,3 +234,7 @@ for {set chain 4} {$chain < 20} {incr chain} {
   lappend out_ports "scan_out\[$chain\]"
 }
 write_scan_handoff [concat $elements $partition_chains] $in_ports $out_ports $::env(WORK_HOME)/scan
+
+# Fix the clock muxes and stagger lines in the channel rows above the chains'
+# registers
+source $::env(FLOW_LEVEL_DIR)/stagger_lines.tcl

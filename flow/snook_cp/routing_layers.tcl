@@ -1,0 +1,29 @@
+# Snook-CP routing layers
+
+source $::env(FLOW_COMMON_DIR)/library.tcl
+source $::env(FLOW_COMMON_DIR)/layers.tcl
+
+# Open the routing layers wider over the whole die and cut them back to the
+# common adjustments over the band. Every net from the south ports climbs the
+# south channel, whose few cells need little of Metal2 for pin access, and
+# over the partitions these layers are blocked anyway. The channel's line
+# stays open across the band too, where its nets fan out, with a margin of a
+# routing cell either side, or the cells on its edges read as overflowing.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_south [dbu_to_um [[[$block findInst u_bank2] getBBox] yMax]]
+set band_north [dbu_to_um [[[$block findInst u_bank0] getBBox] yMin]]
+set channel_west [dbu_to_um [[[$block findInst u_bank2] getBBox] xMax]]
+set channel_east [dbu_to_um [[[$block findInst u_bank3] getBBox] xMin]]
+set margin $::env(CHANNEL_LINE_MARGIN)
+set band_parts [list \
+  [list [dbu_to_um [$core xMin]] $band_south [expr {$channel_west - $margin}] $band_north] \
+  [list [expr {$channel_east + $margin}] $band_south [dbu_to_um [$core xMax]] $band_north]]
+foreach {layer band_adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+  set_global_routing_layer_adjustment $layer $::env(CHANNEL_ADJUSTMENT)
+  foreach part $band_parts {
+    set_global_routing_region_adjustment $part -layer $layer -adjustment $band_adjustment
+  }
+}
+puts "Channels open to [expr {round(100 * (1 - $::env(CHANNEL_ADJUSTMENT)))}]% of the routing layers,\
+  the band either side of them as before"
