@@ -214,7 +214,7 @@ Hold buffers
 ------------
 
 Hold repair names its cells ``hold*``, and it also resizes buffers of other repairs into delay cells at global routing, which makes most of the partition's other delay cells below.
-Repair adds hold cells at every stage from the floorplan on (two at the top's floorplan), so the check compares with the synthesized layout.
+Repair adds hold cells at every stage from the floorplan on (one or two at the top's floorplan), so the check compares with the synthesized layout.
 It counts the named cells and every delay cell that was not one there, and leaves out the stagger trims, which the flow places on purpose.
 
 .. list-table::
