@@ -379,7 +379,7 @@ Floorplan
 
 Both levels are laid out by the flow under ``flow/``, which runs the stock flow from the synthesized netlist with the project's own floorplan, grid, pin, scan and check scripts.
 You place the partition with ``make voxel_bank.place``, take it to GDS with ``make voxel_bank.final`` and write its views with ``make voxel_bank.abstract``.
-The top, which needs those views, is placed with ``make snook_cp.place``.
+The top, which needs those views, is placed with ``make snook_cp.place``, taken to GDS with the partition's GDS merged in by ``make snook_cp.final``, and its views are written by ``make snook_cp.views``.
 Each stage writes its database and a DEF, and a change to a stage's script reruns the flow from that stage.
 
 The partition is sized for an outline of 1.3:1 and 52% utilization, counted as standard cells plus SRAMs over the core.
@@ -398,21 +398,24 @@ The routed partition holds 131,300 um² of cells, 5.5% more than at placement, a
      - ``snook_cp``
    * - Die
      - 1365.12 x 1050.84 um
-     - 3114.72 x 3114.72 um
+     - 2820.96 x 2820.96 um
    * - Core
      - 2.88 um in from each side, 3.78 um from top and bottom
      - 30.24 um in from every edge (the moat)
    * - Derivation
      - 52% at 1.3:1, width on the strap pitch, height on the row grid
-     - 2 x 30.24 + 2 x 1512.00 + 30.24 across, the same down
+     - 2 x 30.24 + 2 x 1365.12 + 30.24 across, square
    * - Logic
      - Band of 663.87 um east of the SRAM column, and two pin channels of 78.85 um inside it
-     - Band of 1186.92 um (314 rows) between the partitions
+     - Band of 657.72 um (174 rows) between the partitions
    * - Utilization at placement
      - 51.3%
-     - Not a target
+     - Not a target (87.4% routed, partitions and SRAMs counted as macros)
 
 The moat and channel at the top are 30.24 um (8 rows, 63 sites), so that every edge lies on the row and site grid.
+The flow reads the partition's outline from its abstract and derives the top's die from it, so the die follows the partition.
+The core holds 730 whole rows (2759.40 um), the partitions take 2 x 1050.84 um of it, and the band is what is left.
+The routed top holds 24,583 standard cells in 464,700 um², 32.6% of the core that the partitions and SRAMs leave free.
 
 In the partition the SRAMs form two facing pairs.
 From the north, lane 0 sits on the core's top row in R0 with its pins down, then comes the pin channel of lanes 0 and 1, then lane 1 in MX with its pins up.
@@ -433,11 +436,11 @@ The top places the four copies in the corners, flush with the moat, turned so th
    * - ``u_bank0``
      - North-west
      - R0
-     - 30.24, 2150.82
+     - 30.24, 1738.80
    * - ``u_bank1``
      - North-east
      - MY
-     - 1572.48, 2150.82
+     - 1425.60, 1738.80
    * - ``u_bank2``
      - South-west
      - MX
@@ -445,22 +448,25 @@ The top places the four copies in the corners, flush with the moat, turned so th
    * - ``u_bank3``
      - South-east
      - R180
-     - 1572.48, 30.24
+     - 1425.60, 30.24
    * - ``u_ingress`` SRAM
      - Band, north edge, west end
      - R0
-     - 150.24, 1920.24
+     - 150.24, 1508.22
    * - ``u_output_merge`` high SRAM
      - Band, north edge, east end
      - R0
-     - 2278.56, 1920.24
+     - 1984.80, 1508.22
    * - ``u_output_merge`` low SRAM
      - Band, south edge, east end
      - MX
-     - 2278.56, 975.24
+     - 1984.80, 1092.42
 
 The band between the partitions carries the data flow from west to east, and the middle 1000 um of it is kept clear of SRAMs for the crossbar.
-The 30.24 um channel between the west and east partitions has rows, which take the repeaters of the south ports' nets and the partition chains' scan registers.
+The 30.24 um channel between the west and east partitions has rows, which take the repeaters of the south ports' nets, the chains' head and tail registers and the shift clock's muxes and stagger lines (see `Scan`_).
+About 75 nets climb the south channel from the south ports, close to what its tracks hold.
+Placement therefore keeps logic out of both channels (10% density above the fixed rows) and holds the band to 50% over 600 x 100 um at each mouth of the south channel, where its nets turn into the band beside the partitions' pin groups.
+Global routing gets every layer's full capacity in the channels and on the channel's line across the band, and the common adjustments elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +505,7 @@ Over each SRAM, Metal5 straps 4 um wide at a 24 um pitch cross the macro's Metal
 
 The top repeats the TopMetal1 straps on the same lattice in the band and the channel, with the same SRAM grid, and adds TopMetal2 straps 10 um wide over every TopMetal1 strap, from the south edge of the die to the north edge.
 TopVia2 arrays join them wherever they cross a TopMetal1 strap of their net, in the band or on a partition.
-In the north moat two bars on TopMetal1, each 12 um wide and 2 um apart, collect the straps: VDD at the die edge (y 3100.72 to 3112.72 um) and VSS below it (y 3086.72 to 3098.72 um).
+In the north moat two bars on TopMetal1, each 12 um wide and 2 um apart, collect the straps: VDD at the die edge (y 2806.96 to 2818.96 um) and VSS below it (y 2792.96 to 2804.96 um).
 The chip grid feeds each rail at five points on TopMetal2, where a strap of that rail crosses its bar.
 
 .. list-table::
@@ -509,11 +515,11 @@ The chip grid feeds each rail at five points on TopMetal2, where a strap of that
      - Feed points on TopMetal2 (x in um)
      - y (um)
    * - VDD
-     - 345.60, 933.12, 1520.64, 2181.60, 2769.12
-     - 3106.72
+     - 272.16, 859.68, 1373.76, 1961.28, 2548.80
+     - 2812.96
    * - VSS
-     - 308.88, 896.40, 1557.36, 2218.32, 2805.84
-     - 3092.72
+     - 308.88, 896.40, 1410.48, 1924.56, 2512.08
+     - 2798.96
 
 The flow checks that every supply pin is on its net and that each net's shapes join up, and fails otherwise.
 On the routed partition, fed at its TopMetal1 pins, sign-off's static analysis of the functional workload (9.0 mW at the typical corner) gives a worst drop of 0.03%, against 0.5% in `IR budget`_.
@@ -530,7 +536,7 @@ A chain never ends on a synchronizer's first stage.
 The final global placement then runs with the chains in place.
 
 The partition has four chains from ``scan_in[k]`` to ``scan_out[k]``.
-At the top every chain starts at a head register and ends at a tail register on the top group's clock, fixed in the channel's south rows by the scan ports.
+At the top every chain starts at a head register and ends at a tail register on the top group's clock, fixed in every other row of the south channel's first 80 rows, within 350 um of the scan ports.
 These registers take their own output on ``D``, so that they hold their bit in capture.
 Chains 0 to 3 hold the top's own registers between them.
 The ring registers sit where chain 0 turns back, between two lockup latches (``sg13g2_dllrq_1``, ``RESET_B`` tied high), each gated by the clock of the register before it.
@@ -599,3 +605,63 @@ The hand-off views are written into ``build/flow/voxel_bank/abstract`` from the 
 
 Each timing view is written in a session that loads only its own corner, from the extracted wires and from the flow's constraints without ``set_driving_cell``, so that it carries its corner's clock-to-output and no port driver.
 The slow and fast parasitics are the nominal extraction with its capacitance scaled by 1.12 and 0.88.
+
+Top clock trees, stagger lines and routing
+------------------------------------------
+
+The six clock muxes and the four stagger lines are fixed by hand in the south channel, in the six rows after the chains' registers (every other row, about 330 um above the south ports).
+Each line holds its four ``sg13g2_dlygate4sd3_1`` cells and a trim behind them, and the lines, their trims and the nets between them are kept from every repair and from the tree.
+The trim makes up what the four cells and the wires leave short of the fast corner's step.
+The first line's trim also covers the difference between the top's tree and the partition's clock path, and the clocks of the north partitions arrive about 0.1 ns later than those of the south ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Trim
+   * - ``u_line_bank0``
+     - ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1``
+   * - ``u_line_bank1``
+     - ``sg13g2_buf_1``
+   * - ``u_line_bank2``
+     - ``sg13g2_dlygate4sd2_1``
+   * - ``u_line_bank3``
+     - ``sg13g2_buf_1``
+
+The trees of ``clk``, ``ring_clk`` and the scan clock are built behind the muxes with leaf clusters of at most eight sinks and a skew bound of 0.15 ns.
+Each partition's clock pin is a sink whose insertion delay comes from the partition's timing view, so the tree reaches it earlier by that much.
+Setup and then hold are repaired at both corners, hold to a margin of 0.1 ns, and the SRAM inputs take delay cells.
+
+``make snook_cp.stagger`` runs ``scripts/stagger_spacing.tcl`` at each corner in a session of its own, on the final layout and its extracted parasitics.
+It takes each group's mean register clock arrival in shift mode, a partition's as the arrival at its clock pin plus the insertion delay that its view gives for that pin's slew.
+It fails if a step is under 1.0 ns at the fast corner, or if the five groups spread over more than 10 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Fast corner
+     - Slow corner
+   * - ``scan_clk_top`` to ``scan_clk_bank0``
+     - 1.112 ns
+     - 2.562 ns
+   * - ``scan_clk_bank0`` to ``scan_clk_bank1``
+     - 1.022 ns
+     - 2.401 ns
+   * - ``scan_clk_bank1`` to ``scan_clk_bank2``
+     - 1.056 ns
+     - 2.439 ns
+   * - ``scan_clk_bank2`` to ``scan_clk_bank3``
+     - 1.013 ns
+     - 2.350 ns
+   * - All five groups
+     - 4.204 ns
+     - 9.752 ns
+
+A trim cell changes a step by about 0.04 ns (``sg13g2_buf_1``) to 0.12 ns (``sg13g2_dlygate4sd2_1``) at the fast corner and 2.3 times that at the slow corner, so the steps cannot all sit at 1.05 ns and stay inside the window.
+If you change the partition, the tree or the channel, run the check again and adjust ``STAGGER_TRIM`` in the top's flow configuration.
+
+Before global routing a diode (``sg13g2_antennanp``) goes beside every top gate that a partition output drives, because the partition's abstract states no antenna values.
+The top routes on Metal2 to TopMetal1, and the rows are filled with fill cells only.
+The GDS merge takes the partition's own GDS, whose copies of the kit's cells and SRAMs replace those from the kit rather than adding to them.
+``make snook_cp.views`` writes the top's netlist, the slow and fast parasitics and the constraints of each mode, with the final tree's reference pins, into ``build/flow/snook_cp/views``.

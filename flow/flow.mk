@@ -299,9 +299,12 @@ voxel_bank.picture: voxel_bank.place
 voxel_bank.routed_picture: voxel_bank.final
 	$(call flow_picture,$(call flow_results,voxel_bank)/6_final.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_routed.png,,1200)
 
-.PHONY: snook_cp.picture pictures
+.PHONY: snook_cp.picture snook_cp.routed_picture pictures
 snook_cp.picture: snook_cp.place
 	$(call flow_picture,$(call flow_results,snook_cp)/3_5_place_dp.def,$(FLOW_BUILD)/snook_cp/snook_cp_placed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
+
+snook_cp.routed_picture: snook_cp.final
+	$(call flow_picture,$(SNOOK_CP_FINAL).def,$(FLOW_BUILD)/snook_cp/snook_cp_routed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
 
 # Routing congestion of the top's global route, to judge before detailed routing
 SNOOK_CP_GRT = $(call flow_results,snook_cp)/5_1_grt
