@@ -384,11 +384,11 @@ Each stage writes its database and a DEF, and a change to a stage's script rerun
 
 The partition is sized for an outline of 1.3:1 and 52% utilization, counted as standard cells plus SRAMs over the core.
 Two SRAMs side by side need 1371 um of width with their keep-outs, and at that width 52% gives a core only about 930 um high, so the four SRAMs stand in one column at the outer (west) edge instead.
-The placed partition holds 124,400 um² of cells (7,336 cells, with scan registers and port buffers) and 602,601 um² of SRAMs.
+The placed partition holds 125,500 um² of cells (7,402 cells, with scan registers and port buffers) and 602,601 um² of SRAMs.
 The clock tree and repairs were allowed 15 to 20% more cell area, or about 750,000 um² in all, and 52% of that is a core of 1.44 mm², about 1368 x 1052 um at 1.3:1.
 The width is then set so that the width plus the 30.24 um channel at the top is a whole number of strap pitches (see `Power grid`_): 1365.12 + 30.24 = 19 x 73.44, which is also 2844 sites.
 The height is 278 rows (1050.84 um), which gives 1.299:1 and a core of 1.418 mm², 51.3% full at placement.
-The routed partition holds 131,300 um² of cells, 5.5% more than at placement, and is 51.7% full.
+The routed partition holds 133,400 um² of cells, 6% more than at placement, and is 51.9% full.
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +571,11 @@ The top balances its own tree to the partition's insertion latency, which is the
    * - Corner
      - Insertion latency
    * - Slow (1.08 V, 125 C)
-     - 0.824 ns
+     - 0.818 ns
    * - Typical (1.20 V, 25 C)
-     - 0.522 ns
+     - 0.521 ns
    * - Fast (1.32 V, -40 C)
-     - 0.355 ns
+     - 0.351 ns
 
 The timing views carry these latencies in their clock-to-output and check arcs.
 

@@ -1,7 +1,7 @@
 Partition sign-off
 ==================
 
-The partition was taken from the new floorplan to GDS by the flow, with its views written from the final layout, and the whole sign-off was run three times on eight threads.
+The partition was taken from the new floorplan to GDS by the flow, with its views written from the final layout, and the whole sign-off was run four times on eight threads.
 Each run took about a quarter of an hour, most of it in the kit's DRC deck with its extra rules.
 
 First run
@@ -39,23 +39,29 @@ Results
      - First run
      - Second run
      - Third run
+     - Fourth run
    * - Commit
      - 4420502
      - 8ead3e4
      - 89801d9
+     - 1fd3ccf
    * - Setup slack, slow corner
      - +0.765 ns
      - +0.736 ns
      - +0.611 ns
+     - +0.659 ns
    * - Hold slack, fast corner
      - +0.040 ns
      - +0.040 ns
      - +0.040 ns
+     - +0.027 ns
    * - Worst capacitance pin, slow corner
      - 66.54 fF
      - 64.85 fF
      - 54.58 fF
+     - 56.15 fF
    * - Global-route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -63,7 +69,9 @@ Results
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
    * - Antenna faults
+     - 0
      - 0
      - 0
      - 0
@@ -71,19 +79,27 @@ Results
      - 131,698 um²
      - 131,295 um²
      - 131,303 um²
+     - 133,384 um²
    * - Utilization
      - 51.8%
      - 51.7%
      - 51.7%
+     - 51.9%
    * - Verdict
      - FAIL
      - FAIL (electrical)
      - PASS
+     - PASS
 
-The third run passed every check, and its figures are recorded for sign-off's record check.
+The third run passed every check.
+The scan stitching was then changed so that a chain ends only on a register that the reset clears, which moves every cell from the first placement on, so the partition was built again from its floorplan and signed off a fourth time.
+That run also passed, and its figures are the ones recorded for sign-off's record check.
+On that layout the stage after detailed routing resized two cells and added no buffer.
+
 Setup at the slow corner is bound by the SRAM read paths, and hold at the fast corner by the 0.1 ns margin that the flow keeps.
-The register clock arrivals lie 85 ps apart, and their mean is 0.824 ns at the slow corner, 0.522 ns at the typical and 0.355 ns at the fast one.
-Hold buffers take 2,400 um² (1.9% of the cell area), against a limit of 10%.
+The register clock arrivals lie 136 ps apart, and their mean is 0.818 ns at the slow corner, 0.521 ns at the typical and 0.351 ns at the fast one.
+Hold buffers take 2,542 um² (1.9% of the cell area), against a limit of 10%.
+Two builds from the same inputs gave the same final layout, so the flow repeats on eight threads.
 
 What was not checked
 --------------------

@@ -8,3 +8,4 @@ partition-detailed-route,4420502,voxel_bank,detailed route,,,,0,0,734299,router 
 voxel_bank_full,4420502,voxel_bank,sign-off,0.765,0,0.040,0,0,734299,FAIL; capacitance at one SRAM read-data pin 66.5 fF (limit 64) and no recorded figures; rest of the failures were stale pending rows; 855 s
 voxel_bank_full2,8ead3e4,voxel_bank,sign-off,0.736,0,0.040,0,0,733896,FAIL on electrical alone; capacitance at another SRAM read-data pin 64.85 fF (limit 64); 27 checks passed; about 16 min
 voxel_bank_full3,89801d9,voxel_bank,sign-off,0.611,0,0.040,0,0,733903,PASS; one buffer from the capacitance stage after detailed routing; figures recorded; about 13 min
+voxel_bank_full4,1fd3ccf,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; rebuilt from the floorplan after the scan stitching change; capacitance stage resized two cells; figures recorded; about 17 min
