@@ -7,7 +7,7 @@ Each run took about a quarter of an hour, most of it in the kit's DRC deck with 
 First run
 ---------
 
-The first run failed on one pin alone, apart from the pending rows of a partition that had not been routed before, which were removed:
+The first run failed on one pin alone, apart from the record, which held no figures yet, and the pending rows of a partition that had not been routed before, which were removed:
 
 .. code-block:: text
 
