@@ -2,6 +2,10 @@
 include = "signoff/snook_cp.limits.toml"
 design = "designs/snook_cp.json"
 
+# The top's layout is flat with four partitions and three SRAMs, and its tools
+# take several times the default time-outs
+patience = 3
+
 [vars]
 flow = "build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base"
 bank = "build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base"
@@ -32,6 +36,16 @@ name = "voxel_bank"
 lef = "$views/voxel_bank.lef"
 gds = "$bank/6_final.gds"
 lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
+report = "build/signoff_runs/voxel_bank_full4/report.json"
+
+# Over 10,000 cells the kit's extra rules run as at a release
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the flow puts a lockup latch between chain segments on different clocks: after every partition chain's head register and around the ring registers"
 
 # In shift the top group's registers still see the functional ports, which
 # keep their functional budgets
@@ -99,8 +113,14 @@ scheme = "qualified"
 from = ["u_control_ring.committed_set"]
 reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
 
+# The chip grid feeds each rail at five points on TopMetal2, where a strap of
+# that rail crosses its bar in the north moat
 [power]
 workload = "test=workload,figure"
+sources.VDD = [["TopMetal2", 272.16, 2812.96], ["TopMetal2", 859.68, 2812.96], ["TopMetal2", 1373.76, 2812.96],
+               ["TopMetal2", 1961.28, 2812.96], ["TopMetal2", 2548.80, 2812.96]]
+sources.VSS = [["TopMetal2", 308.88, 2798.96], ["TopMetal2", 896.40, 2798.96], ["TopMetal2", 1410.48, 2798.96],
+               ["TopMetal2", 1924.56, 2798.96], ["TopMetal2", 2512.08, 2798.96]]
 
 [[mutants.keep]]
 module = "delay_line"
