@@ -9,3 +9,6 @@ voxel_bank_full,4420502,voxel_bank,sign-off,0.765,0,0.040,0,0,734299,FAIL; capac
 voxel_bank_full2,8ead3e4,voxel_bank,sign-off,0.736,0,0.040,0,0,733896,FAIL on electrical alone; capacitance at another SRAM read-data pin 64.85 fF (limit 64); 27 checks passed; about 16 min
 voxel_bank_full3,89801d9,voxel_bank,sign-off,0.611,0,0.040,0,0,733903,PASS; one buffer from the capacitance stage after detailed routing; figures recorded; about 13 min
 voxel_bank_full4,1fd3ccf,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; rebuilt from the floorplan after the scan stitching change; capacitance stage resized two cells; figures recorded; about 17 min
+top-global-route-first,9288793,snook_cp,global route,0.787,0,0.060,4448,,,channel settings not yet committed; south channel over on Metal2 and Metal4 along its length; router violations 0 afterwards
+top-global-route,d44f803,snook_cp,global route,0.894,0,0.102,20,,916647,first route 4; 19 edges one track over after repair with free tracks; cells and the top's three SRAMs
+top-detailed-route,d44f803,snook_cp,detailed route,,,,20,0,916647,router violations 0; antenna faults 0; stagger steps 1.013 to 1.112 ns fast and 9.752 ns window slow
