@@ -73,6 +73,14 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# The scan ports carry nothing in functional operation: the test controller
+# holds scan_in and ignores scan_out, so they have no outside delay there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
