@@ -47,6 +47,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the flow puts a lockup latch between chain segments on different clocks: after every partition chain's head register and around the ring registers"
 
+[[allow]]
+what = "unread_input"
+names = ["det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "det_tdata[15]", "det_tdata[16]", "det_tdata[17]", "det_tdata[18]"]
+reason = "bits 18 to 12 of the detection word are ignored, as the interface description's detection word states"
+
 # In shift the top group's registers still see the functional ports, which
 # keep their functional budgets
 [[timing.port]]
@@ -74,18 +79,18 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # The scan ports carry nothing in functional operation: the test controller
-# holds scan_in and ignores scan_out, so they have no outside delay there.
+# holds scan_in and ignores scan_out, so they get a nominal budget there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement; the partitions' scan inputs, which the RTL ties to the ports and the layout feeds from the chains' head registers through lockup latches, are read only in shift"
 
 [[crossing]]
 scheme = "other"
