@@ -665,3 +665,10 @@ Before global routing a diode (``sg13g2_antennanp``) goes beside every top gate 
 The top routes on Metal2 to TopMetal1, and the rows are filled with fill cells only.
 The GDS merge takes the partition's own GDS, whose copies of the kit's cells and SRAMs replace those from the kit rather than adding to them.
 ``make snook_cp.views`` writes the top's netlist, the slow and fast parasitics and the constraints of each mode, with the final tree's reference pins, into ``build/flow/snook_cp/views``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5fa1c86, after the first whole sign-off runs of both levels called for no further change to it.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded with the change in its commit message and in the run record that led to it.
+The partition's outline that the first full pass gives, 1365.12 x 1050.84 um at 51.9% utilization routed, and the die that follows from it, 2820.96 um square, are the figures to add to the limits.
