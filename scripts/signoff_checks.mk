@@ -84,10 +84,13 @@ SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
 IR_LEAST_ACTIVITY_PCT ?= 95
 IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +period_ns=8.70
 
-# Feed points of the chip grid on TopMetal2, x in um, from the specification,
-# section Power grid. Their y is that of each rail's bar in the layout.
-IR_FEED_X_VDD ?= 345.60 933.12 1520.64 2181.60 2769.12
-IR_FEED_X_VSS ?= 308.88 896.40 1557.36 2218.32 2805.84
+# Feed points of the chip grid on TopMetal2, x in um. Their y is that of each
+# rail's bar in the layout.
+# Take the feed points from the top's sign-off configuration, so that both
+# analyses feed the grid at the same places
+feed_points = $(shell python3 -c "import tomllib; print(' '.join(str(point[1]) for point in tomllib.load(open('signoff/snook_cp.toml', 'rb'))['power']['sources']['$(1)']))")
+IR_FEED_X_VDD ?= $(call feed_points,VDD)
+IR_FEED_X_VSS ?= $(call feed_points,VSS)
 
 record_activity = bash $(PROJECT_DIR)/tools/activity.sh
 
