@@ -12,3 +12,5 @@ voxel_bank_full4,1fd3ccf,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; rebu
 top-global-route-first,9288793,snook_cp,global route,0.787,0,0.060,4448,,,channel settings not yet committed; south channel over on Metal2 and Metal4 along its length; router violations 0 afterwards
 top-global-route,d44f803,snook_cp,global route,0.894,0,0.102,20,,916647,first route 4; 19 edges one track over after repair with free tracks; cells and the top's three SRAMs
 top-detailed-route,d44f803,snook_cp,detailed route,,,,20,0,916647,router violations 0; antenna faults 0; stagger steps 1.013 to 1.112 ns fast and 9.752 ns window slow
+snook_cp_full,d44f803,snook_cp,sign-off,0.760,0,0.077,20,0,916647,FAIL; besides stale pending rows: IR (VDD 1.136% against 1.1%); the partition's GDS not judged (levels; LVS inside); four items since listed (structure; equiv; rtl; sdc); 60 min
+snook_cp_recheck,415351b,snook_cp,sign-off,,,,,,,structure; equiv; rtl and sdc pass on the same layout with the listed detection bits; held partition scan inputs and scan_out budgets; 5.5 min
