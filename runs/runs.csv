@@ -14,3 +14,5 @@ top-global-route,d44f803,snook_cp,global route,0.894,0,0.102,20,,916647,first ro
 top-detailed-route,d44f803,snook_cp,detailed route,,,,20,0,916647,router violations 0; antenna faults 0; stagger steps 1.013 to 1.112 ns fast and 9.752 ns window slow
 snook_cp_full,d44f803,snook_cp,sign-off,0.760,0,0.077,20,0,916647,FAIL; besides stale pending rows: IR (VDD 1.136% against 1.1%); the partition's GDS not judged (levels; LVS inside); four items since listed (structure; equiv; rtl; sdc); 60 min
 snook_cp_recheck,415351b,snook_cp,sign-off,,,,,,,structure; equiv; rtl and sdc pass on the same layout with the listed detection bits; held partition scan inputs and scan_out budgets; 5.5 min
+snook_cp_partition,7227597,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; the partition's whole run on the GDS that the top merges; about 15 min
+snook_cp_levels,7227597,snook_cp,sign-off,,,,,,,levels and LVS pass with the partition's run on its current GDS; 11 min

@@ -76,7 +76,17 @@ The worst point is a clock buffer by the stagger lines in the south channel, 2.4
 The strap lattice puts a VSS strap on the channels' centre line and no VDD strap in them, so pdngen joins the channels' VDD rails by a 3 um TopMetal1 strap that runs 1,050 um to the band, with no TopMetal2 above it.
 A VDD strap drawn into the channel by hand, under a TopMetal2 strap of its own, stopped pdngen's repair of the rows (PDN-0179), and this was not taken further.
 
-The partition's GDS was written again after its passing run (``voxel_bank_full4``), so no run of the partition has judged the file that the top merges, and ``levels`` and the partition's LVS item stay open until the partition is signed off on it.
+The partition's GDS had been written again after its passing run (``voxel_bank_full4``), so no run of the partition had judged the file that the top merges, and ``levels`` and the partition's LVS item failed.
+A whole run of the partition on that file passed, and with the top pointed at it both pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS voxel_bank: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   FAIL  lvs          11 of 12 items passed, 656 s
+           fail pending/inside/voxel_bank: nothing fails under the pending row snook_cp:lvs:inside/voxel_bank: remove the row
+           note: black boxes, not checked inside: voxel_bank (passed in build/signoff_runs/snook_cp_partition/report.json)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row snook_cp:levels: remove the row
 
 Structure, equivalence, the RTL comparison and the scan outputs' budgets failed on the unread detection bits, the partitions' rewired scan inputs and scan_out budgets of 0 ns, which the configuration and constraints have since listed.
 Run again on the same layout with those entries, all four pass:
