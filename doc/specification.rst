@@ -415,6 +415,7 @@ The routed partition holds 133,400 um² of cells, 6% more than at placement, and
 The moat and channel at the top are 30.24 um (8 rows, 63 sites), so that every edge lies on the row and site grid.
 The flow reads the partition's outline from its abstract and derives the top's die from it, so the die follows the partition.
 The core holds 730 whole rows (2759.40 um), the partitions take 2 x 1050.84 um of it, and the band is what is left.
+The north partitions meet the top row, so 1.08 um of the core above it is unused and the north edge lies 31.32 um from them.
 The routed top holds 24,583 standard cells in 464,700 um², 32.6% of the core that the partitions and SRAMs leave free.
 
 In the partition the SRAMs form two facing pairs.

@@ -269,12 +269,20 @@ if {$level eq "voxel_bank"} {
   # Partitions in the corners, turned so that their pin groups meet at the centre
   set expected {u_bank0 {west north R0} u_bank1 {east north MY} u_bank2 {west south MX} u_bank3 {east south R180}}
   set moat [dict get $targets moat]
+
+  # Find the top of the row grid, which the north partitions meet, since the
+  # core holds whole rows and the north moat takes what is left over
+  set row_top 0
+  foreach row [$block getRows] {
+    set row_top [expr {max($row_top, [[$row getBBox] yMax])}]
+  }
+  set row_top [um $row_top]
   foreach {name place} $expected {
     lassign $place across along orient
     set inst [$block findInst $name]
     set box [$inst getBBox]
     set x_ok [expr {$across eq "west" ? [near [um [$box xMin]] $moat] : [near [um [$box xMax]] [expr {$width - $moat}]]}]
-    set y_ok [expr {$along eq "south" ? [near [um [$box yMin]] $moat] : [near [um [$box yMax]] [expr {$height - $moat}]]}]
+    set y_ok [expr {$along eq "south" ? [near [um [$box yMin]] $moat] : [near [um [$box yMax]] $row_top]}]
     report [expr {$x_ok && $y_ok && [$inst getOrient] eq $orient}] partition_$name \
       "[$inst getOrient] at [um [$box xMin]] [um [$box yMin]], expected $across $along $orient"
   }
