@@ -290,8 +290,12 @@ if {$level eq "voxel_bank"} {
   # Channel between the west and east partitions
   set channel_south [expr {[um [[[$block findInst u_bank3] getBBox] xMin]] - [um [[[$block findInst u_bank2] getBBox] xMax]]}]
   set channel_north [expr {[um [[[$block findInst u_bank1] getBBox] xMin]] - [um [[[$block findInst u_bank0] getBBox] xMax]]}]
-  report [expr {[near $channel_south [dict get $targets channel]] && [near $channel_north [dict get $targets channel]]}] \
-    channel [format "%.2f um south, %.2f um north" $channel_south $channel_north]
+  # Hold the channel to the flow's setting and to the plain channels' limit
+  set channel_limit 30.0
+  set channel_ok [expr {[near $channel_south [dict get $targets channel]] && [near $channel_north [dict get $targets channel]]}]
+  report $channel_ok channel [format "%.2f um south, %.2f um north" $channel_south $channel_north]
+  report [expr {max($channel_south, $channel_north) <= $channel_limit}] channel_limit \
+    [format "%.2f um widest, at most %.1f um" [expr {max($channel_south, $channel_north)}] $channel_limit]
 
   # Moat free of cells
   set in_moat 0
