@@ -16,3 +16,4 @@ snook_cp_full,d44f803,snook_cp,sign-off,0.760,0,0.077,20,0,916647,FAIL; besides 
 snook_cp_recheck,415351b,snook_cp,sign-off,,,,,,,structure; equiv; rtl and sdc pass on the same layout with the listed detection bits; held partition scan inputs and scan_out budgets; 5.5 min
 snook_cp_partition,7227597,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; the partition's whole run on the GDS that the top merges; about 15 min
 snook_cp_levels,7227597,snook_cp,sign-off,,,,,,,levels and LVS pass with the partition's run on its current GDS; 11 min
+snook_cp_ir,35b8f1c,snook_cp,sign-off,,,,,,,IR with the partitions' own power (56.5 mW): VDD 1.195% against 1.1% at the south channel's clock buffer; VSS passes; 4 min

@@ -74,7 +74,17 @@ Open items
 The drop on VDD is 0.036 points over the top's share of the IR budget.
 The worst point is a clock buffer by the stagger lines in the south channel, 2.45 mm from the nearest feed point.
 The strap lattice puts a VSS strap on the channels' centre line and no VDD strap in them, so pdngen joins the channels' VDD rails by a 3 um TopMetal1 strap that runs 1,050 um to the band, with no TopMetal2 above it.
-A VDD strap drawn into the channel by hand, under a TopMetal2 strap of its own, stopped pdngen's repair of the rows (PDN-0179), and this was not taken further.
+With the partitions counted by their own runs (9.12 mW each, 56.5 mW in all) the drop at the same buffer is 1.195% (14.3 mV), and VSS passes.
+
+Two ways to give the channels their own VDD feed were tried on a copy of the flow.
+A VDD strap drawn on TopMetal1 by hand stopped pdngen's repair of the channels' rows (PDN-0179).
+A 3 um pdngen strap on TopMetal1 with an 8.5 um TopMetal2 strap drawn above it passed VDD, and detailed routing ended clean, but pdngen then left the VSS feed point on the channels' centre line without its TopMetal2 strap:
+
+.. code-block:: text
+
+   error drop/VSS: power.sources: ['TopMetal2', 1410.48, 2798.96] lies on no wire of VSS
+
+Neither went into the flow.
 
 The partition's GDS had been written again after its passing run (``voxel_bank_full4``), so no run of the partition had judged the file that the top merges, and ``levels`` and the partition's LVS item failed.
 A whole run of the partition on that file passed, and with the top pointed at it both pass:
