@@ -524,7 +524,8 @@ The chip grid feeds each rail at five points on TopMetal2, where a strap of that
 
 The flow checks that every supply pin is on its net and that each net's shapes join up, and fails otherwise.
 On the routed partition, fed at its TopMetal1 pins, sign-off's static analysis of the functional workload (9.0 mW at the typical corner) gives a worst drop of 0.03%, against 0.5% in `IR budget`_.
-The top's drop from the feed points is not measured yet.
+Fed at these ten points, with the partitions counted by their own runs (56.5 mW in all), the routed top drops 1.195% on VDD at a clock buffer in the south channel, over its 1.1% share, and VSS stays within it.
+The lattice puts a VSS strap on the channels' centre line and no VDD strap in them, so the channels' VDD rails hang on a 3 um TopMetal1 strap from the band with no TopMetal2 above it.
 
 Scan
 ----
