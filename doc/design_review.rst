@@ -25,17 +25,17 @@ The last column says where that test stands; a row whose test has not run yet sa
      - In shift, the scan flops' D checks do not depend on scan enable, so the functional paths from the top into a partition several stagger steps later missed hold by up to 7.5 ns, and padding them would break the functional period.
      - High
      - A hold-only false path in the shift constraints from ``scan_clk_top`` through the partitions' functional inputs, with its reason. Setup, scan and lockup paths stay timed. The scan shift simulation with the functional inputs toggling is the proof.
-     - Shift-mode timing at the top, flat timing, and the scan shift simulation (not run yet)
+     - Shift-mode timing at the top (pass, hold +0.080 ns fast), flat timing (pass, hold +0.027 ns fast, once the exception passes through the partitions' pins there), and the scan shift simulation with the functional inputs toggling (pass on all 20 chains)
    * - R3
      - Partition scan ports were timed against their own staggered group, which carried the stagger into the 10 ns port budget (``scan_out[19]`` missed by up to 1.7 ns at slow, ``scan_in[19]`` hold by 3.7 ns at fast).
      - Medium
      - Every chain starts and ends at a top register by the south ports. Case S1 changes the clock of those registers from the partition's group clock to the top group's clock.
-     - Shift-mode timing at the top and the chain order report (not run yet)
+     - Shift-mode timing at the top (pass) and the chain order written by the flow; the floorplan check holds every partition chain to head register, lockup latch, bank chain and tail register
    * - R4
      - ``scan_en`` switched the clock muxes while staggered pulses were still in the delay lines, which cut the last shift pulse of bank 3 and lost a bit in each of its chains.
      - Medium
      - ``scan_en`` changes only with the clocks low and at least one shift period after the last ``scan_clk`` rise. The interface description states the rule.
-     - Scan shift simulation of a shift, capture and shift sequence with slow-corner line delays (not run yet)
+     - Scan shift simulation of a shift, capture and shift sequence with slow-corner line delays: passes, and the runs that let ``scan_en`` fall 3 ns after the last edge or rise 11 ns after a stray one fail as the rule predicts
    * - R5
      - With a threshold of 0 or below, every untouched voxel scored 0 and passed, so a frame emitted all 8,192 voxels, 16 times the output buffer.
      - Medium
@@ -45,17 +45,17 @@ The last column says where that test stands; a row whose test has not run yet sa
      - A sweep of all four lanes at once was the real functional power peak, about 144 mW against 36 mW for the specified stream, so the IR case missed it.
      - Medium
      - The sweep issues one word per bank per cycle, lanes in turn, so that it matches the peak update stream. The IR analysis also covers the sweep window.
-     - IR analysis of the sweep window (not run yet)
+     - IR analysis of the sweep window: it draws 66.2 mW against 71.6 mW for the stream and 87.6 mW in shift, so it is not the peak; the top's VDD drop misses its share in every window (open)
    * - R7
      - The stagger step window was miscomputed: four steps at the slow corner exceeded 10 ns, and a line of exactly 1.0 ns could give a first step of 0.89 ns once the top's tree and the partition's clock path scale differently.
      - Medium
      - Each step is built for 1.10 ns at the fast corner and bounded by 10 / (4 r) with r measured on the built line. The first line has its own trim.
-     - Stagger spacing script at both corners on the routed top (not run yet)
+     - Stagger spacing script at both corners on the routed top: steps 1.013 to 1.112 ns fast, all groups within 9.752 ns slow; the kit's delay cell measured r of about 2.3, so the window is 1.00 to 1.08 ns per step
    * - R8
      - The partition was sized from the synthesized netlist, but scan, the clock tree and repairs take the final utilization from 52% to about 58%.
      - Medium
      - Utilization is measured on the final layout, and the outline is set from the first full pass.
-     - Utilization check on the routed partition (not run yet)
+     - Utilization on the routed partition: 51.9% at 1.299:1, with the outline set from the first full pass
    * - R9
      - Choosing the number of ray engines by cell count can cut throughput: a partition 5% over its estimate makes three engines the nearest fit, at 11 cycles per detection.
      - Medium
@@ -70,7 +70,7 @@ The last column says where that test stands; a row whose test has not run yet sa
      - The test controller clocks every scan port from the one ``scan_clk``, but the first and last registers of bank 3's chains were clocked four stagger steps later. At the fast corner the entry register takes the next bit 4.4 ns after the controller changed it, and at the slow corner ``scan_out[19]`` leaves 0.5 ns of the period. Sign-off stayed clean because each port was timed against its own staggered group.
      - High
      - The first and last register of every chain is on the top group's clock, and a lockup latch, open while that clock is low, follows the first register of each partition chain. Every scan port is timed against ``scan_clk_top``.
-     - Built into the chain stitching and the shift constraints; shift-mode timing at the top and the scan shift simulation not run yet
+     - Built into the chain stitching and the shift constraints; shift-mode timing at the top and the scan shift simulation pass
    * - S2
      - Per-frame origin and direction vectors had no defined path or switching point, so detections queued in the ingress buffer could be placed with the next frame's orientation.
      - Medium
@@ -90,4 +90,4 @@ The last column says where that test stands; a row whose test has not run yet sa
      - The ``scan_en`` rule asked only for ``scan_clk`` and ``clk`` to be low. Switching while ``ring_clk`` is high gives the ring registers a spurious rising edge as their clock moves from the low scan clock to the high ring clock.
      - Medium
      - ``ring_clk`` must also be low whenever ``scan_en`` changes. The interface description states it for the test controller.
-     - Scan shift simulation with ``ring_clk`` high around a ``scan_en`` change (not built yet)
+     - Scan shift simulation with ``ring_clk`` high when ``scan_en`` falls: chain 0, which holds the ring registers, loads wrong, as the rule predicts
