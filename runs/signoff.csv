@@ -1,4 +1,13 @@
 name,figure,value
+snook_cp,cell_area_um2,464697
+snook_cp,core_area_um2,7.61727e+06
+snook_cp,die_area_um2,7.95782e+06
+snook_cp,hold_slack_ns,0.076779
+snook_cp,period_ns,8.7
+snook_cp,power_mw,56.4541
+snook_cp,setup_slack_ns,0.76041
+snook_cp,synth_cells,19185
+snook_cp,wire_length_um,1.68242e+06
 voxel_bank,cell_area_um2,133384
 voxel_bank,core_area_um2,1.41819e+06
 voxel_bank,die_area_um2,1.43452e+06
