@@ -36,7 +36,6 @@ name = "voxel_bank"
 lef = "$views/voxel_bank.lef"
 gds = "$bank/6_final.gds"
 lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
-report = "build/signoff_runs/snook_cp_partition/report.json"
 
 # Over 10,000 cells the kit's extra rules run as at a release
 [decks]
