@@ -17,3 +17,6 @@ snook_cp_recheck,415351b,snook_cp,sign-off,,,,,,,structure; equiv; rtl and sdc p
 snook_cp_partition,7227597,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; the partition's whole run on the GDS that the top merges; about 15 min
 snook_cp_levels,7227597,snook_cp,sign-off,,,,,,,levels and LVS pass with the partition's run on its current GDS; 11 min
 snook_cp_ir,35b8f1c,snook_cp,sign-off,,,,,,,IR with the partitions' own power (56.5 mW): VDD 1.195% against 1.1% at the south channel's clock buffer; VSS passes; 4 min
+top_record,415351b,snook_cp,sign-off,0.760,0,0.077,,,,figures recorded with --record over size; placement; slack; clocks; power; ir; routing and electrical; IR still open; the rest passes
+voxel_bank_default,50939cc,voxel_bank,sign-off,0.659,0,0.027,0,0,735985,PASS; the partition's whole run in build/signoff/voxel_bank; where make signoff writes it and the top's levels check finds it
+own-checks-routed,415351b,snook_cp,own checks,0.659,0,0.027,,,,flat timing; shift simulation; reset check; hold buffers pass; IR by window fails on VDD (1.670% at the shift peak); channel 30.24 um over 30 um
