@@ -23,6 +23,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
