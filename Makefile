@@ -3,6 +3,7 @@
 THREADS ?= 4
 LEVEL ?= voxel_bank
 LEVELS := voxel_bank snook_cp
+ECO_CONFIGS := voxel_bank_eco snook_cp_eco
 COUNTED_ENGINES := 2 3 4
 
 # Add mutants to a level's CI checks once its bench passes
@@ -24,6 +25,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -36,6 +38,7 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 .SECONDARY:
 .PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
+	$(foreach config,$(ECO_CONFIGS),design-$(config)) \
 	place-voxel_bank equiv-voxel_bank
 
 help:
@@ -51,6 +54,10 @@ help:
 	@echo "make stagger-spacing                  the shift stagger's steps on the routed top at both corners"
 	@echo "make hold-buffers                     hold repair's share of the cell area"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
+	@echo "make eco-src                          the released sources with the release 1.1 patches, in a copy"
+	@echo "make eco, eco-top                     the release 1.1 ECO on the released partition, and the top with it"
+	@echo "make own-checks-eco                   the project's own checks on the release 1.1 layouts"
+	@echo "make release-defs-check               the released final DEFs against their recorded checksums"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
@@ -123,6 +130,15 @@ design-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
+# Check the sources of release 1.1, in the patched copy
+CI_CHECKS_ECO ?= lock,design,bench
+
+define eco_design_rules
+design-$(1): eco-src
+	$$(call sign_off,signoff/$(1).toml,--only $$(CI_CHECKS_ECO))
+endef
+$(foreach config,$(ECO_CONFIGS),$(eval $(call eco_design_rules,$(config))))
+
 lock:
 	$(SIGNOFF) lock
 
@@ -157,8 +173,8 @@ early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
 	$(call sign_off,signoff/snook_cp.toml,--early $<)
 
 # Run the CI steps, counting passes and failures
-CI_STEPS := design-voxel_bank design-snook_cp place-voxel_bank equiv-voxel_bank \
-	early-voxel_bank early-snook_cp flow-check
+CI_STEPS := design-voxel_bank design-snook_cp eco-src design-voxel_bank_eco design-snook_cp_eco \
+	place-voxel_bank equiv-voxel_bank early-voxel_bank early-snook_cp flow-check
 
 ci:
 	@passed=0; failed=0; \
@@ -174,15 +190,63 @@ ci:
 	test $$failed -eq 0
 
 # Build every level to GDS, then sign off from the bottom up, recording the
-# figures of each level
+# figures of each level. The released levels are built at the thread count
+# that their recorded final DEFs were made with, since the router's result
+# depends on it. Release 1.1 follows each level as soon as its start exists,
+# beside the released sign-off runs, each run with half the threads.
 SIGNOFF_OPTIONS ?= --record
+RELEASE_FLOW_THREADS := 8
+SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp signoff-voxel_bank_eco signoff-snook_cp_eco
 
 signoff:
-	$(MAKE) --no-print-directory voxel_bank.final voxel_bank.abstract
-	$(call sign_off,signoff/voxel_bank.toml,$(SIGNOFF_OPTIONS))
-	$(MAKE) --no-print-directory snook_cp.final
-	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
+	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) voxel_bank.final voxel_bank.abstract
+	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=voxel_bank
+	$(MAKE) --no-print-directory -j3 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank signoff-voxel_bank_eco
+	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-snook_cp signoff-snook_cp_eco
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco
+
+signoff-top-flow:
+	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
+	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp
+
+signoff-voxel_bank:
+	$(call sign_off,signoff/voxel_bank.toml,$(SIGNOFF_OPTIONS))
+
+signoff-snook_cp:
+	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
+
+signoff-voxel_bank_eco:
+	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
+	$(call sign_off,signoff/voxel_bank_eco.toml,$(SIGNOFF_OPTIONS))
+
+signoff-snook_cp_eco:
+	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
+	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
+
+# Compare the final DEFs of release 1.0 with their recorded checksums, which
+# shows that the ECO starts from the released databases
+RELEASE_DEFS ?= runs/release-1.0-final-defs.sha256
+RELEASE_LEVELS ?= voxel_bank snook_cp
+
+.PHONY: release-defs-check
+release-defs-check:
+	@failed=0; \
+	for level in $(RELEASE_LEVELS); do \
+	  def=$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base/6_final.def; \
+	  recorded=$$(awk -v level=$$level '$$2 ~ "/flow/" level "/" {print $$1}' $(RELEASE_DEFS)); \
+	  if [ -z "$$recorded" ]; then echo "release-defs: FAIL no checksum of $$level in $(RELEASE_DEFS)"; failed=1; continue; fi; \
+	  if [ ! -f $$def ]; then echo "release-defs: FAIL $$def is missing (make $$level.final)"; failed=1; continue; fi; \
+	  built=$$(sha256sum $$def | cut -d' ' -f1); \
+	  if [ "$$built" = "$$recorded" ]; then \
+	    echo "release-defs: PASS $$level final DEF equals release 1.0's ($$built)"; \
+	  else \
+	    echo "release-defs: FAIL $$level final DEF is $$built, release 1.0's is $$recorded"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Run the project's own checks on the built layouts, every one even after a failure
 OWN_CHECKS := flow-own-checks reset-xcheck shift-sim flat-timing stagger-spacing ir-windows hold-buffers

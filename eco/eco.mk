@@ -170,8 +170,9 @@ $(ECO_TOP_VIEWS)/snook_cp.v: $(ECO_TOP_VIEWS)/inputs.sha
 	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(ECO_TOP_VIEWS)/$(corner)_spef.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_VIEWS)/$(corner)_spef.log; exit 1; };)
 
-.PHONY: eco-top
-eco-top:
+.PHONY: eco-top eco-top-views
+eco-top-views: $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)/snook_cp.v
+
+eco-top: eco
 	$(MAKE) --no-print-directory snook_cp.final
-	$(MAKE) --no-print-directory eco-partition
-	$(MAKE) --no-print-directory $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)/snook_cp.v
+	$(MAKE) --no-print-directory eco-top-views

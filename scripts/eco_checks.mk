@@ -1,0 +1,1 @@
+# Own checks on release 1.1
