@@ -91,3 +91,40 @@ The last column says where that test stands; a row whose test has not run yet sa
      - Medium
      - ``ring_clk`` must also be low whenever ``scan_en`` changes. The interface description states it for the test controller.
      - Scan shift simulation with ``ring_clk`` high when ``scan_en`` falls: chain 0, which holds the ring registers, loads wrong, as the rule predicts
+
+Release 1.1 ECO review
+----------------------
+
+The plan for the two-hit rule was reviewed in the same way, from the statement of work and the plan's section on the ECO, with the released documents, RTL and benches for reference.
+No fault was found in the bank's behaviour under the new rule: forwarding, saturation, the clear after a core reset and the early credit release were worked through.
+The faults lay in what surrounds the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released test cases rest on one-hit voxels. 1,680 of the 2,411 expected records of the top's cases have ``hits`` = 1, so under the new rule ``config`` emits nothing (its commits of ``PITCH`` and ``BASE`` reach no record), ``thresholds`` falls from 188 records to 19 and ``backpressure`` from 740 to 40, far below the 512-record buffer it must fill. Regenerating the expected outputs alone empties the tests.
+     - High
+     - The case generator and the stimuli are patched with the RTL. Every voxel meant to be emitted gets at least two hits, each case keeps its purpose and roughly its record count, and one-hit voxels are placed on purpose next to emitted ones.
+     - The ECO benches of both levels, with each case's record count in 1.0 and 1.1 in the ECO's run record
+   * - E2
+     - The frozen design descriptions point the ECO's checks at release 1.0. A configuration that takes ``designs/voxel_bank.json`` runs the bench and the RTL check on the released ``frame_sweep.v``, so the RTL check fails against the ECO netlist and the bench tests 1.0. The interface description still said that ``hits`` is at least 1.
+     - High
+     - Each ECO configuration has its own design description that lists the patched copy's RTL, bench and cases. The interface description and the specification describe release 1.1 and state the 1.0 rule where it differs.
+     - The design, bench and RTL checks of ``voxel_bank_eco``
+   * - E3
+     - The top could pass while simulating the 1.0 banks. ``snook_cp_eco`` with the released description simulates all four banks with the 1.0 rule against the 1.0 cases and passes, and its levels check takes the ECO partition's run by its GDS without seeing that the top's RTL is the old one.
+     - High
+     - ``snook_cp_eco`` lists the patched RTL and cases, and names the ECO partition's run for its levels check.
+     - The fault ``one_hit_rule``, which puts the 1.0 rule back into the copy and must fail the bench of both ECO configurations
+   * - E4
+     - The frozen flow cannot merge the ECO partition without rebuilding the top. The top's stages depend on the partition's abstract folder and its merge reads the partition's GDS, so an ECO that wrote there would make ``make`` rebuild the top from its floorplan, and the 1.0 top would no longer find a passing partition run for the GDS that it merges. Written elsewhere, nothing merges it and the hand-off ships 1.0 views.
+     - High
+     - The ECO writes into its own build folder. ECO-only targets merge the top's GDS and write the hand-off views from it, and the released rules and folders are untouched.
+     - ``make signoff`` from a clean checkout passing both 1.0 and both ECO configurations, with the 1.0 final DEFs' checksums unchanged

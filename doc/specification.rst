@@ -197,6 +197,7 @@ The macro states no read-during-write behaviour, so port A's memory enable is dr
 The bank takes one entry per cycle from its update FIFO.
 A frame-end token at the head starts the sweep, which issues one operation per cycle, taking the four lanes in turn, as lane operations that forward like updates.
 Each sweep operation reads a voxel, writes zero and passes the read value to the scorer, which decides emission two cycles later.
+A voxel with fewer than two hits is dropped in the cycle of its read, and its credit comes back at once, so that the sweep keeps one step per cycle on four credits (release 1.0 dropped only a voxel with no hit).
 The sweep issues an operation only while an output credit is free for it, and it stalls otherwise.
 Updates behind the token wait in the FIFO until the sweep's last zero has been written, and the end-of-sweep record follows the bank's last point.
 After a core reset the bank runs the same sweep with emission off, before it returns its update credits.
@@ -695,3 +696,30 @@ The RTL is frozen at commit 5fa1c86, after the first whole sign-off runs of both
 From then on an RTL change needs a reason from a report, a review or a failing test, and the reason is recorded with the change in its commit message and in the run record that led to it.
 The limits set at the freeze plan twice the cells synthesized then (10,800 for the partition and 38,400 for the top), an outline of at most 1,436,000 um² for the partition and a square die of at most 7,958,000 um² with channels of at most 30 um.
 The partition was widened by 0.48 um afterwards to bring the channel under 30 um (see `Floorplan`_), which left the RTL as it was.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 is frozen at commit d6809e2, and release 1.1 changes one rule of the sweep: a voxel is emitted only when its hit count is at least 2 (1.0: at least 1) and its score passes the threshold.
+The change lies in ``frame_sweep`` inside ``voxel_bank``, so all four copies take it from one ECO of the partition's routed 1.0 database, and the top's own layout is not touched.
+
+The released RTL, benches, cases, model, design descriptions, constraints and flow stay as they are, so that ``make`` still rebuilds both 1.0 databases byte for byte.
+``make release-defs-check`` compares their final DEFs with the checksums in ``runs/release-1.0-final-defs.sha256``, and ``make signoff`` runs it before the ECO.
+The RTL, model, case generator, stimuli, expected outputs and both benches change through the patches in ``eco/two_hits/``, which ``make eco-src`` applies in the order of ``eco/two_hits/series`` to a copy of the released sources in ``build/eco/two_hits/src``.
+The patched partition, synthesized, is the reference for equivalence.
+
+In the netlist the zero detect of the hit count starts with a four-input NOR gate on the count's lowest four bits.
+The ECO stage (``flow/voxel_bank/eco_two_hits.tcl``) finds that gate by query: the NOR or OR gate whose inputs are all bits of the count that the candidate registers take, one of them bit 0, and whose output reaches the output credit registers.
+It moves the gate's bit 0 input onto the next count bit that the gate already reads, so that the gate, and the detect behind it, sees a count of zero or one as empty.
+The edit is metal-only: no cell is added, removed or moved, and only the two nets whose pins changed are routed again.
+The partition's pins, pin order, outline, placement, clock tree and base layers therefore stay as released, and its LEF equals release 1.0's, which the ECO checks.
+
+``make eco`` builds the released partition with its own targets, then writes everything of the ECO into ``build/eco/two_hits/voxel_bank``: the database, DEF, netlist, parasitics and GDS of a variant of the stock flow, and the timing views at the three corners, each written in a session of its own.
+``make eco-top`` copies the released top's database into ``build/eco/two_hits/snook_cp``, merges its GDS with the ECO partition's, and writes the top's views against the ECO partition's slow view.
+The released targets and build folders are not written by either.
+
+The sign-off configurations of release 1.1 are ``signoff/voxel_bank_eco.toml`` and ``signoff/snook_cp_eco.toml``.
+Each includes its level's locked limits and has a design description of its own, which lists the patched copy's RTL, bench, model and cases.
+Each has a frozen table against its level's 1.0 final DEF, and goals on the frozen figures that were set from the netlist edit before the ECO was run: no cell added, removed or moved, and two nets rerouted in the partition, nothing at the top.
+``snook_cp_eco`` takes the ECO partition's run for its levels check.
+A fault that puts the 1.0 rule back into the copy must fail the bench of both configurations.

@@ -176,3 +176,4 @@ eco-top-views: $(ECO_TOP)/6_final.gds $(ECO_TOP_VIEWS)/snook_cp.v
 eco-top: eco
 	$(MAKE) --no-print-directory snook_cp.final
 	$(MAKE) --no-print-directory eco-top-views
+ECO_IR_DIR ?= $(BUILD)/checks2_eco/ir_windows

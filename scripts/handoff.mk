@@ -1,5 +1,20 @@
 # Integration hand-off
 
+# Release 1.1 by default: the ECO partition and the top that holds it.
+# HANDOFF_RELEASE=1.0 builds the released hand-off from the released layouts.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR ?= $(BUILD)/handoff-1.1
+HANDOFF_BANK_RESULTS ?= $(ECO_BANK)
+HANDOFF_TOP_RESULTS ?= $(ECO_TOP)
+HANDOFF_BANK_VIEWS ?= $(ECO_ABSTRACT)
+HANDOFF_TOP_VIEWS ?= $(ECO_TOP_VIEWS)
+HANDOFF_IR_DIR ?= $(ECO_IR_DIR)
+HANDOFF_BANK_TARGET = eco-partition
+HANDOFF_TOP_TARGET = eco-top-views
+HANDOFF_IR_TARGET = ir-windows-eco
+endif
+
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PARTIAL = $(HANDOFF_DIR).partial
@@ -28,11 +43,14 @@ HANDOFF_TOP_VIEW_FILES = $(addprefix $(HANDOFF_TOP_VIEWS)/,snook_cp.v snook_cp_s
 
 # Pair each input with the target that writes it
 handoff_need = $(addsuffix =$(1),$(2))
+HANDOFF_BANK_TARGET ?= voxel_bank.abstract
+HANDOFF_TOP_TARGET ?= snook_cp.views
+HANDOFF_IR_TARGET ?= ir-windows
 HANDOFF_NEEDS = \
-  $(call handoff_need,voxel_bank.final,$(addprefix $(HANDOFF_BANK_RESULTS)/6_final.,odb gds)) \
-  $(call handoff_need,voxel_bank.abstract,$(HANDOFF_BANK_VIEW_FILES)) \
-  $(call handoff_need,snook_cp.final,$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def gds v)) \
-  $(call handoff_need,snook_cp.views,$(HANDOFF_TOP_VIEW_FILES)) \
+  $(call handoff_need,$(HANDOFF_BANK_TARGET),$(addprefix $(HANDOFF_BANK_RESULTS)/6_final.,odb gds)) \
+  $(call handoff_need,$(HANDOFF_BANK_TARGET),$(HANDOFF_BANK_VIEW_FILES)) \
+  $(call handoff_need,$(HANDOFF_TOP_TARGET),$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def gds v)) \
+  $(call handoff_need,$(HANDOFF_TOP_TARGET),$(HANDOFF_TOP_VIEW_FILES)) \
   $(call handoff_need,voxel_bank.global_place,$(HANDOFF_BANK_CHAINS)) \
   $(call handoff_need,snook_cp.place,$(HANDOFF_TOP_CHAINS))
 HANDOFF_LAYOUT_INPUTS = $(foreach need,$(HANDOFF_NEEDS),$(firstword $(subst =, ,$(need)))) \
@@ -57,9 +75,9 @@ handoff-inputs:
 	  test -f $$file || { echo "handoff: missing $$file (make $${need##*=} writes it)"; missing=$$((missing + 1)); }; \
 	done; \
 	if [ ! -d $(HANDOFF_IR_DIR) ]; then \
-	  echo "handoff: missing the IR folder $(HANDOFF_IR_DIR) (make ir-windows writes it)"; missing=$$((missing + 1)); \
+	  echo "handoff: missing the IR folder $(HANDOFF_IR_DIR) (make $(HANDOFF_IR_TARGET) writes it)"; missing=$$((missing + 1)); \
 	elif [ ! -f $(HANDOFF_IR_DIR)/summary.txt ]; then \
-	  echo "handoff: the IR check in $(HANDOFF_IR_DIR) did not finish, it has no summary.txt (make ir-windows)"; missing=$$((missing + 1)); \
+	  echo "handoff: the IR check in $(HANDOFF_IR_DIR) did not finish, it has no summary.txt (make $(HANDOFF_IR_TARGET))"; missing=$$((missing + 1)); \
 	fi; \
 	for mode in $(HANDOFF_MODES); do \
 	  view=$(HANDOFF_BANK_VIEWS)/voxel_bank.$$mode.sdc; \
@@ -142,6 +160,7 @@ $(HANDOFF_WORK)/gds_check.log: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_SCRIPTS)/gds
 # elsewhere
 handoff:
 	$(if $(filter $(SNOOK_CP_VIEWS_DIR),$(HANDOFF_TOP_VIEWS)),@$(MAKE) --no-print-directory snook_cp.views)
+	$(if $(filter $(ECO_TOP_VIEWS),$(HANDOFF_TOP_VIEWS)),@$(MAKE) --no-print-directory eco-top-views)
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory handoff-derived
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_PARTIAL)
@@ -180,7 +199,7 @@ handoff:
 
 	@$(handoff_py) ir --source $(HANDOFF_IR_DIR) --out $(HANDOFF_PARTIAL)/ir --skip $(foreach pattern,$(HANDOFF_IR_SKIP),'$(pattern)')
 
-	@$(handoff_py) manifest $(HANDOFF_PARTIAL) --note "commit $(handoff_commit)" \
+	@$(handoff_py) manifest $(HANDOFF_PARTIAL) --note "release $(HANDOFF_RELEASE), commit $(handoff_commit)" \
 	  --note "partition layout $(HANDOFF_BANK_RESULTS)" --note "partition views $(HANDOFF_BANK_VIEWS)" \
 	  --note "top layout $(HANDOFF_TOP_RESULTS)" --note "top views $(HANDOFF_TOP_VIEWS)" \
 	  --note "chain files $(HANDOFF_BANK_CHAINS) $(HANDOFF_TOP_CHAINS)" --note "IR check $(HANDOFF_IR_DIR)"
