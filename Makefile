@@ -230,20 +230,21 @@ signoff-snook_cp_eco:
 # shows that the ECO starts from the released databases
 RELEASE_DEFS ?= runs/release-1.0-final-defs.sha256
 RELEASE_LEVELS ?= voxel_bank snook_cp
+RELEASE_DEF_FOLDER ?=
 
 .PHONY: release-defs-check
 release-defs-check:
 	@failed=0; \
 	for level in $(RELEASE_LEVELS); do \
-	  def=$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base/6_final.def; \
+	  def=$(if $(RELEASE_DEF_FOLDER),$(RELEASE_DEF_FOLDER)/$$level,$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base)/6_final.def; \
 	  recorded=$$(awk -v level=$$level '$$2 ~ "/flow/" level "/" {print $$1}' $(RELEASE_DEFS)); \
 	  if [ -z "$$recorded" ]; then echo "release-defs: FAIL no checksum of $$level in $(RELEASE_DEFS)"; failed=1; continue; fi; \
 	  if [ ! -f $$def ]; then echo "release-defs: FAIL $$def is missing (make $$level.final)"; failed=1; continue; fi; \
 	  built=$$(sha256sum $$def | cut -d' ' -f1); \
 	  if [ "$$built" = "$$recorded" ]; then \
-	    echo "release-defs: PASS $$level final DEF equals release 1.0's ($$built)"; \
+	    echo "release-defs: PASS $$def equals release 1.0's $$level final DEF ($$built)"; \
 	  else \
-	    echo "release-defs: FAIL $$level final DEF is $$built, release 1.0's is $$recorded"; failed=1; \
+	    echo "release-defs: FAIL $$def is $$built, release 1.0's $$level final DEF is $$recorded"; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0

@@ -177,3 +177,9 @@ eco-top: eco
 	$(MAKE) --no-print-directory snook_cp.final
 	$(MAKE) --no-print-directory eco-top-views
 ECO_IR_DIR ?= $(BUILD)/checks2_eco/ir_windows
+
+# The top's own layout must stay the released one, which the sign-off
+# command cannot compare with itself
+.PHONY: eco-top-frozen
+eco-top-frozen:
+	@$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp RELEASE_DEF_FOLDER=$(ECO_BUILD)

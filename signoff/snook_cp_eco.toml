@@ -18,11 +18,13 @@ def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
 # The top's own layout is the released one: only the partition's GDS and
-# views are replaced
+# views are replaced. The sign-off command cannot compare a layout with an
+# identical one, so the table compares the top's logic with the released
+# final netlist, and make eco-top-frozen holds the DEF to the released
+# checksum, which shows that no cell moved and no net was rerouted.
 [frozen]
-start = "$released/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+start = "$released/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "release 1.1 changes only the partition, whose LEF is unchanged"
 
 # Targets of the ECO at the top: nothing of its own changes
@@ -35,11 +37,7 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 [[mode]]
