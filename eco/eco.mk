@@ -183,3 +183,14 @@ ECO_IR_DIR ?= $(BUILD)/checks2_eco/ir_windows
 .PHONY: eco-top-frozen
 eco-top-frozen:
 	@$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp RELEASE_DEF_FOLDER=$(ECO_BUILD)
+
+# Pictures of the edited gate's two nets before and after the ECO
+ECO_PICTURE = PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_INST=$(ECO_PICTURE_INST) PICTURE_NETS="$(ECO_PICTURE_NETS)" \
+  PICTURE_MARGIN=10 PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/eco_picture.tcl
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BANK)/6_final.def
+	$(eval ECO_PICTURE_INST := $(shell sed -n 's/^ECO: \([^ ]*\) (.*) pin .* moves from .*/\1/p' $(ECO_BANK)/eco.log))
+	$(eval ECO_PICTURE_NETS := $(shell sed -n 's/^ECO: .* moves from \([^ ]*\) to \([^ ]*\)$$/\1 \2/p' $(ECO_BANK)/eco.log))
+	PICTURE_DEF=$(ECO_START)/6_final.def PICTURE_FILE=$(ECO_BANK)/eco_before.png $(ECO_PICTURE)
+	PICTURE_DEF=$(ECO_BANK)/6_final.def PICTURE_FILE=$(ECO_BANK)/eco_after.png $(ECO_PICTURE)
