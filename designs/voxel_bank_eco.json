@@ -26,7 +26,8 @@
       "+test=thresholds",
       "+test=credits",
       "+test=reset",
-      "+test=reset_outputs"
+      "+test=reset_outputs",
+      "+test=two_hits"
     ]
   },
   "spec": "doc/specification.rst",
