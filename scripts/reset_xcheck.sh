@@ -8,6 +8,8 @@ top_netlist=$2
 bank_netlist=$3
 shift 3
 run_sim=${RUN_SIM:-tools/run_sim.sh}
+top_design=${XCHECK_TOP_DESIGN:-designs/snook_cp.json}
+bank_design=${XCHECK_BANK_DESIGN:-designs/voxel_bank.json}
 jobs=${THREADS:-4}
 if [ "$jobs" -gt 4 ]; then
     jobs=4
@@ -15,7 +17,7 @@ fi
 
 # Check the inputs, since a missing one fails the check
 missing=0
-for file in "$top_netlist" "$bank_netlist" "$run_sim" designs/snook_cp.json designs/voxel_bank.json; do
+for file in "$top_netlist" "$bank_netlist" "$run_sim" "$top_design" "$bank_design"; do
     if [ ! -f "$file" ]; then
         echo "xcheck: $file is missing"
         missing=1
@@ -30,7 +32,7 @@ mkdir -p "$out_dir"
 # Read each level's sources. A later argument ORIGINAL=COPY runs a copy of
 # one source in its place, to see the check catch a fault.
 design_files() {
-    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$1.json"
+    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
 replace() {
     local file
@@ -47,9 +49,9 @@ replace() {
 }
 replacements=("$@")
 # shellcheck disable=SC2046
-mapfile -t top_rtl < <(replace $(design_files snook_cp))
+mapfile -t top_rtl < <(replace $(design_files "$top_design"))
 # shellcheck disable=SC2046
-mapfile -t bank_rtl < <(replace $(design_files voxel_bank))
+mapfile -t bank_rtl < <(replace $(design_files "$bank_design"))
 
 # Runs: name, level, sources. The top's netlist holds the partitions as
 # instances, first of their RTL and then of their netlist.
