@@ -190,10 +190,10 @@ ci:
 	test $$failed -eq 0
 
 # Build every level to GDS, then sign off from the bottom up, recording the
-# figures of each level. The released levels are built at the thread count
-# that their recorded final DEFs were made with, since the router's result
-# depends on it. Release 1.1 follows each level as soon as its start exists,
-# beside the released sign-off runs, each run with half the threads.
+# figures of each level. The layouts are synthesized and built at the thread
+# count that the released final DEFs were recorded at, since the results may
+# depend on it. Release 1.1 follows each level as soon as its start exists,
+# beside the released sign-off runs, which take half the threads each.
 SIGNOFF_OPTIONS ?= --record
 RELEASE_FLOW_THREADS := 8
 SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -201,7 +201,7 @@ SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 .PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp signoff-voxel_bank_eco signoff-snook_cp_eco
 
 signoff:
-	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) voxel_bank.final voxel_bank.abstract
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) voxel_bank.final voxel_bank.abstract
 	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=voxel_bank
 	$(MAKE) --no-print-directory -j3 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank signoff-voxel_bank_eco
 	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-snook_cp signoff-snook_cp_eco
@@ -209,7 +209,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-eco
 
 signoff-top-flow:
-	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
 	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp
 
 signoff-voxel_bank:
@@ -219,11 +219,11 @@ signoff-snook_cp:
 	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
 
 signoff-voxel_bank_eco:
-	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
 	$(call sign_off,signoff/voxel_bank_eco.toml,$(SIGNOFF_OPTIONS))
 
 signoff-snook_cp_eco:
-	$(MAKE) --no-print-directory FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
+	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
 	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
 
 # Compare the final DEFs of release 1.0 with their recorded checksums, which
