@@ -193,7 +193,9 @@ ci:
 # figures of each level. The layouts are synthesized and built at the thread
 # count that the released final DEFs were recorded at, since the results may
 # depend on it. Release 1.1 follows each level as soon as its start exists,
-# beside the released sign-off runs, which take half the threads each.
+# beside the released sign-off runs, which take half the threads each. The
+# stock flow runs one step at a time, since its steps are not ordered for
+# parallel make.
 SIGNOFF_OPTIONS ?= --record
 RELEASE_FLOW_THREADS := 8
 SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -209,7 +211,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-eco
 
 signoff-top-flow:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
+	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
 	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp
 
 signoff-voxel_bank:
@@ -219,11 +221,11 @@ signoff-snook_cp:
 	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
 
 signoff-voxel_bank_eco:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
+	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
 	$(call sign_off,signoff/voxel_bank_eco.toml,$(SIGNOFF_OPTIONS))
 
 signoff-snook_cp_eco:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
+	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
 	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
 
 # Compare the final DEFs of release 1.0 with their recorded checksums, which

@@ -52,7 +52,7 @@ ECO_BANK_WORK   := $(ECO_BANK)/flow
 ECO_BANK_FLOW   := $(ECO_BANK_WORK)/results/$(PLATFORM_NAME)/voxel_bank/$(ECO_NAME)
 ECO_BANK_SCRIPT := $(FLOW_DIR)/voxel_bank/eco_$(ECO_NAME).tcl
 ECO_START       := $(call flow_results,voxel_bank)
-eco_flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/voxel_bank/config.mk WORK_HOME=$(ECO_BANK_WORK) FLOW_VARIANT=$(ECO_NAME) \
   SDC_FILE=$(VOXEL_BANK_SDC) SYNTH_NETLIST_FILES=$(VOXEL_BANK_NETLIST) \
   OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) $(PNR_FLOW_SETTINGS_voxel_bank)
@@ -71,7 +71,8 @@ $(ECO_BANK)/6_final.def: $(ECO_BANK)/inputs.sha
 	  || { tail -20 $(ECO_BANK)/eco.log; exit 1; }
 	@grep '^ECO: ' $(ECO_BANK)/eco.log
 	@test -f $(ECO_BANK_FLOW)/6_1_fill.odb || { echo "eco: no database written"; exit 1; }
-	$(eco_flow_make) do-6_report do-gds > $(ECO_BANK)/final.log 2>&1 || { tail -20 $(ECO_BANK)/final.log; exit 1; }
+	$(eco_flow_make) do-6_report > $(ECO_BANK)/final.log 2>&1 || { tail -20 $(ECO_BANK)/final.log; exit 1; }
+	$(eco_flow_make) do-gds >> $(ECO_BANK)/final.log 2>&1 || { tail -20 $(ECO_BANK)/final.log; exit 1; }
 	cp $(ECO_BANK_FLOW)/6_1_fill.sdc $(ECO_BANK)/6_final.sdc
 	$(foreach file,6_final.odb 6_final.v 6_final.spef 6_final.gds 6_final.def,cp $(ECO_BANK_FLOW)/$(file) $(ECO_BANK)/$(file);)
 
