@@ -88,21 +88,26 @@
      case.marker()
      case.drain()
      case.save()
-@@ -411,10 +446,11 @@
+@@ -410,11 +445,15 @@
+ def thresholds():
      case = Case("thresholds", "empty frames, threshold 0, negative thresholds and a large exposure weight")
  
-     # voxels with a given number of hits below a deep voxel hit a given number of times
+-    # voxels with a given number of hits below a deep voxel hit a given number of times
 -    words = aim_all(SURVEY, spread(all_voxels(), 40))
 -    for deep, deep_hits, upper_hits in (((8, 4, 2), 2, 1), ((24, 10, 4), 3, 1), ((4, 12, 3), 1, 2), ((14, 3, 1), 5, 2), ((28, 2, 5), 1, 1)):
++    # voxels with a given number of hits below a deep voxel hit a given number of times.
++    # The last two stacks give banks 1 and 3 a voxel with two hits whose pass at the large
++    # exposure weight depends on that weight's top bit, as banks 0 and 2 have.
 +    words = twice(aim_all(SURVEY, spread(all_voxels(), 40)))
-+    for deep, deep_hits, upper_hits in (((8, 4, 2), 3, 3), ((24, 10, 4), 3, 2), ((4, 12, 3), 2, 3), ((14, 3, 1), 5, 2), ((28, 2, 5), 2, 1)):
++    for deep, deep_hits, upper_hits in (((8, 4, 2), 3, 3), ((24, 10, 4), 3, 2), ((4, 12, 3), 2, 3), ((14, 3, 1), 5, 2), ((28, 2, 5), 2, 1),
++                                        ((16, 12, 3), 3, 2), ((10, 6, 1), 4, 2)):
          deep_word, upper_word = stack(SURVEY, deep, (3,))
          words += [deep_word] * deep_hits + [upper_word] * upper_hits
 +    words += lone_hits(SURVEY, words, 8)
      frames = [
          ("empty frame", model.Settings(w_hit=1, w_exposure=1, threshold=0x7FFFFF, pitch=1), []),
          ("no voxel reaches the threshold", None, words),
-@@ -464,8 +500,9 @@
+@@ -464,8 +503,9 @@
  def backpressure():
      case = Case("backpressure", "over 600 points in one frame and a burst that fills the ingress buffer")
  
@@ -114,7 +119,7 @@
      second = aim_all(SURVEY, spread([(ix, iy, 7) for ix in range(8, 24) for iy in range(4, 12)], 40)) * 15
      settings = model.Settings(w_hit=1, w_exposure=0, threshold=1, pitch=5, base=(0x0010, 0x0020, 0x0030))
  
-@@ -496,11 +533,11 @@
+@@ -496,11 +536,11 @@
      sides = [detection_word(32, 0, 3800), detection_word(32, 63, 3800), detection_word(0, 32, 3800), detection_word(63, 32, 3800)]
      near_top = aim_all(SURVEY, [(ix, iy, iz) for ix, iy in ((1, 1), (30, 14), (16, 8), (5, 12)) for iz in (15, 14, 12)])
      ignored_bits = [word | 0x7F << 12 for word in near_top[:4]]
@@ -129,7 +134,7 @@
  
      # sensor inside the grid: range 0 hits the sensor voxel, walks end on reaching it
      inside_targets = [(18, 9, 10), (16, 8, 9), (12, 4, 12), (20, 12, 15), (10, 2, 15), (23, 15, 14)]
-@@ -515,9 +552,9 @@
+@@ -515,9 +555,9 @@
      corner_targets = [(0, 0, 0), (1, 0, 0), (1, 1, 1), (5, 5, 5), (6, 3, 4), (12, 7, 8), (20, 13, 13), (31, 15, 15)]
      corner_words = aim_all(CORNER, corner_targets) * 2 + [detection_word(0, 0, 24), detection_word(0, 0, 20)]
  
@@ -142,7 +147,7 @@
  
      case.note("settings, and geometry for frames 1 and 2")
      case.wait_ready()
-@@ -550,7 +587,8 @@
+@@ -550,7 +590,8 @@
      case = Case("walks", "walks with large walk products, and walks whose z steps run out first")
  
      # every walk of the far sensor has its y steps placed by the high bits of the products
@@ -152,7 +157,7 @@
      far_settings = tuned(model.Settings(w_hit=4, w_exposure=1, pitch=1), [(FAR, far_words)])
  
      # Walks from the sensor's own plane and the two above it end beside the sensor, most
-@@ -590,7 +628,8 @@
+@@ -590,7 +631,8 @@
      case = Case("config", "register reads, staging without commit, geometry commit in mid-frame")
  
      moved = shifted(SURVEY, (3.0, -2.0, 0.0))
@@ -162,7 +167,7 @@
      first = tuned(
          model.Settings(w_hit=5, w_exposure=1, pitch=37, base=(0x1000, 0xFFF0, 0x8000)),
          [(SURVEY, words), (moved, words)],
-@@ -629,17 +668,17 @@
+@@ -629,17 +671,17 @@
      case.read(0x02)
  
      case.note("frame 1, geometry for frame 2 committed in mid-frame")
@@ -183,7 +188,7 @@
      case.marker()
  
      case.note("frame 2 on the committed geometry and the old settings")
-@@ -665,7 +704,8 @@
+@@ -665,7 +707,8 @@
  
      second_geometry = shifted(SURVEY, (-4.0, 0.0, 0.0))
      third_geometry = shifted(SURVEY, (2.0, 3.0, 0.0))
@@ -193,7 +198,7 @@
      settings = tuned(
          model.Settings(w_hit=4, w_exposure=1, pitch=3, base=(0x0100, 0x0100, 0x0100)),
          [(SURVEY, words), (third_geometry, words)],
-@@ -711,14 +751,14 @@
+@@ -711,14 +754,14 @@
      case.marker()
      case.drain()
  
@@ -212,7 +217,7 @@
      case.idle(3000)
      case.marker()
      case.idle(1150)
-@@ -736,7 +776,7 @@
+@@ -736,7 +779,7 @@
      # A change of latency moves the window off the pick, which loses the check but
      # fails nothing.
      case.note("frames cut by resets in every cycle around their end")
@@ -221,7 +226,7 @@
      case.reset_core(0)
      for offset in range(4110, 4130):
          case.burst(single)
-@@ -757,7 +797,8 @@
+@@ -757,7 +800,8 @@
  
      second_geometry = shifted(SURVEY, (0.0, -3.0, 2.0))
      third_geometry = shifted(SURVEY, (5.0, 0.0, -1.0))
