@@ -3,7 +3,12 @@ Integration hand-off
 
 Snook-CP goes to chip integration as one folder, which ``make handoff`` writes from the final layouts of both levels: the partition ``voxel_bank`` and the top ``snook_cp`` with its four copies.
 The folder holds the layout, abstract, timing, netlist, parasitics and constraints of each level, the scan chains, the shift stagger and the IR drop reports, with a manifest that gives the size and SHA-256 of every file.
-It is written into ``build/handoff``, and nothing in it is committed.
+The manifest's header names the release and the commit that built it.
+
+``make handoff`` builds release 1.1 into ``build/handoff-1.1``: the ECO partition's GDS, netlists, parasitics and timing views with the unchanged LEF, and the top's GDS merged with the ECO partition and its views written against the ECO partition's timing view.
+The top's own layout, netlist and scan chains are release 1.0's, since the ECO does not touch them.
+``make handoff HANDOFF_RELEASE=1.0`` still builds the release 1.0 hand-off from the released layouts into ``build/handoff``.
+Nothing in either folder is committed.
 
 Building the hand-off
 ---------------------
@@ -15,8 +20,8 @@ Build and sign off the layouts first, then run the hand-off:
    make signoff
    make handoff
 
-``make signoff`` builds both levels, the partition's views and the project's own checks, among them ``make ir-windows``.
-``make handoff`` writes the top's views (``make snook_cp.views``) from its final layout before it gathers the files, unless you name another folder for them.
+``make signoff`` builds both levels of both releases, the partition's views and the project's own checks, among them ``make ir-windows`` and ``make ir-windows-eco``.
+``make handoff`` writes the top's views (``make eco-top-views``, or ``make snook_cp.views`` for release 1.0) before it gathers the files, unless you name another folder for them.
 The hand-off checks every input before it starts and stops with the name of each missing file and the target that writes it.
 It also stops if the partition's copies of its constraints differ from those under ``constraints/voxel_bank``, which sign-off reads.
 
@@ -26,26 +31,26 @@ Each input is a make variable, and ``HANDOFF_DIR`` names the folder, so you can 
    :header-rows: 1
 
    * - Variable
-     - Default
-     - Written by
+     - Release 1.1 default
+     - Release 1.0 default
    * - ``HANDOFF_BANK_RESULTS``
-     - The partition's flow results (``6_final.odb``, ``6_final.gds``)
-     - ``make voxel_bank.final``
+     - ``build/eco/two_hits/voxel_bank`` (``make eco``)
+     - The partition's flow results (``make voxel_bank.final``)
    * - ``HANDOFF_BANK_VIEWS``
-     - ``build/flow/voxel_bank/abstract``
-     - ``make voxel_bank.abstract``
+     - ``build/eco/two_hits/voxel_bank/abstract`` (``make eco``)
+     - ``build/flow/voxel_bank/abstract`` (``make voxel_bank.abstract``)
    * - ``HANDOFF_TOP_RESULTS``
-     - The top's flow results (``6_final.odb``, ``.def``, ``.gds``, ``.v``)
-     - ``make snook_cp.final``
+     - ``build/eco/two_hits/snook_cp`` (``make eco-top``)
+     - The top's flow results (``make snook_cp.final``)
    * - ``HANDOFF_TOP_VIEWS``
-     - ``build/flow/snook_cp/views``
-     - ``make snook_cp.views``
+     - ``build/eco/two_hits/snook_cp/views`` (``make eco-top-views``)
+     - ``build/flow/snook_cp/views`` (``make snook_cp.views``)
    * - ``HANDOFF_BANK_CHAINS``, ``HANDOFF_TOP_CHAINS``
-     - ``build/flow/LEVEL/scan/LEVEL.chains``
-     - The flow's scan stitching
+     - ``build/flow/LEVEL/scan/LEVEL.chains`` (the flow's scan stitching)
+     - The same
    * - ``HANDOFF_IR_DIR``
-     - The IR check's folder
-     - ``make ir-windows``
+     - ``build/checks2_eco/ir_windows`` (``make ir-windows-eco``)
+     - ``build/checks2/ir_windows`` (``make ir-windows``)
 
 For example, to build it from a saved copy of the layouts in ``$SAVED`` into ``build/h_handoff``:
 

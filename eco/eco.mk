@@ -52,14 +52,18 @@ ECO_BANK_WORK   := $(ECO_BANK)/flow
 ECO_BANK_FLOW   := $(ECO_BANK_WORK)/results/$(PLATFORM_NAME)/voxel_bank/$(ECO_NAME)
 ECO_BANK_SCRIPT := $(FLOW_DIR)/voxel_bank/eco_$(ECO_NAME).tcl
 ECO_START       := $(call flow_results,voxel_bank)
+
+# The router's result may depend on its thread count, so the ECO always
+# runs at the count that its layout was signed off at
+ECO_THREADS := 8
 eco_flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/voxel_bank/config.mk WORK_HOME=$(ECO_BANK_WORK) FLOW_VARIANT=$(ECO_NAME) \
   SDC_FILE=$(VOXEL_BANK_SDC) SYNTH_NETLIST_FILES=$(VOXEL_BANK_NETLIST) \
-  OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(FLOW_THREADS) $(PNR_FLOW_SETTINGS_voxel_bank)
+  OPENROAD_EXE=$$(command -v $(firstword $(PNR))) NUM_CORES=$(ECO_THREADS) $(PNR_FLOW_SETTINGS_voxel_bank)
 
 $(ECO_BANK)/inputs.sha: FORCE
 	$(call record_inputs,$(ECO_START)/6_final.odb $(ECO_START)/6_1_fill.sdc $(ECO_BANK_SCRIPT) \
-	  $(FLOW_COMMON) $(FLOW_DIR)/voxel_bank/config.mk,$(ECO_NAME) $(FLOW_THREADS))
+	  $(FLOW_COMMON) $(FLOW_DIR)/voxel_bank/config.mk,$(ECO_NAME) $(ECO_THREADS))
 
 $(ECO_BANK)/6_final.def: $(ECO_BANK)/inputs.sha
 	$(flow_check_tools)
