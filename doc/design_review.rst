@@ -112,19 +112,19 @@ The faults lay in what surrounds the change.
      - The released test cases rest on one-hit voxels. 1,680 of the 2,411 expected records of the top's cases have ``hits`` = 1, so under the new rule ``config`` emits nothing (its commits of ``PITCH`` and ``BASE`` reach no record), ``thresholds`` falls from 188 records to 19 and ``backpressure`` from 740 to 40, far below the 512-record buffer it must fill. Regenerating the expected outputs alone empties the tests.
      - High
      - The case generator and the stimuli are patched with the RTL. Every voxel meant to be emitted gets at least two hits, each case keeps its purpose and roughly its record count, and one-hit voxels are placed on purpose next to emitted ones.
-     - The ECO benches of both levels, with each case's record count in 1.0 and 1.1 in the ECO's run record
+     - The ECO benches of both levels, passing (the partition's new run ``two_hits`` among them), with each case's record count in 1.0 and 1.1 in ``runs/eco-two-hits.rst``
    * - E2
      - The frozen design descriptions point the ECO's checks at release 1.0. A configuration that takes ``designs/voxel_bank.json`` runs the bench and the RTL check on the released ``frame_sweep.v``, so the RTL check fails against the ECO netlist and the bench tests 1.0. The interface description still said that ``hits`` is at least 1.
      - High
      - Each ECO configuration has its own design description that lists the patched copy's RTL, bench and cases. The interface description and the specification describe release 1.1 and state the 1.0 rule where it differs.
-     - The design, bench and RTL checks of ``voxel_bank_eco``
+     - The design, bench and RTL checks of ``voxel_bank_eco``, passing on the patched copy and the ECO netlist
    * - E3
      - The top could pass while simulating the 1.0 banks. ``snook_cp_eco`` with the released description simulates all four banks with the 1.0 rule against the 1.0 cases and passes, and its levels check takes the ECO partition's run by its GDS without seeing that the top's RTL is the old one.
      - High
      - ``snook_cp_eco`` lists the patched RTL and cases, and names the ECO partition's run for its levels check.
-     - The fault ``one_hit_rule``, which puts the 1.0 rule back into the copy and must fail the bench of both ECO configurations
+     - The fault ``one_hit_rule``, which puts the 1.0 rule back into the copy, fails the bench of both ECO configurations
    * - E4
      - The frozen flow cannot merge the ECO partition without rebuilding the top. The top's stages depend on the partition's abstract folder and its merge reads the partition's GDS, so an ECO that wrote there would make ``make`` rebuild the top from its floorplan, and the 1.0 top would no longer find a passing partition run for the GDS that it merges. Written elsewhere, nothing merges it and the hand-off ships 1.0 views.
      - High
      - The ECO writes into its own build folder. ECO-only targets merge the top's GDS and write the hand-off views from it, and the released rules and folders are untouched.
-     - ``make signoff`` from a clean checkout passing both 1.0 and both ECO configurations, with the 1.0 final DEFs' checksums unchanged
+     - ``make signoff`` from a clean checkout, passing both 1.0 and both ECO configurations with the 1.0 final DEFs equal to their checksums (``runs/release-1.1.rst``)

@@ -5,6 +5,9 @@ Snook-CP is delivered as one hardened block, ``snook_cp``, with four copies of t
 You place it as a square macro in the chip's floorplan, feed both rails from the chip grid at five points each on its north edge, and connect its ports on the west, east and south edges.
 The behaviour at the ports is in the Snook-CP interface description, and the hand-off files are listed in the Snook-CP hand-off guide.
 
+Release 1.1 changes only the partition's logic, by an ECO that keeps its cells, pins and LEF, so the block's outline, pins, abstract and test sequence are those of release 1.0.
+Take release 1.1's GDS, netlists, parasitics and timing views, whose timing differs from release 1.0's by a few picoseconds at most, and the point records' ``hits`` field, which is now at least 2.
+
 Outline and pins
 ----------------
 
