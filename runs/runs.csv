@@ -31,3 +31,11 @@ release-make-signoff,d6809e2,both,sign-off,0.678,0,0.052,0,0,470830,make signoff
 release-voxel_bank,d6809e2,voxel_bank,sign-off,0.630,0,0.082,0,0,735319,signoff --release: SIGNOFF PASS 30 checks incl. record; 27 min
 release-snook_cp,d6809e2,snook_cp,sign-off,0.678,0,0.052,0,0,470830,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 32 min
 release-handoff,ea17b3d,both,hand-off,,,,,,,make handoff and make handoff-check on the release layouts: 79 files match the manifest
+eco-two-hits,36bd5e0,voxel_bank,ECO,0.630,0,0.082,,0,735319,ECO on the released partition's routed database: one NOR4 input moved from count bit 0 to bit 1; 2 nets rerouted; 0 router violations; LEF equal to 1.0's; 27 s
+release11-first-signoff,763821e,both,sign-off,,,,,,,make signoff in a clean checkout stopped in its parallel phase: the ECO's GDS step ran before its DEF and the top's stock flow failed beside it under the parallel jobs; flow sub-makes now run with -j1
+release11-top-mutants,e046f35,snook_cp_eco,sign-off,,,,,,,mutants 27 of 30: u_bank3.w_exposure[7] stuck at 0 survived the first patched cases; two thresholds stacks added; 28 of 30 after
+release11-make-signoff,6d46904,all four,sign-off,0.677,0,0.052,0,0,470830,make signoff THREADS=8 in an empty checkout: release 1.0 DEFs equal to their checksums; SIGNOFF PASS voxel_bank (29) snook_cp (30) voxel_bank_eco (31) snook_cp_eco (32) with --record; own checks 7 of 7 and 8 of 8; 83 min
+release11-voxel_bank_eco,6d46904,voxel_bank_eco,sign-off,0.630,0,0.082,0,0,735319,signoff --release: SIGNOFF PASS 32 checks incl. faults and record; 22 min
+release11-snook_cp_eco,6d46904,snook_cp_eco,sign-off,0.677,0,0.052,0,0,470830,signoff --release: SIGNOFF PASS 33 checks incl. levels faults and record; 31 min
+release11-handoff,22d73c5,both,hand-off,,,,,,,make handoff (release 1.1) and make handoff HANDOFF_RELEASE=1.0 in the release checkout: 79 files each match their manifests
+release11-ci,22d73c5,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 10 of 10 steps in 12.7 min
