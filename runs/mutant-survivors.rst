@@ -120,3 +120,10 @@ The run now asserts the reset at least 1/16 of a period after the edge, and this
 The gate-level simulation of the new run was not performed, because the layouts were being rebuilt.
 The scan shift simulation was not run with mutant 13 in place.
 Whether static timing flags mutant 15 was not checked.
+
+Release 1.1
+-----------
+
+The ECO configurations draw their mutants from the patched copy, and the release run of both (commit 6d46904) left the same three survivors as release 1.0: 90 in the partition (30 of 30 caught, control 19 of 20) and 13 and 15 at the top (28 of 30, control 20 of 20).
+The reasons above hold for them, since the patches change none of those lines.
+On the first patched cases the top also left ``u_bank3.w_exposure[7]`` stuck at 0 alive, because the large exposure weight then decided no voxel of bank 3; the ``thresholds`` case now has such a voxel in every bank, and the mutant is caught (``runs/eco-two-hits.rst``).
