@@ -50,6 +50,9 @@ What is open
 What was not run
 ----------------
 
+The kit's antenna deck, in the stricter copy that release 1.0 ran once, gives no credit for a diode that only a higher metal joins; it was run once on release 1.1's merged top GDS of the release checkout (outside the project's checks, about 21 minutes) and found no marker.
+It was not run on a planted fault.
+These were not run:
+
 * The floorplan check's chain trace on the ECO partition's routed DEF, which stops at the hold cells on the scan nets; the shift simulation of the ECO netlists runs every chain instead.
-* The stricter copy of the kit's antenna deck, which was run once on release 1.0's top GDS, was not run on release 1.1's. The ECO routed two nets again, and the sign-off command's antenna check passed on them.
 * As in release 1.0: the kit's density rules at either level and its extra DRC rules on the top, dynamic IR drop, and gate-level simulation with delays.

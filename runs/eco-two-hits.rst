@@ -295,7 +295,9 @@ What failed on the way
 Not checked
 -----------
 
+The stricter copy of the kit's antenna deck that release 1.0 ran once was run on release 1.1's merged top GDS from the release checkout (about 21 minutes, outside the project's checks) and found no marker, as on release 1.0's.
+These were not checked:
+
 * The chain trace of the floorplan check on the ECO partition's routed DEF: hold repair put delay cells on the scan nets, which the trace does not follow, so the routed check covers the other 16 floorplan targets and the shift simulation runs the chains on the ECO netlists.
 * The hold buffers' script does not check that a database belongs to the level it is given, and the stagger script does not check which design its parasitics are of; both were seen to take a wrong input without failing.
-* The stricter copy of the kit's antenna deck, which release 1.0 ran once on its top GDS, was not run on release 1.1's.
 * As in release 1.0: the kit's density rules, its extra rules on the top, dynamic IR drop and gate-level simulation with delays.
