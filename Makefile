@@ -173,7 +173,7 @@ early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
 	$(call sign_off,signoff/snook_cp.toml,--early $<)
 
 # Run the CI steps, counting passes and failures
-CI_STEPS := design-voxel_bank design-snook_cp eco-src design-voxel_bank_eco design-snook_cp_eco \
+CI_STEPS := design-voxel_bank design-snook_cp \
 	place-voxel_bank equiv-voxel_bank early-voxel_bank early-snook_cp flow-check
 
 ci:

@@ -248,7 +248,7 @@ A voxel passes when its hit count is at least 2 and
 A voxel with no hit or one hit is never emitted, whatever the threshold.
 It is cleared like every other voxel, and its output credit is returned at once, so it costs the sweep no cycle.
 A single count over a frame is most often a dark count or a background photon, so two coincident counts are the least evidence for a surface.
-This is the rule of release 1.1; release 1.0 emitted a voxel with a hit count of at least 1.
+Release 1.0 emitted every voxel with at least one hit whose score passed the threshold.
 Within one bank the points of a frame come out in sweep order: word 0 of lanes 0, 1, 2, 3, then word 1 of lanes 0 to 3, and so on.
 The interleaving of points from different banks is free.
 
@@ -275,7 +275,7 @@ Point record
      - ``base_z + iz * pitch``, modulo 2^16
    * - 63:48
      - ``hits``
-     - The voxel's hit count, 2 to 65,535 (release 1.0: 1 to 65,535)
+     - The voxel's hit count, 2 to 65,535
 
 ``base_x``, ``base_y``, ``base_z`` and ``pitch`` are settings (see `Register map`_).
 A record is transferred when ``pnt_tvalid`` and ``pnt_tready`` are both 1.

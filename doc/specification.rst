@@ -197,7 +197,8 @@ The macro states no read-during-write behaviour, so port A's memory enable is dr
 The bank takes one entry per cycle from its update FIFO.
 A frame-end token at the head starts the sweep, which issues one operation per cycle, taking the four lanes in turn, as lane operations that forward like updates.
 Each sweep operation reads a voxel, writes zero and passes the read value to the scorer, which decides emission two cycles later.
-A voxel with fewer than two hits is dropped in the cycle of its read, and its credit comes back at once, so that the sweep keeps one step per cycle on four credits (release 1.0 dropped only a voxel with no hit).
+A voxel with fewer than two hits is dropped in the cycle of its read, and its credit comes back at once, so that the sweep keeps one step per cycle on four credits.
+Release 1.0 dropped only a voxel with no hit, and emitted one with a single hit when its score passed.
 The sweep issues an operation only while an output credit is free for it, and it stalls otherwise.
 Updates behind the token wait in the FIFO until the sweep's last zero has been written, and the end-of-sweep record follows the bank's last point.
 After a core reset the bank runs the same sweep with emission off, before it returns its update credits.
