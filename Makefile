@@ -26,6 +26,7 @@ include scripts/signoff_checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
+include scripts/releases.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -58,6 +59,7 @@ help:
 	@echo "make eco, eco-top                     the release 1.1 ECO on the released partition, and the top with it"
 	@echo "make own-checks-eco                   the project's own checks on the release 1.1 layouts"
 	@echo "make release-defs-check               the released final DEFs against their recorded checksums"
+	@echo "make release-1.0, release-1.1         rebuild a release from its commit and check its final DEFs"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
