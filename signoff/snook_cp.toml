@@ -141,3 +141,14 @@ reason = "its delays are its function, and the shift simulation measures them"
 [[mutants.keep]]
 module = "sram_2p_512x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+# Release 2.0 takes the power of registers clocked while idle out by clock
+# gating: 80% of release 1.1's 56.64 mW with the partitions, and 80% of the
+# top's own 19.64 mW, so that the top's own groups are gated too
+[[goal]]
+figure = "power_mw"
+max = 45.3
+
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 15.7

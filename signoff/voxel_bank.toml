@@ -69,3 +69,9 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "sram_2p_512x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+# Release 2.0 takes the power of registers clocked while idle out by clock
+# gating: 80% of release 1.1's 9.23 mW at the same workload
+[[goal]]
+figure = "power_mw"
+max = 7.38
