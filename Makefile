@@ -3,7 +3,6 @@
 THREADS ?= 4
 LEVEL ?= voxel_bank
 LEVELS := voxel_bank snook_cp
-ECO_CONFIGS := voxel_bank_eco snook_cp_eco
 COUNTED_ENGINES := 2 3 4
 
 # Add mutants to a level's CI checks once its bench passes
@@ -24,8 +23,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
-include scripts/eco_checks.mk
 include scripts/releases.mk
 
 # Name the placed partition for the equivalence and early checks
@@ -39,7 +36,6 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 .SECONDARY:
 .PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
-	$(foreach config,$(ECO_CONFIGS),design-$(config)) \
 	place-voxel_bank equiv-voxel_bank
 
 help:
@@ -55,10 +51,7 @@ help:
 	@echo "make stagger-spacing                  the shift stagger's steps on the routed top at both corners"
 	@echo "make hold-buffers                     hold repair's share of the cell area"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
-	@echo "make eco-src                          the released sources with the release 1.1 patches, in a copy"
-	@echo "make eco, eco-top                     the release 1.1 ECO on the released partition, and the top with it"
-	@echo "make own-checks-eco                   the project's own checks on the release 1.1 layouts"
-	@echo "make release-defs-check               the released final DEFs against their recorded checksums"
+	@echo "make release-signoff                  the sign-off command's release bars on both levels"
 	@echo "make release-1.0, release-1.1         rebuild a release from its commit and check its final DEFs"
 
 # Read a list from a level's design description
@@ -132,15 +125,6 @@ design-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
-# Check the sources of release 1.1, in the patched copy
-CI_CHECKS_ECO ?= lock,design,bench
-
-define eco_design_rules
-design-$(1): eco-src
-	$$(call sign_off,signoff/$(1).toml,--only $$(CI_CHECKS_ECO))
-endef
-$(foreach config,$(ECO_CONFIGS),$(eval $(call eco_design_rules,$(config))))
-
 lock:
 	$(SIGNOFF) lock
 
@@ -192,29 +176,25 @@ ci:
 	test $$failed -eq 0
 
 # Build every level to GDS, then sign off from the bottom up, recording the
-# figures of each level. The layouts are synthesized and built at the thread
-# count that the released final DEFs were recorded at, since the results may
-# depend on it. Release 1.1 follows each level as soon as its start exists,
-# beside the released sign-off runs, which take half the threads each. The
-# stock flow runs one step at a time, since its steps are not ordered for
+# figures of each level. The layouts are synthesized and built at a fixed
+# thread count, since the router's result depends on it. The partition's
+# sign-off runs beside the top's layout, with half the threads. The stock
+# flow runs one step at a time, since its steps are not ordered for
 # parallel make.
 SIGNOFF_OPTIONS ?= --record
-RELEASE_FLOW_THREADS := 8
+LAYOUT_THREADS := 8
 SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp signoff-voxel_bank_eco signoff-snook_cp_eco
+.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp release-signoff
 
 signoff:
-	$(MAKE) --no-print-directory THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) voxel_bank.final voxel_bank.abstract
-	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=voxel_bank
-	$(MAKE) --no-print-directory -j3 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank signoff-voxel_bank_eco
-	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-snook_cp signoff-snook_cp_eco
+	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) voxel_bank.final voxel_bank.abstract
+	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank
+	$(MAKE) --no-print-directory signoff-snook_cp
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks-eco
 
 signoff-top-flow:
-	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) snook_cp.final
-	$(MAKE) --no-print-directory release-defs-check RELEASE_LEVELS=snook_cp
+	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) snook_cp.final
 
 signoff-voxel_bank:
 	$(call sign_off,signoff/voxel_bank.toml,$(SIGNOFF_OPTIONS))
@@ -222,36 +202,17 @@ signoff-voxel_bank:
 signoff-snook_cp:
 	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
 
-signoff-voxel_bank_eco:
-	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-partition
-	$(call sign_off,signoff/voxel_bank_eco.toml,$(SIGNOFF_OPTIONS))
+# Run the release bars on the built layouts, both levels side by side, each
+# in a folder of its own
+.PHONY: release-signoff-voxel_bank release-signoff-snook_cp
 
-signoff-snook_cp_eco:
-	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_FLOW_THREADS) FLOW_THREADS=$(RELEASE_FLOW_THREADS) eco-top-views
-	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
+release-signoff:
+	$(MAKE) --no-print-directory -j2 release-signoff-voxel_bank release-signoff-snook_cp
 
-# Compare the final DEFs of release 1.0 with their recorded checksums, which
-# shows that the ECO starts from the released databases
-RELEASE_DEFS ?= runs/release-1.0-final-defs.sha256
-RELEASE_LEVELS ?= voxel_bank snook_cp
-RELEASE_DEF_FOLDER ?=
-
-.PHONY: release-defs-check
-release-defs-check:
-	@failed=0; \
-	for level in $(RELEASE_LEVELS); do \
-	  def=$(if $(RELEASE_DEF_FOLDER),$(RELEASE_DEF_FOLDER)/$$level,$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base)/6_final.def; \
-	  recorded=$$(awk -v level=$$level '$$2 ~ "/flow/" level "/" {print $$1}' $(RELEASE_DEFS)); \
-	  if [ -z "$$recorded" ]; then echo "release-defs: FAIL no checksum of $$level in $(RELEASE_DEFS)"; failed=1; continue; fi; \
-	  if [ ! -f $$def ]; then echo "release-defs: FAIL $$def is missing (make $$level.final)"; failed=1; continue; fi; \
-	  built=$$(sha256sum $$def | cut -d' ' -f1); \
-	  if [ "$$built" = "$$recorded" ]; then \
-	    echo "release-defs: PASS $$def equals release 1.0's $$level final DEF ($$built)"; \
-	  else \
-	    echo "release-defs: FAIL $$def is $$built, release 1.0's $$level final DEF is $$recorded"; failed=1; \
-	  fi; \
-	done; \
-	test $$failed -eq 0
+release-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SHARED_THREADS) --out $(BUILD)/signoff_release/$* \
+	  > $(BUILD)/signoff_release_$*.log 2>&1 || { tail -40 $(BUILD)/signoff_release_$*.log; exit 1; }
+	@tail -3 $(BUILD)/signoff_release_$*.log
 
 # Run the project's own checks on the built layouts, every one even after a failure
 OWN_CHECKS := flow-own-checks reset-xcheck shift-sim flat-timing stagger-spacing ir-windows hold-buffers

@@ -1,20 +1,8 @@
 # Integration hand-off
 
-# Release 1.1 by default: the ECO partition and the top that holds it.
-# HANDOFF_RELEASE=1.0 builds the released hand-off from the released layouts.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR ?= $(BUILD)/handoff-1.1
-HANDOFF_BANK_RESULTS ?= $(ECO_BANK)
-HANDOFF_TOP_RESULTS ?= $(ECO_TOP)
-HANDOFF_BANK_VIEWS ?= $(ECO_ABSTRACT)
-HANDOFF_TOP_VIEWS ?= $(ECO_TOP_VIEWS)
-HANDOFF_IR_DIR ?= $(ECO_IR_DIR)
-HANDOFF_BANK_TARGET = eco-partition
-HANDOFF_TOP_TARGET = eco-top-views
-HANDOFF_IR_TARGET = ir-windows-eco
-endif
-
+# The main line's release. Releases 1.0 and 1.1 build their own hand-offs
+# from their commits (make release-1.0, release-1.1).
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PARTIAL = $(HANDOFF_DIR).partial
@@ -160,7 +148,6 @@ $(HANDOFF_WORK)/gds_check.log: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_SCRIPTS)/gds
 # elsewhere
 handoff:
 	$(if $(filter $(SNOOK_CP_VIEWS_DIR),$(HANDOFF_TOP_VIEWS)),@$(MAKE) --no-print-directory snook_cp.views)
-	$(if $(filter $(ECO_TOP_VIEWS),$(HANDOFF_TOP_VIEWS)),@$(MAKE) --no-print-directory eco-top-views)
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory handoff-derived
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_PARTIAL)
