@@ -50,6 +50,7 @@ help:
 	@echo "make flat-timing, ir-windows          flat timing of both levels, static drop in every window"
 	@echo "make stagger-spacing                  the shift stagger's steps on the routed top at both corners"
 	@echo "make hold-buffers                     hold repair's share of the cell area"
+	@echo "make power-groups                     power by cell class and by gated group, from the sign-off runs"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
 	@echo "make release-signoff                  the sign-off command's release bars on both levels"
 	@echo "make release-1.0, release-1.1         rebuild a release from its commit and check its final DEFs"

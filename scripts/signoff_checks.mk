@@ -10,7 +10,7 @@ FINAL_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FINAL_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/voxel_bank.v
 
-.PHONY: flat-timing stagger-spacing ir-windows hold-buffers
+.PHONY: flat-timing stagger-spacing ir-windows hold-buffers power-groups
 
 # Flat timing: the top's netlist with the partition's linked under every copy,
 # on the parasitics that the sign-off runs of both levels extracted
@@ -211,4 +211,19 @@ hold-buffers:
 	{ printf "%-10s %6s %6s %12s %12s %6s %s\n" level named other hold_um2 cells_um2 pct verdict; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
 	cat $(HOLD_DIR)/summary.txt; \
 	echo "hold-buffers: $$failed of 2 levels failed, limit $(HOLD_LIMIT_PCT)%"; \
+	test $$failed -eq 0
+
+# Power by cell class and by gated group from each level's sign-off run,
+# with each gate's enable share from the run's activity. POWER_BEFORE names
+# a folder of earlier sign-off runs (LEVEL/power/instances.tsv) to set
+# beside it.
+POWER_BEFORE ?=
+
+power-groups:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "power-groups: $$level"; \
+	  python3 $(PROJECT_DIR)/scripts/power_groups.py --level $$level --groups $(PROJECT_DIR)/scripts/gate_groups.tsv \
+	    --after $(SIGNOFF_DIR)/$$level $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/$$level) || failed=$$((failed + 1)); \
+	done; \
 	test $$failed -eq 0
