@@ -128,3 +128,39 @@ The faults lay in what surrounds the change.
      - High
      - The ECO writes into its own build folder. ECO-only targets merge the top's GDS and write the hand-off views from it, and the released rules and folders are untouched.
      - ``make signoff`` from a clean checkout, passing both 1.0 and both ECO configurations with the 1.0 final DEFs equal to their checksums (``runs/release-1.1.rst``)
+
+Release 2.0 power review
+------------------------
+
+The plan for clock gating was reviewed in the same way, from the statement of work and the plan's section on release 2.0, with the released RTL, constraints, documents and power figures for reference.
+Lane forwarding with gated write and history words, glitch-free mode switches through the latch-based gate, shift timing of the new enables, the stagger, the IR, hold-cell and chain margins, and utilization were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's power target could be met without gating the top. The top's 56.64 mW is its own 19.72 mW plus four partitions at 9.23 mW, and partitions at 6.40 mW each, reachable from the lanes alone, meet 45.3 mW with ingress and the output merge untouched. The ray engines' named group saves nothing, because their products are gated already and the rest load on ``take | step``, true in 33 cycles of 36.
+     - Medium
+     - A second goal holds the top's own logic, ``power_mw - macro_power_mw``, to at most 15.7 mW (80% of 19.64 mW). In the engines only the per-axis groups, which load on their own steps, are gated.
+     - The goals of the ``snook_cp`` sign-off run, and the table by group in ``runs/power-recovery.rst``
+   * - P2
+     - The load condition taken from the stage's valid bit is one cycle late. With ``read_data`` enabled by ``modify_valid``, an update in a lane that was idle the cycle before finds ``modify_valid`` low on the edge that should take the SRAM's word, keeps the previous read, and the modify stage writes another voxel's count plus one. Settings copies enabled by ``candidate_valid`` keep the old threshold for the first candidate after a commit between frames.
+     - Medium
+     - Each enable is the condition for a new value on that edge: the input of the valid bit that travels with the stage's fields (``read_valid`` for ``read_data``, which is registered on the edge that moves an operation into the modify stage), and for the settings copies the load of the candidate stage, whose cycle is the one that reads them.
+     - The locked cases ``config``, ``thresholds`` and ``conflicts`` and the partition bench's lane runs, passing on the RTL and in sign-off's gate-level runs of the synthesized and final netlists
+   * - P3
+     - A release commit's own make does not rebuild its recorded DEFs. At d6809e2 the Makefile defaults to 4 threads, the recorded DEFs came from 8, and the router's result depends on the thread count, so the checksum compare fails.
+     - Low
+     - ``make release-1.0`` and ``make release-1.1`` check the commit out into a worktree and run its own targets at 8 threads (``voxel_bank.final``, ``voxel_bank.abstract``, ``snook_cp.final``, and ``eco-partition`` for 1.1), then compare the final DEFs with ``runs/release-defs.sha256``.
+     - ``make release-1.1``, all three final DEFs equal to their checksums (``runs/release-rebuild.rst``)
+   * - P4
+     - The plan named the wrong window as the IR limit. Release 1.0 measured shift at 87.45 mW against 70.60 mW for the functional window, and gating lowers the functional windows only, so shift stays the largest.
+     - Low
+     - Shift decides IR, changed only by the added gates and the tree's balancing buffers.
+     - ``make ir-windows`` on the release 2.0 layouts (``runs/power-recovery.rst``)

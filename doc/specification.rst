@@ -286,6 +286,160 @@ In ``scan_mode`` the synchronizers are bypassed so that the reset pins are contr
 
 The crossings between ``clk`` and ``ring_clk`` are the commit handshake (offer, accept and reload, each through a two-register synchronizer), the committed set (held stable by the handshake while the core copies it), and the four status bits (each through a synchronizer).
 
+Clock gating
+------------
+
+Every group of at least eight registers that load on a shared condition is clocked through a ``clock_gate`` (``sg13g2_slgcp_1``, a latch-based gate).
+The gate's enable is the condition for a new value on that edge.
+For a pipeline stage that is the input of the valid bit that travels with the stage's fields, never the valid bit itself, which is a cycle late.
+In a lane the SRAM word leaves the macro during the read stage and is registered on the edge that moves the operation into the modify stage, so ``read_data`` shares the modify stage's gate, whose enable is ``read_valid``, the input of ``modify_valid``.
+The settings copies in the partition are read only in the cycle after a scored candidate is taken, so they load on that same edge, which keeps the weights and threshold of one voxel together as before.
+Synthesis infers no gate of its own.
+
+The test enable of every gate is ``scan_en``.
+In shift every gate is open, so every register shifts on every pulse, and in capture the gates follow their functional enables, so the enable logic is tested.
+Valid bits, credit counters, pointers, the pass-through bus (which loads on every edge by its definition), the partition's update input register (whose enable would come straight from a port) and groups of fewer than eight registers stay ungated.
+
+Each gate is placed with its registers by the placer, and the clock tree builder balances the gated and ungated sinks of a clock to one insertion delay within its skew bound.
+The gate's enable is timed against the rising edge at the gate's clock pin, which the tree reaches ahead of the gated registers, in every mode at both corners.
+
+The gated groups of the partition are listed below.
+Registers are counted in the synthesized netlist of one instance, and the share of cycles with the enable high is measured in the partition's sign-off workload, which keeps the bank at one update per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Enable
+     - Enabled
+   * - Lane address fields (``address_zero``, ``address_hit``, ``address_word``), each lane
+     - 11
+     - ``issue_valid``
+     - 23.8%
+   * - Lane read fields (``read_zero``, ``read_hit``, ``read_word``), each lane
+     - 11
+     - ``address_valid``
+     - 23.8%
+   * - Lane modify fields and SRAM word (``modify_zero``, ``modify_hit``, ``modify_word``, ``read_data``), each lane
+     - 43
+     - ``read_valid``
+     - 23.8%
+   * - Lane write word and data (``write_word``, ``write_data``), each lane
+     - 41
+     - ``modify_valid``
+     - 23.8%
+   * - Lane first history word (``history_1``), each lane
+     - 32
+     - ``write_valid``
+     - 23.8%
+   * - Lane second history word (``history_2``), each lane
+     - 32
+     - ``history_1_valid``
+     - 23.8%
+   * - Update FIFO head (``head_op``, ``head_address``)
+     - 13
+     - ``pop``
+     - 53.9%
+   * - Settings copies (``w_hit``, ``w_exposure``, ``threshold``)
+     - 40
+     - ``candidate_load``
+     - 2.7%
+
+The partition also keeps the gates of release 1.0: one for each of the eight update FIFO entries, the candidate and score stages of the scorer, and the point output register.
+
+The gated groups of the top level are measured in the top's sign-off workload, a detection every 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Enable
+     - Enabled
+   * - Ingress buffer input word (``stage_data``)
+     - 25
+     - ``accept``
+     - 7.8%
+   * - Ingress buffer read word (``read_word``)
+     - 25
+     - ``read_pending``
+     - 7.8%
+   * - Ingress buffer queue, one gate an entry
+     - 4 x 25
+     - ``read_valid`` and the tail pointer
+     - 2.0%
+   * - Row and column products, ``s1_range``
+     - 88
+     - ``issue``
+     - 23.4%
+   * - Direction, ``s2_range``
+     - 36
+     - ``front_advance & s1_valid``
+     - 23.4%
+   * - Range products
+     - 54
+     - ``front_advance & s2_valid``
+     - 23.4%
+   * - Distance to the sensor voxel (``s5_*``)
+     - 23
+     - ``front_advance & s4_valid``
+     - 23.4%
+   * - x slot and y slot, one gate each
+     - 23, 22
+     - ``front_advance & s5_valid`` and the axis
+     - 7.8%
+   * - Gathered axes
+     - 82
+     - ``gather``
+     - 7.8%
+   * - Walk product halves (``low_product``, ``high_product``)
+     - 47
+     - ``product_issue``
+     - 23.4%
+   * - Walk counts (``carry_*``)
+     - 40
+     - ``gather_release``
+     - 7.8%
+   * - x product and y product, one gate each
+     - 31, 31
+     - ``back_advance & partial_valid`` and the axis
+     - 7.8%
+   * - Ray to the engines (``ray_*_reg``)
+     - 133
+     - ``back_advance & ray_finish``
+     - 7.8%
+   * - Engine x term and count (``x_term``, ``x_left``), each engine
+     - 43
+     - ``take | (step & x_first)``
+     - 41.5%
+   * - Engine y term and count, each engine
+     - 43
+     - ``take | (step & y_first)``
+     - 13.5%
+   * - Engine z term and count, each engine
+     - 43
+     - ``take | (step & z_first)``
+     - 13.4%
+   * - Merge pick fields (``pick_end``, ``pick_x``, ``pick_y``, ``pick_z``, ``pick_hits``)
+     - 30
+     - ``take``
+     - 2.1%
+   * - Merge scale fields (``scale_hits``, ``scaled_x``, ``scaled_y``, ``scaled_z``)
+     - 53
+     - ``pick_valid``
+     - 2.1%
+   * - Merge last-record slots, one gate a slot
+     - 4 x 9
+     - ``write_enable & scale_frame_end`` and the slot
+     - under 0.1%
+
+The top also keeps the gates of release 1.0: the frame geometry in ingress, each engine's ray products, the merge's input buffer entries, held point and output register, and the control ring's staging, commit and copy registers.
+In the engines only the per-axis groups are gated, because the rest of an engine loads on ``take | step``, which is true in 33 cycles of 36.
+
+The shares are the time that each gate's enable is high in the simulation that gives sign-off its activity, averaged over the copies of a gate (``make power-groups``).
+They come from the RTL, so they do not change with the layout.
+
 Throughput
 ----------
 

@@ -1,0 +1,44 @@
+Rebuild of release 1.1 from its commit
+======================================
+
+Release 1.1 must stay buildable from its own commit once its ECO has left the main line.
+The router's result depends on its thread count, and the release 1.0 Makefile defaults to 4 threads while the recorded DEFs came from 8, so a plain ``make`` at the release commit would not reproduce them.
+``make release-1.1`` (``scripts/releases.mk``) checks commit 6d46904 out into a worktree under ``build/releases/1.1``, runs that commit's own targets one after the other at 8 threads, and compares the final DEFs with ``runs/release-defs.sha256``:
+
+.. code-block:: sh
+
+   make release-1.1
+
+It ran once at commit 6b4448a of the main line, in the checkout's ``build/``, beside the first gated partition's layout, and passed in about 11 minutes:
+
+.. code-block:: text
+
+   release: building release 1.1 at 6d46904 with 8 threads
+   release: make voxel_bank.final
+   release: make voxel_bank.abstract
+   release: make snook_cp.final
+   release: make eco-partition
+   1.1/build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base/6_final.def: OK
+   1.1/build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base/6_final.def: OK
+   1.1/build/eco/two_hits/voxel_bank/6_final.def: OK
+   release: PASS release 1.1's final DEFs equal their recorded checksums
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final DEF
+     - Recorded SHA-256
+     - Rebuilt
+   * - Release 1.0 partition, which release 1.1 starts from
+     - ``adf0b73c...``
+     - Equal
+   * - Release 1.0 top, which release 1.1 keeps
+     - ``09058573...``
+     - Equal
+   * - Release 1.1 ECO partition
+     - ``54c07a33...``
+     - Equal
+
+The compare was first seen to fail on a folder holding a DEF of one line and no other DEF, where it reported the two missing files and the wrong checksum and exited 1, and to pass on the DEFs of the release 1.1 ``make signoff`` run.
+
+Not run here: ``make release-1.0``, which builds the same two release 1.0 DEFs through the same targets, the sign-off of the rebuilt layouts, and the release hand-offs.
