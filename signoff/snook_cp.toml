@@ -150,5 +150,6 @@ figure = "power_mw"
 max = 45.3
 
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
 max = 15.7
