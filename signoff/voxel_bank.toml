@@ -75,3 +75,10 @@ reason = "its tie-offs are the macro's datasheet settings, and the model ignores
 [[goal]]
 figure = "power_mw"
 max = 7.38
+
+# Forwarding bench: same-word operations one, two and three cycles apart in
+# every lane, with exposure counts past 32768 and both counts near saturation
+[[extra_bench]]
+top = "voxel_bank_forward_tb"
+files = ["tb/voxel_bank_forward_tb.sv"]
+plusargs = ["+test=forward_high"]
