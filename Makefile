@@ -205,12 +205,14 @@ signoff-snook_cp:
 
 # Run the release bars on the built layouts, both levels side by side, each
 # in a folder of its own
-.PHONY: release-signoff-voxel_bank release-signoff-snook_cp
+RELEASE_SIGNOFFS := $(addprefix release-signoff-,$(LEVELS))
+
+.PHONY: $(RELEASE_SIGNOFFS)
 
 release-signoff:
-	$(MAKE) --no-print-directory -j2 release-signoff-voxel_bank release-signoff-snook_cp
+	$(MAKE) --no-print-directory -j2 $(RELEASE_SIGNOFFS)
 
-release-signoff-%:
+$(RELEASE_SIGNOFFS): release-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --release -j $(SHARED_THREADS) --out $(BUILD)/signoff_release/$* \
 	  > $(BUILD)/signoff_release_$*.log 2>&1 || { tail -40 $(BUILD)/signoff_release_$*.log; exit 1; }
 	@tail -3 $(BUILD)/signoff_release_$*.log
