@@ -98,6 +98,7 @@ Release 1.1 ECO review
 The plan for the two-hit rule was reviewed in the same way, from the statement of work and the plan's section on the ECO, with the released documents, RTL and benches for reference.
 No fault was found in the bank's behaviour under the new rule: forwarding, saturation, the clear after a core reset and the early credit release were worked through.
 The faults lay in what surrounds the change.
+The configurations, targets and records named in these rows are those of release 1.1's commit (6d46904), and left the main line when the two-hit rule was folded into its sources.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,10 @@ Snook-CP goes to chip integration as one folder, which ``make handoff`` writes f
 The folder holds the layout, abstract, timing, netlist, parasitics and constraints of each level, the scan chains, the shift stagger and the IR drop reports, with a manifest that gives the size and SHA-256 of every file.
 The manifest's header names the release and the commit that built it.
 
-``make handoff`` builds release 1.1 into ``build/handoff-1.1``: the ECO partition's GDS, netlists, parasitics and timing views with the unchanged LEF, and the top's GDS merged with the ECO partition and its views written against the ECO partition's timing view.
-The top's own layout, netlist and scan chains are release 1.0's, since the ECO does not touch them.
-``make handoff HANDOFF_RELEASE=1.0`` still builds the release 1.0 hand-off from the released layouts into ``build/handoff``.
-Nothing in either folder is committed.
+``make handoff`` builds the main line's release, release 2.0, into ``build/handoff``.
+The hand-offs of releases 1.0 and 1.1 come from their own commits.
+``make release-1.1`` checks commit 6d46904 out into ``build/releases/1.1`` and rebuilds its layouts, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 1.1's hand-off as its README describes (``make release-1.0`` and ``build/releases/1.0`` for release 1.0).
+Nothing in these folders is committed.
 
 Building the hand-off
 ---------------------
@@ -20,8 +20,8 @@ Build and sign off the layouts first, then run the hand-off:
    make signoff
    make handoff
 
-``make signoff`` builds both levels of both releases, the partition's views and the project's own checks, among them ``make ir-windows`` and ``make ir-windows-eco``.
-``make handoff`` writes the top's views (``make eco-top-views``, or ``make snook_cp.views`` for release 1.0) before it gathers the files, unless you name another folder for them.
+``make signoff`` builds both levels, the partition's views and the project's own checks, among them ``make ir-windows``.
+``make handoff`` writes the top's views (``make snook_cp.views``) before it gathers the files, unless you name another folder for them.
 The hand-off checks every input before it starts and stops with the name of each missing file and the target that writes it.
 It also stops if the partition's copies of its constraints differ from those under ``constraints/voxel_bank``, which sign-off reads.
 
@@ -31,25 +31,18 @@ Each input is a make variable, and ``HANDOFF_DIR`` names the folder, so you can 
    :header-rows: 1
 
    * - Variable
-     - Release 1.1 default
-     - Release 1.0 default
+     - Default
    * - ``HANDOFF_BANK_RESULTS``
-     - ``build/eco/two_hits/voxel_bank`` (``make eco``)
      - The partition's flow results (``make voxel_bank.final``)
    * - ``HANDOFF_BANK_VIEWS``
-     - ``build/eco/two_hits/voxel_bank/abstract`` (``make eco``)
      - ``build/flow/voxel_bank/abstract`` (``make voxel_bank.abstract``)
    * - ``HANDOFF_TOP_RESULTS``
-     - ``build/eco/two_hits/snook_cp`` (``make eco-top``)
      - The top's flow results (``make snook_cp.final``)
    * - ``HANDOFF_TOP_VIEWS``
-     - ``build/eco/two_hits/snook_cp/views`` (``make eco-top-views``)
      - ``build/flow/snook_cp/views`` (``make snook_cp.views``)
    * - ``HANDOFF_BANK_CHAINS``, ``HANDOFF_TOP_CHAINS``
      - ``build/flow/LEVEL/scan/LEVEL.chains`` (the flow's scan stitching)
-     - The same
    * - ``HANDOFF_IR_DIR``
-     - ``build/checks2_eco/ir_windows`` (``make ir-windows-eco``)
      - ``build/checks2/ir_windows`` (``make ir-windows``)
 
 For example, to build it from a saved copy of the layouts in ``$SAVED`` into ``build/h_handoff``:

@@ -5,8 +5,9 @@ Snook-CP is delivered as one hardened block, ``snook_cp``, with four copies of t
 You place it as a square macro in the chip's floorplan, feed both rails from the chip grid at five points each on its north edge, and connect its ports on the west, east and south edges.
 The behaviour at the ports is in the Snook-CP interface description, and the hand-off files are listed in the Snook-CP hand-off guide.
 
-Release 1.1 changes only the partition's logic, by an ECO that keeps its cells, pins and LEF, so the block's outline, pins, abstract and test sequence are those of release 1.0.
-Take release 1.1's GDS, netlists, parasitics and timing views, whose timing differs from release 1.0's by a few picoseconds at most, and the point records' ``hits`` field, which is now at least 2.
+Release 2.0 keeps release 1.0's outline, pins, supply points, scan chains and test sequence, and release 1.1's function, in which the point records' ``hits`` field is at least 2.
+It gates the clocks of registers that load on a condition, so its power at the sign-off workload is lower, and both levels are laid out again.
+Take release 2.0's GDS, LEF, netlists, parasitics and timing views as a set, and do not mix them with those of an earlier release.
 
 Outline and pins
 ----------------
@@ -91,7 +92,8 @@ Any drop in the chip grid up to the feed points comes on top of that and is the 
 Power
 -----
 
-The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block, with the activity of a gate-level simulation in each window.
+The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block of release 2.0 (commit c6513e8), with the activity of a gate-level simulation in each window.
+Clock gating lowered the functional windows by about a fifth against release 1.1, and scan shift, which opens every gate, by 2%.
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +102,17 @@ The figures are at the typical corner (1.20 V, 25 C), from the project's IR chec
      - Power of the block
      - Of which one partition
    * - Functional, steady stream of detections at 115 MHz
-     - 70.6 mW
-     - 13.7 mW
+     - 57.0 mW
+     - 11.4 mW
    * - Functional, frame-end sweep
-     - 65.2 mW
-     - 12.0 mW
+     - 49.9 mW
+     - 9.5 mW
    * - Scan shift at 50 MHz, staggered
-     - 87.5 mW
-     - 13.1 mW
+     - 85.8 mW
+     - 12.7 mW
 
 Scan shift is the peak.
-At the peak each rail draws 72.9 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit 8563370).
+At the peak each rail draws 71.3 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit c6513e8).
 The other windows, scaled to the peak, put at most 17.2 mA on one feed point, and the hand-off's IR reports give every window's currents.
 
 .. list-table::
@@ -119,9 +121,9 @@ The other windows, scaled to the peak, put at most 17.2 mA on one feed point, an
    * - Rail
      - Current at each feed point, west to east (mA)
    * - VDD
-     - 12.3, 15.0, 16.6, 15.6, 13.3
+     - 12.1, 14.9, 16.3, 15.2, 12.8
    * - VSS
-     - 13.1, 15.8, 14.6, 15.2, 14.0
+     - 13.0, 15.6, 14.3, 14.9, 13.5
 
 Clocks
 ------
@@ -241,6 +243,7 @@ Apply a pattern in this sequence:
 
 ``scan_en`` may change only while ``scan_clk``, ``clk`` and ``ring_clk`` are all low, and at least one shift period after the last ``scan_clk`` rise, because the last group's registers clock up to 10 ns after the first.
 Hold ``scan_mode`` at 0 in functional operation, and change it only while both resets are asserted.
+Every clock gate takes ``scan_en`` as its test enable, so in shift every gate is open and every register shifts, and in capture each gate follows its functional enable.
 
 What you must check
 -------------------

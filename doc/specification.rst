@@ -750,6 +750,7 @@ The top balances its own tree to the partition's insertion latency, midway betwe
      - 0.36 ns
 
 The timing views carry these latencies in their clock-to-output and check arcs.
+Release 2.0's clock gates lengthen the partition's tree paths by about 0.10 ns at the slow corner, 0.07 ns at the typical corner and 0.05 ns at the fast corner, as read from the timing views of the first gated layout at the same input slew, and the top's tree follows them through the views.
 
 The partition routes on Metal2 to Metal5.
 A diode (``sg13g2_antennanp``) sits by each input pin, so that the gates behind it are protected from the top's wires, and antennas are repaired after global and detailed routing.
@@ -852,29 +853,18 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 The limits set at the freeze plan twice the cells synthesized then (10,800 for the partition and 38,400 for the top), an outline of at most 1,436,000 um² for the partition and a square die of at most 7,958,000 um² with channels of at most 30 um.
 The partition was widened by 0.48 um afterwards to bring the channel under 30 um (see `Floorplan`_), which left the RTL as it was.
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.0 is frozen at commit d6809e2, and release 1.1 changes one rule of the sweep: a voxel is emitted only when its hit count is at least 2 (1.0: at least 1) and its score passes the threshold.
-The change lies in ``frame_sweep`` inside ``voxel_bank``, so all four copies take it from one ECO of the partition's routed 1.0 database, and the top's own layout is not touched.
+Release 1.0 (commit d6809e2) is the first signed-off design.
+Release 1.1 (commit 6d46904) emits a voxel only when it has at least two hits.
+It was made as an ECO on release 1.0's routed partition that moved one gate input and routed two nets again.
+Its RTL, model, case generator, cases and benches came as patches applied to a copy, and the top's own layout was not touched.
 
-The released RTL, benches, cases, model, design descriptions, constraints and flow stay as they are, so that ``make`` still rebuilds both 1.0 databases byte for byte.
-``make release-defs-check`` compares their final DEFs with the checksums in ``runs/release-1.0-final-defs.sha256``, and ``make signoff`` runs it before the ECO.
-The RTL, model, case generator, stimuli, expected outputs and both benches change through the patches in ``eco/two_hits/``, which ``make eco-src`` applies in the order of ``eco/two_hits/series`` to a copy of the released sources in ``build/eco/two_hits/src``.
-The patched partition, synthesized, is the reference for equivalence.
+Release 2.0 is a base-layer revision of both levels whose only job is to take out the power of registers that are clocked while idle (see `Clock gating`_).
+Its function is release 1.1's, which the main line now carries in its own sources, and every target of release 1.0 holds.
+The floorplan, outline, pins, channels, power grid and scan structure are release 1.0's, and both levels are synthesized and laid out again.
 
-In the netlist the zero detect of the hit count starts with a four-input NOR gate on the count's lowest four bits.
-The ECO stage (``flow/voxel_bank/eco_two_hits.tcl``) finds that gate by query: the NOR or OR gate whose inputs are all bits of the count that the candidate registers take, one of them bit 0, and whose output reaches the output credit registers.
-It moves the gate's bit 0 input onto the next count bit that the gate already reads, so that the gate, and the detect behind it, sees a count of zero or one as empty.
-The edit is metal-only: no cell is added, removed or moved, and only the two nets whose pins changed are routed again.
-The partition's pins, pin order, outline, placement, clock tree and base layers therefore stay as released, and its LEF equals release 1.0's, which the ECO checks.
-
-``make eco`` builds the released partition with its own targets, then writes everything of the ECO into ``build/eco/two_hits/voxel_bank``: the database, DEF, netlist, parasitics and GDS of a variant of the stock flow, and the timing views at the three corners, each written in a session of its own.
-``make eco-top`` copies the released top's database into ``build/eco/two_hits/snook_cp``, merges its GDS with the ECO partition's, and writes the top's views against the ECO partition's slow view.
-The released targets and build folders are not written by either.
-
-The sign-off configurations of release 1.1 are ``signoff/voxel_bank_eco.toml`` and ``signoff/snook_cp_eco.toml``.
-Each includes its level's locked limits and has a design description of its own, which lists the patched copy's RTL, bench, model and cases.
-Each has a frozen table against its level's 1.0 final DEF, and goals on the frozen figures that were set from the netlist edit before the ECO was run: no cell added, removed or moved, and two nets rerouted in the partition, nothing at the top.
-``snook_cp_eco`` takes the ECO partition's run for its levels check.
-A fault that puts the 1.0 rule back into the copy must fail the bench of both configurations.
+Releases 1.0 and 1.1 stay buildable from their commits.
+``make release-1.0`` and ``make release-1.1`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.
+Each release's sign-off and hand-off are then made with that commit's own targets in the worktree.

@@ -127,3 +127,37 @@ Release 1.1
 The ECO configurations draw their mutants from the patched copy, and the release run of both (commit 6d46904) left the same three survivors as release 1.0: 90 in the partition (30 of 30 caught, control 19 of 20) and 13 and 15 at the top (28 of 30, control 20 of 20).
 The reasons above hold for them, since the patches change none of those lines.
 On the first patched cases the top also left ``u_bank3.w_exposure[7]`` stuck at 0 alive, because the large exposure weight then decided no voxel of bank 3; the ``thresholds`` case now has such a voxel in every bank, and the mutant is caught (``runs/eco-two-hits.rst``).
+
+Release 2.0
+-----------
+
+The gated RTL moves the draw, since the draw comes from each expression's own text.
+The first clean ``make signoff`` of the gated design (commit 8ec5c22, 8 threads) left five survivors, with both levels' checks passing their bars (partition 29 of 30, control 18 of 20; top 28 of 30, control 20 of 20):
+
+.. code-block:: text
+
+   note: survivor 16 (all): rtl/rmw_lane.v:211: g_lane[3].u_lane.history_2[15] stuck at 0 (Yosys's $dff, pin Q, bit 15 of 32)
+   note: survivor 90 (control): rtl/rmw_lane.v:50: g_lane[1].u_lane.modify_valid is never reset
+   note: survivor 105 (control): rtl/frame_sweep.v:72: bit 0 of a constant inverted in 'if (advance && final_step) begin', in the logic of u_frame_sweep.drain_count (Yosys's $mux, pin B, bit 0 of 2)
+   note: survivor 13 (all): rtl/test_clocking.v:46: u_test_clocking.u_mux_ring.test_clk inverted at pin clk_in of u_test_clocking.u_line_bank0
+   note: survivor 14 (all): rtl/clock_mux.v:9: u_test_clocking.u_mux_bank0.test_clk stuck at 1 at pin A1 of u_test_clocking.u_mux_bank0.u_cell
+
+The benches of release 1.1 are locked, so a survivor that a port can show gets a bench of its own, listed as an extra bench in the level's configuration.
+An extra bench counts for the mutant check but not at a release, where the design's own bench alone binds.
+
+Mutant 16 drops bit 15 of the exposure count in lane 3's second history word.
+That bit is 1 only once a voxel has 32,768 exposures or more, and the word is read only when an operation forwards from the one three ahead on the same word, which the locked cases never combine.
+``tb/voxel_bank_forward_tb.sv`` (run ``forward_high``) issues same-word operations one, two and three cycles apart in every lane, so that each forwards equally from ``write_data``, ``history_1`` and ``history_2``, past 32,768 exposures and near saturation of both counts.
+Its weights and threshold put one voxel of each lane exactly on the threshold and its neighbour one exposure below, so a lost or extra exposure moves a record, and its own model checks every record of both frames.
+It fails with the mutant and with the same fault planted by hand in each lane's ``history_2``, in lane 3's ``history_1``, ``write_data`` and ``read_data``, and it passes on the RTL.
+With it, the partition's check caught 30 of 30 (control 18 of 20), from ``signoff run signoff/voxel_bank.toml -j 4 --only design,bench,mutants``.
+
+Mutant 90 is the one that release 1.0 left, for the reason above.
+
+Mutant 105 starts the sweep's drain count at 3 instead of 2, so the bank waits one cycle longer after its last sweep operation before it takes updates again and ends its clear.
+Every value at the ports stays as it was, and only the cycle in which updates resume moves, which the interface description leaves free (the sweep takes 2,048 cycles or longer).
+No bench was added for it, since no port rule tells the two apart.
+
+Mutants 13 and 14 change the scan clock paths inside ``test_clocking``: the ring's test clock inverted into bank 0's stagger line, and bank 0's mux taking a constant 1 as its test clock.
+Both act only with ``scan_mode`` and ``scan_en`` at 1, where the RTL has no chains, so the RTL benches cannot see them, as with mutants 13 and 15 of release 1.0.
+The scan shift simulation runs every chain on the layouts, but it was not run with either mutant in place.

@@ -39,3 +39,11 @@ release11-voxel_bank_eco,6d46904,voxel_bank_eco,sign-off,0.630,0,0.082,0,0,73531
 release11-snook_cp_eco,6d46904,snook_cp_eco,sign-off,0.677,0,0.052,0,0,470830,signoff --release: SIGNOFF PASS 33 checks incl. levels faults and record; 31 min
 release11-handoff,22d73c5,both,hand-off,,,,,,,make handoff (release 1.1) and make handoff HANDOFF_RELEASE=1.0 in the release checkout: 79 files each match their manifests
 release11-ci,22d73c5,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 10 of 10 steps in 12.7 min
+gated-partition-first,50f2846,voxel_bank,sign-off (power slack clocks electrical),0.739,0,0.088,0,0,126391,first gated layout at 8 threads; power 5.79 mW against 9.23; the same final DEF as the release
+gated-top-first,50f2846,snook_cp,sign-off (power slack clocks electrical),0.754,0,0.050,10 edges/11 tracks,0,453689,first gated layout at 8 threads; own power 12.47 mW; overflow in one column east of the channel line; detailed routing 0 violations
+top-grt-line-snapped,50f2846,snook_cp,global route,,,,29 edges/30 tracks,,,channel line snapped outward to whole routing cells; overflow moved to the new boundary columns; reverted
+top-grt-edge-half,50f2846,snook_cp,global route,,,,657 edges/1705 tracks,,,first cell either side of the line at half the band's adjustment as a second region; reverted
+top-engine-enable-superset,50f2846,snook_cp,global route,0.701,,,3 edges/3 tracks,,,engines' axis-gate enables without the crossbar accept (worktree only); not taken since the enables are a superset of the load condition
+release11-rebuild,6b4448a,both,rebuild,,,,,,,make release-1.1 at 8 threads: 3 of 3 final DEFs equal to runs/release-defs.sha256
+ci-gated,8ec5c22,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps
+release20-first-signoff,8ec5c22,both,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,make signoff in an empty clone: voxel_bank SIGNOFF PASS; snook_cp failed goals alone (formula given as the goal's figure), so make stopped; make own-checks then passed 7 of 7 in that clone
