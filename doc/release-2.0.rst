@@ -64,7 +64,8 @@ What is open
 ------------
 
 * The top's global routing ends with 10 routing-cell edges over their adjusted capacity by 11 tracks, all with free tracks, in one column east of the channel line at the die's centre, where release 1.1 ended with none. Detailed routing finished with 0 violations. Three attempts are recorded in ``runs/gated-top-routing-overflow.rst``, and none cleared it within the rule for gate enables.
-* Five mutants survive the mutant check, which passes its bars at both levels (``runs/mutant-survivors.rst``). The locked benches stay as released, so a survivor is answered by a bench of its own where a port can show it.
+* Five mutants survived the release run's mutant check, which passes its bars at both levels (``runs/mutant-survivors.rst``). The locked benches stay as released, so a survivor that a port can show gets a bench of its own: ``tb/voxel_bank_forward_tb.sv``, added after the release commit as an extra bench, catches mutant 16, and the other four show only in latencies that the interface leaves free, in a reset that no port can see, or in shift.
+* The RTL-to-netlist check of each level is not a complete proof: 38 of 4,576 compare points in the partition and 91 of 14,095 in the top rest on 20,000 random cycles, which the check's bar allows.
 * Flat hold at the fast corner is +0.037 ns, at the pass-through bus's west stage, against +0.052 ns in release 1.1.
 * As in release 1.1, the stagger's margins are tens of picoseconds (steps of 1.061 to 1.082 ns against 1.0 ns at the fast corner, a window of 9.915 ns against 10 ns at the slow one), and the top's timing models leave out the path exceptions that name ``-through`` or ``-to`` points.
 
@@ -72,5 +73,6 @@ What was not run
 ----------------
 
 * ``make release-1.0``, and the sign-off and hand-off of the rebuilt release 1.1 layouts.
+* A full sign-off run with the forwarding bench in the configuration; its mutant check alone was run, and the release's own bench is what binds there.
 * The stricter antenna deck that release 1.0 and 1.1 ran once on the top's GDS.
 * As in earlier releases: the kit's density rules at either level and its extra DRC rules on the top, dynamic IR drop, and gate-level simulation with delays.

@@ -302,6 +302,7 @@ Valid bits, credit counters, pointers, the pass-through bus (which loads on ever
 
 Each gate is placed with its registers by the placer, and the clock tree builder balances the gated and ungated sinks of a clock to one insertion delay within its skew bound.
 The gate's enable is timed against the rising edge at the gate's clock pin, which the tree reaches ahead of the gated registers, in every mode at both corners.
+No multicycle or false path was added for the gates, so every enable is timed as a single-cycle path to its gate, and the constraints of release 1.1 stand unchanged.
 
 The gated groups of the partition are listed below.
 Registers are counted in the synthesized netlist of one instance, and the share of cycles with the enable high is measured in the partition's sign-off workload, which keeps the bank at one update per cycle.
