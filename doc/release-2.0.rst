@@ -51,14 +51,14 @@ Runs it rests on
      - What it gave
    * - ``make signoff THREADS=8`` in an empty clone of c6513e8
      - SIGNOFF PASS on ``voxel_bank`` and ``snook_cp`` with ``--record``, every goal met, and 7 of 7 own checks passing (``runs/release-2.0.rst``)
-   * - ``make release-signoff`` on the same layouts
-     - The sign-off command's release bars on both levels (``runs/release-2.0.rst``)
-   * - ``make handoff`` and ``make handoff-check`` on the same layouts
-     - Release 2.0's hand-off with a manifest naming the commit (``runs/release-2.0.rst``)
+   * - ``signoff run --release`` on both levels, on the same layouts
+     - SIGNOFF PASS on ``voxel_bank`` (30 checks) and ``snook_cp`` (31 checks, ``levels`` and ``record`` among them) (``runs/release-2.0.rst``)
+   * - ``make handoff`` and ``make handoff-check`` on the same layouts, at commit 149e167
+     - 79 files, all matching the manifest, whose header names release 2.0 and the commit (``runs/release-2.0.rst``)
    * - ``make release-1.1`` at commit 6b4448a
      - Release 1.1 rebuilt from its commit, with all three final DEFs equal to their checksums (``runs/release-rebuild.rst``)
    * - ``make ci`` in a clean clone
-     - 7 of 7 steps passed at commit 8ec5c22, which holds the gated RTL
+     - 7 of 7 steps passed at commit 8ec5c22, which holds the gated RTL, and at commit 757269c
 
 What is open
 ------------

@@ -63,6 +63,51 @@ Own checks
 
 ``runs/power-recovery.rst`` sets these beside release 1.1's.
 
+Release runs
+------------
+
+The sign-off command's release bars were then run on both levels in the same checkout, on the same layouts, each into a folder of its own and side by side (the commands of ``make release-signoff``, which at commit c6513e8 skipped its pattern rule and ran nothing; commit e169d87 mends the rule):
+
+.. code-block:: sh
+
+   signoff run signoff/voxel_bank.toml --release -j 6 --out build/signoff_release/voxel_bank
+   signoff run signoff/snook_cp.toml --release -j 6 --out build/signoff_release/snook_cp
+
+Both passed, with ``record`` holding every figure to the ones that ``make signoff`` had just recorded:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS voxel_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS snook_cp: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 17 minutes and the top's 24.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` first ran in the same checkout at commit c6513e8, where the manifest's header named ``commit c6513e8b00f3-dirty``, since ``make signoff --record`` had rewritten ``runs/signoff.csv``.
+The checkout was then brought to commit 149e167, which adds the records of these runs and the forwarding bench and changes no layout input, and the hand-off was built again there.
+No layout stage ran again, and the hand-off's derived views (the top's timing models, typical parasitics, traced chains, stagger tables and GDS check) were written anew:
+
+.. code-block:: text
+
+   handoff: manifest of 79 files written to .../build/handoff.partial/manifest.txt
+   handoff: hand-off in .../build/handoff
+   handoff: PASS 79 files in .../build/handoff match manifest.txt
+
+The manifest's header reads ``release 2.0, commit 149e167a8a90``.
+
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty ``HOME`` passed 7 of 7 steps in 11 minutes at commit 757269c, whose sources and Makefile are those of the release with the forwarding bench and the mended release rule; the partition's mutant check then counted the extra bench.
+
+
 First clean run
 ---------------
 
