@@ -74,4 +74,11 @@ create_blockage -region [list $mouth_west $band_south $mouth_east [expr {$band_s
   -max_density $mouth_density
 create_blockage -region [list $mouth_west [expr {$band_north - $mouth_depth}] $mouth_east $band_north] \
   -max_density $mouth_density
+
+# Thin the logic where the channel's line crosses the band as well. The
+# line's nets turn into the band at its edges, where the band's layer
+# adjustments start, and the cells there need the same tracks for access.
+set line_half [expr {($east_x - $channel_west) / 2 + 2 * $::env(CHANNEL_LINE_MARGIN)}]
+create_blockage -region [list [expr {$channel_middle - $line_half}] [expr {$band_south + $mouth_depth}] \
+  [expr {$channel_middle + $line_half}] [expr {$band_north - $mouth_depth}]] -max_density $mouth_density
 puts "Channels held to $::env(CHANNEL_DENSITY)% and their mouths to $mouth_density% over $mouth_width x $mouth_depth um"
