@@ -92,8 +92,8 @@ Any drop in the chip grid up to the feed points comes on top of that and is the 
 Power
 -----
 
-The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block of release 2.0 (commit c6513e8), with the activity of a gate-level simulation in each window.
-Clock gating lowered the functional windows by about a fifth against release 1.1, and scan shift, which opens every gate, by 2%.
+The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block of release 2.0 (commit 7964297), with the activity of a gate-level simulation in each window.
+Clock gating lowered the functional windows by about a fifth against release 1.1, and scan shift, which opens every gate, by under 1%.
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +102,18 @@ Clock gating lowered the functional windows by about a fifth against release 1.1
      - Power of the block
      - Of which one partition
    * - Functional, steady stream of detections at 115 MHz
-     - 57.0 mW
+     - 57.3 mW
      - 11.4 mW
    * - Functional, frame-end sweep
-     - 49.9 mW
+     - 50.2 mW
      - 9.5 mW
    * - Scan shift at 50 MHz, staggered
-     - 85.8 mW
+     - 87.0 mW
      - 12.7 mW
 
 Scan shift is the peak.
-At the peak each rail draws 71.3 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit c6513e8).
-The other windows, scaled to the peak, put at most 17.2 mA on one feed point, and the hand-off's IR reports give every window's currents.
+At the peak each rail draws 72.3 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit 7964297).
+The other windows, scaled to the peak, put at most 17.7 mA on one feed point, and the hand-off's IR reports give every window's currents.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,9 @@ The other windows, scaled to the peak, put at most 17.2 mA on one feed point, an
    * - Rail
      - Current at each feed point, west to east (mA)
    * - VDD
-     - 12.1, 14.9, 16.3, 15.2, 12.8
+     - 12.1, 15.2, 16.3, 15.5, 13.2
    * - VSS
-     - 13.0, 15.6, 14.3, 14.9, 13.5
+     - 12.9, 16.0, 14.4, 15.2, 13.9
 
 Clocks
 ------

@@ -23,7 +23,7 @@ At global routing it added 310 setup and 478 hold buffers (release 1.1: none and
 Attempts
 --------
 
-Each was run from the global route stage, or for the RTL change from synthesis, and judged at global routing.
+Each was run from the global route stage, or for the RTL change from synthesis and for the placement change from the floorplan, and judged at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,10 @@ Each was run from the global route stage, or for the RTL change from synthesis, 
    * - The engines' axis-gate enables without the crossbar's accept (``~busy & ray_offer`` or ``busy`` and the axis), with the registers holding their value on a stall
      - 3 edges, 3 tracks; worst end after the tree 0.701 ns; 326 buffers at the tree, 358 hold buffers at global routing
      - Not taken. Its enables are a superset of the load condition, which the specification's rule for gate enables does not allow.
+   * - A 50% density limit over the channel line and two routing cells either side, across the band between its mouths (``flow/snook_cp/macros.tcl``)
+     - None, after the first route and after every incremental route; 169 setup and 52 hold buffers at global routing
+     - Taken (commit 7964297). The output merge's input buffers, which sat on the column, move aside, and the line's nets find free tracks where they turn into the band.
 
-The overflow stays open, with its figure and cause, and detailed routing clean (see the release note).
-A fix that keeps the exact enables would have to shorten the engines' enable paths, for example by registering the crossbar's grant a cycle earlier, which changes the crossbar and was not tried.
+The fourth change treats the cause in the placement: the column carried both the line's nets turning into the band and the pins of the cells placed on it, of which the output merge's input buffers were the most (234 cells in a box 100 um wide and 300 um tall over the column, beside 221 of the diodes at the partitions' pins).
+The mouths of the channel already had such a limit, and the line's crossing of the band now has one too.
+Release 2.0 is built with it.

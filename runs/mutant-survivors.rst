@@ -151,6 +151,7 @@ That bit is 1 only once a voxel has 32,768 exposures or more, and the word is re
 Its weights and threshold put one voxel of each lane exactly on the threshold and its neighbour one exposure below, so a lost or extra exposure moves a record, and its own model checks every record of both frames.
 It fails with the mutant and with the same fault planted by hand in each lane's ``history_2``, in lane 3's ``history_1``, ``write_data`` and ``read_data``, and it passes on the RTL.
 With it, the partition's check caught 30 of 30 (control 18 of 20), from ``signoff run signoff/voxel_bank.toml -j 4 --only design,bench,mutants``.
+The clean ``make signoff`` of release 2.0 (commit 7964297), whose configuration lists it, gave the same 30 of 30; at a release the locked bench alone binds, with 29 of 30.
 
 Mutant 90 is the one that release 1.0 left, for the reason above.
 

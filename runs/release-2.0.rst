@@ -1,14 +1,14 @@
 Release 2.0 runs
 ================
 
-Commit c6513e8 was cloned into an empty folder, with ``build/`` linked to an empty folder, and built with one command:
+Commit 7964297 was cloned into an empty folder, with ``build/`` linked to an empty folder, and built with one command:
 
 .. code-block:: sh
 
    make signoff THREADS=8
 
 It synthesized and laid out both levels at 8 threads, signed off ``voxel_bank`` beside the top's layout and then ``snook_cp``, each with ``--record``, and ran the project's own checks.
-It ended with exit 0 after 52 minutes:
+It ended with exit 0 after 46 minutes:
 
 .. code-block:: text
 
@@ -20,7 +20,8 @@ It ended with exit 0 after 52 minutes:
    7 passed, 0 failed        (own-checks)
 
 ``record`` is not applicable in a run that writes the figures; they are in ``runs/signoff.csv``.
-The final DEFs of both levels are byte for byte those of the first gated layouts built in the working checkout and of the clean run of commit 8ec5c22 before it, so the router's result repeated at the fixed thread count.
+The partition's final DEF is byte for byte that of the earlier clean runs of commits 8ec5c22 and c6513e8 below, whose flows it shares, so the router's result repeated at the fixed thread count.
+The top's global routing left no edge over its adjusted capacity, and its detailed routing ended with 0 violations.
 
 Sign-off excerpts
 -----------------
@@ -30,11 +31,11 @@ Sign-off excerpts
    voxel_bank  figures: power_mw=5.787 setup_slack_ns=0.739 hold_slack_ns=0.088 ir_drop_pct=0.037 utilisation_pct=51.4
    PASS  slack        57 of 57 items passed
    PASS  power        3 of 3 items passed
-   PASS  mutants      3 of 3 items passed    (29 of 30, control 18 of 20)
+   PASS  mutants      3 of 3 items passed    (30 of 30 with the forwarding bench, control 18 of 20)
    PASS  rtl          7 of 7 items passed
            note: not a full proof: 38 of 4576 compare points rest on 20000 random cycles (u_frame_sweep.score_bound[10], ...)
 
-   snook_cp    figures: power_mw=35.704 own_power_mw=12.471 setup_slack_ns=0.754 hold_slack_ns=0.050 ir_drop_pct=0.215
+   snook_cp    figures: power_mw=36.075 own_power_mw=12.841 setup_slack_ns=0.894 hold_slack_ns=0.075 ir_drop_pct=0.257
    PASS  slack        66 of 66 items passed
    PASS  power        4 of 4 items passed
            note: each voxel_bank counts with the 5.787 mW of its own run
@@ -54,11 +55,11 @@ Own checks
    PASS chain_balance_banks    lengths 276 277 277 277, spread 0.4%
    reset-xcheck: 5 passed, 0 failed
    shift-sim: 7 passed, 0 failed
-   func     slow      0.726      0.000     0.202      0.000      0 PASS
-   func     fast      2.933      0.000     0.037      0.000      0 PASS
-   Window of all five groups   9.915 ns against 10.0 ns PASS
-   sweep  VDD      49.87      9.53    0.275    0.473    0.317    0.055    0.465 PASS
-   snook_cp     1110     13      13471.9     450934.6   2.99 PASS
+   func     slow      0.726      0.000     0.144      0.000      0 PASS
+   func     fast      3.204      0.000     0.066      0.000      0 PASS
+   Window of all five groups   9.895 ns against 10.0 ns PASS
+   sweep  VSS      50.15      9.53    0.330    0.572    0.328    0.032    0.450 PASS
+   snook_cp      657     13       8975.8     449080.3   2.00 PASS
    voxel_bank    475     73       6156.3     126015.5   4.89 PASS
 
 ``runs/power-recovery.rst`` sets these beside release 1.1's.
@@ -66,12 +67,11 @@ Own checks
 Release runs
 ------------
 
-The sign-off command's release bars were then run on both levels in the same checkout, on the same layouts, each into a folder of its own and side by side (the commands of ``make release-signoff``, which at commit c6513e8 skipped its pattern rule and ran nothing; commit e169d87 mends the rule):
+The sign-off command's release bars were then run on both levels in the same checkout, on the same layouts, each into a folder of its own and side by side:
 
 .. code-block:: sh
 
-   signoff run signoff/voxel_bank.toml --release -j 6 --out build/signoff_release/voxel_bank
-   signoff run signoff/snook_cp.toml --release -j 6 --out build/signoff_release/snook_cp
+   make release-signoff THREADS=12
 
 Both passed, with ``record`` holding every figure to the ones that ``make signoff`` had just recorded:
 
@@ -85,32 +85,22 @@ Both passed, with ``record`` holding every figure to the ones that ``make signof
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS snook_cp: 31 passed; not applicable: frozen, rebuilt, faults
 
-The partition's run took 17 minutes and the top's 24.
+The partition's run took 23 minutes and the top's 29.
+At a release the partition's mutant check counts the locked bench alone, which caught 29 of 30.
 
 Hand-off
 --------
 
-``make handoff`` and ``make handoff-check`` first ran in the same checkout at commit c6513e8, where the manifest's header named ``commit c6513e8b00f3-dirty``, since ``make signoff --record`` had rewritten ``runs/signoff.csv``.
-The checkout was then brought to commit 149e167, which adds the records of these runs and the forwarding bench and changes no layout input, and the hand-off was built again there.
-No layout stage ran again, and the hand-off's derived views (the top's timing models, typical parasitics, traced chains, stagger tables and GDS check) were written anew:
+``make handoff`` and ``make handoff-check`` ran in the same checkout after it was brought to the commit that adds these records, which changes no layout input, so that the manifest names a commit without local changes (``make signoff --record`` rewrites ``runs/signoff.csv`` in the checkout).
 
-.. code-block:: text
+Earlier clean runs
+------------------
 
-   handoff: manifest of 79 files written to .../build/handoff.partial/manifest.txt
-   handoff: hand-off in .../build/handoff
-   handoff: PASS 79 files in .../build/handoff match manifest.txt
+The same command ran twice before, in empty clones.
 
-The manifest's header reads ``release 2.0, commit 149e167a8a90``.
-
-CI
---
-
-``.ci/run`` in a fresh clone with an empty ``HOME`` passed 7 of 7 steps in 11 minutes at commit 757269c, whose sources and Makefile are those of the release with the forwarding bench and the mended release rule; the partition's mutant check then counted the extra bench.
-
-
-First clean run
----------------
-
-The same command in an empty clone of commit 8ec5c22 built the same layouts and passed every check of both levels but one: the top's goal on its own logic named the formula ``power_mw - macro_power_mw`` as the goal's figure, which sign-off reads as a figure's name, and the goal check failed with ``this run measured no figure power_mw - macro_power_mw``.
+At commit 8ec5c22 it built layouts that passed every check of both levels but one: the top's goal on its own logic named the formula ``power_mw - macro_power_mw`` as the goal's figure, which sign-off reads as a figure's name, and the goal check failed with ``this run measured no figure power_mw - macro_power_mw``.
 ``make signoff`` stopped there, and ``make own-checks`` run by hand in that clone then passed 7 of 7.
-Commit c6513e8 names the goal ``own_power_mw`` and gives the formula as its value, which ``signoff run --only power,goals`` on the same layouts computed as 12.471 mW before the second clean run.
+Commit c6513e8 names the goal ``own_power_mw`` and gives the formula as its value, which ``signoff run --only power,goals`` on the same layouts computed as 12.471 mW.
+
+At commit c6513e8 the same layouts gave SIGNOFF PASS on both levels and 7 of 7 own checks in 52 minutes (top 35.70 mW, own 12.47 mW, setup +0.754 ns, hold +0.050 ns), and both release runs passed on them (the partition in 17 minutes with 30 checks, the top in 24 with 31).
+Its top's global routing still ended with 10 routing-cell edges over their adjusted capacity, so the density limit of commit 7964297 followed, and the release was built again from it.

@@ -47,9 +47,13 @@ top-engine-enable-superset,50f2846,snook_cp,global route,0.701,,,3 edges/3 track
 release11-rebuild,6b4448a,both,rebuild,,,,,,,make release-1.1 at 8 threads: 3 of 3 final DEFs equal to runs/release-defs.sha256
 ci-gated,8ec5c22,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps
 release20-first-signoff,8ec5c22,both,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,make signoff in an empty clone: voxel_bank SIGNOFF PASS; snook_cp failed goals alone (formula given as the goal's figure), so make stopped; make own-checks then passed 7 of 7 in that clone
-release20-signoff,c6513e8,both,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,make signoff in an empty clone: SIGNOFF PASS voxel_bank (29) and snook_cp (30) with every goal met; own checks 7 of 7; 52 min
-release20-release-voxel_bank,c6513e8,voxel_bank,sign-off,0.739,0,0.088,0,0,126391,signoff --release: SIGNOFF PASS 30 checks incl. record; 17 min
-release20-release-snook_cp,c6513e8,snook_cp,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 24 min
-release20-handoff,149e167,both,hand-off,,,,,,,make handoff and make handoff-check in the release checkout: 79 files match the manifest
+release20-signoff-c6513e8,c6513e8,both,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,make signoff in an empty clone: SIGNOFF PASS voxel_bank (29) and snook_cp (30) with every goal met; own checks 7 of 7; 52 min; superseded by 7964297
+release20-release-voxel_bank-c6513e8,c6513e8,voxel_bank,sign-off,0.739,0,0.088,0,0,126391,signoff --release: SIGNOFF PASS 30 checks incl. record; 17 min
+release20-release-snook_cp-c6513e8,c6513e8,snook_cp,sign-off,0.754,0,0.050,10 edges/11 tracks,0,453689,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 24 min
+release20-handoff-c6513e8,149e167,both,hand-off,,,,,,,make handoff and make handoff-check on the layouts of c6513e8: 79 files match the manifest; superseded by 7964297
 forward-bench-mutants,6f94fa5,voxel_bank,mutants,,,,,,,signoff --only design bench mutants with the forwarding bench: 30 of 30 caught (control 18 of 20); survivor 16 caught
 ci-release20,757269c,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps in 11 min
+top-grt-line-density,7964297,snook_cp,global route,0.96,,,0,,,50% density limit over the channel line's crossing of the band (worktree of 549fecc with the change); no overflow after the first route or any incremental route; 169 setup and 52 hold buffers at global routing
+release20-signoff-final,7964297,both,sign-off,0.894,0,0.075,0,0,451807,make signoff in an empty clone: SIGNOFF PASS voxel_bank (29) and snook_cp (30) with every goal met (top 36.07 mW; own 12.84 mW; partition 5.79 mW); own checks 7 of 7; 46 min
+release20-release-voxel_bank,7964297,voxel_bank,sign-off,0.739,0,0.088,0,0,126391,signoff --release: SIGNOFF PASS 30 checks incl. record; 23 min
+release20-release-snook_cp,7964297,snook_cp,sign-off,0.894,0,0.075,0,0,451807,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 29 min
