@@ -54,7 +54,7 @@ Runs it rests on
      - SIGNOFF PASS on ``voxel_bank`` and ``snook_cp`` with ``--record``, every goal met, and 7 of 7 own checks passing (``runs/release-2.0.rst``)
    * - ``make release-signoff`` on the same layouts
      - SIGNOFF PASS under the sign-off command's release bars on both levels (``runs/release-2.0.rst``)
-   * - ``make handoff`` and ``make handoff-check`` on the same layouts
+   * - ``make handoff`` and ``make handoff-check`` on the same layouts, at commit 4314047
      - 79 files, all matching the manifest, whose header names release 2.0 and the commit (``runs/release-2.0.rst``)
    * - ``make release-1.1`` at commit 6b4448a
      - Release 1.1 rebuilt from its commit, with all three final DEFs equal to their checksums (``runs/release-rebuild.rst``)

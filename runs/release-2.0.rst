@@ -91,7 +91,16 @@ At a release the partition's mutant check counts the locked bench alone, which c
 Hand-off
 --------
 
-``make handoff`` and ``make handoff-check`` ran in the same checkout after it was brought to the commit that adds these records, which changes no layout input, so that the manifest names a commit without local changes (``make signoff --record`` rewrites ``runs/signoff.csv`` in the checkout).
+``make handoff`` and ``make handoff-check`` ran in the same checkout after it was brought to commit 4314047, which adds these records and changes no layout input, so that the manifest names a commit without local changes (``make signoff --record`` rewrites ``runs/signoff.csv`` in the checkout).
+No layout stage ran again:
+
+.. code-block:: text
+
+   handoff: manifest of 79 files written to .../build/handoff.partial/manifest.txt
+   handoff: hand-off in .../build/handoff
+   handoff: PASS 79 files in .../build/handoff match manifest.txt
+
+The manifest's header reads ``release 2.0, commit 431404734802``.
 
 Earlier clean runs
 ------------------

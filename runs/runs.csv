@@ -57,3 +57,4 @@ top-grt-line-density,7964297,snook_cp,global route,0.96,,,0,,,50% density limit 
 release20-signoff-final,7964297,both,sign-off,0.894,0,0.075,0,0,451807,make signoff in an empty clone: SIGNOFF PASS voxel_bank (29) and snook_cp (30) with every goal met (top 36.07 mW; own 12.84 mW; partition 5.79 mW); own checks 7 of 7; 46 min
 release20-release-voxel_bank,7964297,voxel_bank,sign-off,0.739,0,0.088,0,0,126391,signoff --release: SIGNOFF PASS 30 checks incl. record; 23 min
 release20-release-snook_cp,7964297,snook_cp,sign-off,0.894,0,0.075,0,0,451807,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 29 min
+release20-handoff,4314047,both,hand-off,,,,,,,make handoff and make handoff-check on the layouts of 7964297: 79 files match the manifest (release 2.0; commit 431404734802)
