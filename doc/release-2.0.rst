@@ -59,7 +59,7 @@ Runs it rests on
    * - ``make release-1.1`` at commit 6b4448a
      - Release 1.1 rebuilt from its commit, with all three final DEFs equal to their checksums (``runs/release-rebuild.rst``)
    * - ``make ci`` in a clean clone
-     - 7 of 7 steps passed at commits 8ec5c22 and 757269c, whose sources and Makefile are the release's but for the density limit
+     - 7 of 7 steps passed at commit 4314047, which holds the release's sources, in 11 minutes
 
 What is open
 ------------

@@ -102,6 +102,11 @@ No layout stage ran again:
 
 The manifest's header reads ``release 2.0, commit 431404734802``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty ``HOME`` passed 7 of 7 steps in 11 minutes at commit 4314047, whose sources and Makefile are the release's.
+
 Earlier clean runs
 ------------------
 

@@ -58,3 +58,4 @@ release20-signoff-final,7964297,both,sign-off,0.894,0,0.075,0,0,451807,make sign
 release20-release-voxel_bank,7964297,voxel_bank,sign-off,0.739,0,0.088,0,0,126391,signoff --release: SIGNOFF PASS 30 checks incl. record; 23 min
 release20-release-snook_cp,7964297,snook_cp,sign-off,0.894,0,0.075,0,0,451807,signoff --release: SIGNOFF PASS 31 checks incl. levels and record; 29 min
 release20-handoff,4314047,both,hand-off,,,,,,,make handoff and make handoff-check on the layouts of 7964297: 79 files match the manifest (release 2.0; commit 431404734802)
+ci-release20-final,4314047,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps in 11 min
