@@ -25,6 +25,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/handoff.mk
 include scripts/releases.mk
+include eco/eco.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -58,7 +59,8 @@ help:
 	@echo "make decap-capacitance                the decap cells' capacitance from a circuit simulation of the kit's netlist"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
 	@echo "make release-signoff                  the sign-off command's release bars on both levels"
-	@echo "make release-1.0, -1.1, -2.0         rebuild a release from its commit and check its final DEFs"
+	@echo "make release-1.0, -1.1, -2.0, -2.1    rebuild a release from its commit and check its final DEFs"
+	@echo "make release-defs-check               the built final DEFs against release 2.1's checksums"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
