@@ -142,7 +142,7 @@ With that change, at the commit that introduced it:
 .. list-table::
    :header-rows: 1
 
-   * - Check (``--out build/lead/top_bench2`` and ``build/lead/top_mut2``)
+   * - Check (``--out build/signoff/recoded_write_bench`` and ``build/signoff/recoded_write_mutants``)
      - Result
    * - Design and bench
      - pass, 14 and 15 items, 9 cycles per detection
