@@ -62,7 +62,7 @@
     ],
     "plusargs": [
       "+test=workload +figure",
-      "+test=collide",
+      "+test=collide +then=near_range +far_figure",
       "+test=frame_edge",
       "+test=thresholds",
       "+test=conflicts",
