@@ -26,6 +26,7 @@ include scripts/signoff_checks.mk
 include scripts/handoff.mk
 include scripts/releases.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -36,7 +37,7 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
+.PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean design-snook_cp_eco \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
 	place-voxel_bank equiv-voxel_bank
 
@@ -58,7 +59,10 @@ help:
 	@echo "make power-groups                     power by cell class and by gated group, from the sign-off runs"
 	@echo "make decap-capacitance                the decap cells' capacitance from a circuit simulation of the kit's netlist"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
-	@echo "make release-signoff                  the sign-off command's release bars on both levels"
+	@echo "make release-signoff                  the sign-off command's release bars on both levels and the ECO top"
+	@echo "make eco-src, eco-synth               release 2.2's patches applied to a copy, and its synthesis"
+	@echo "make eco                              release 2.2's metal-only ECO on the top's release 2.1 layout"
+	@echo "make own-checks-eco                   the project's own checks on the release 2.2 layout"
 	@echo "make release-1.0, -1.1, -2.0, -2.1    rebuild a release from its commit and check its final DEFs"
 	@echo "make release-defs-check               the built final DEFs against release 2.1's checksums"
 
@@ -133,6 +137,12 @@ design-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
+# Check release 2.2's sources in the patched copy
+CI_CHECKS_snook_cp_eco ?= lock,design,bench
+
+design-snook_cp_eco: eco-src
+	$(call sign_off,signoff/snook_cp_eco.toml,--only $(CI_CHECKS_snook_cp_eco))
+
 lock:
 	$(SIGNOFF) lock
 
@@ -167,7 +177,7 @@ early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
 	$(call sign_off,signoff/snook_cp.toml,--early $<)
 
 # Run the CI steps, counting passes and failures
-CI_STEPS := design-voxel_bank design-snook_cp \
+CI_STEPS := design-voxel_bank design-snook_cp design-snook_cp_eco \
 	place-voxel_bank equiv-voxel_bank early-voxel_bank early-snook_cp flow-check
 
 ci:
@@ -193,16 +203,21 @@ SIGNOFF_OPTIONS ?= --record
 LAYOUT_THREADS := 8
 SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp release-signoff
+.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp signoff-snook_cp_eco release-signoff
 
 signoff:
 	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) voxel_bank.final voxel_bank.abstract
 	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank
-	$(MAKE) --no-print-directory signoff-snook_cp
+	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-snook_cp signoff-snook_cp_eco
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco
 
+# The top of release 2.1, its final DEFs against their checksums, then the
+# release 2.2 ECO on it
 signoff-top-flow:
 	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) snook_cp.final
+	$(MAKE) --no-print-directory release-defs-check
+	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) eco-top
 
 signoff-voxel_bank:
 	$(call sign_off,signoff/voxel_bank.toml,$(SIGNOFF_OPTIONS))
@@ -210,14 +225,17 @@ signoff-voxel_bank:
 signoff-snook_cp:
 	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
 
+signoff-snook_cp_eco:
+	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
+
 # Run the release bars on the built layouts, both levels side by side, each
 # in a folder of its own
-RELEASE_SIGNOFFS := $(addprefix release-signoff-,$(LEVELS))
+RELEASE_SIGNOFFS := $(addprefix release-signoff-,$(LEVELS) snook_cp_eco)
 
 .PHONY: $(RELEASE_SIGNOFFS)
 
 release-signoff:
-	$(MAKE) --no-print-directory -j2 $(RELEASE_SIGNOFFS)
+	$(MAKE) --no-print-directory -j3 $(RELEASE_SIGNOFFS)
 
 $(RELEASE_SIGNOFFS): release-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --release -j $(SHARED_THREADS) --out $(BUILD)/signoff_release/$* \

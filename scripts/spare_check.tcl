@@ -20,6 +20,7 @@ if {[info procs report] eq ""} {
 }
 
 set spare_prefix $::env(CHECK_SPARE_PREFIX)
+set spare_used_allowed [expr {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED)}]
 set spare_reach 200.0
 set spare_share_limit 4.0
 set tie_fanout_limit 8
@@ -70,6 +71,46 @@ foreach inst [$spare_block getInsts] {
   }
 }
 
+# Find the spares that a metal-only ECO has taken: an output that drives a
+# net, or an input on a net that no tie cell of the cluster drives
+proc spare_used {inst cluster} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[[$inst getMaster] getName] ni $::tie_masters && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 1
+      }
+    } elseif {![string match "${::spare_prefix}_${cluster}_tie_*" [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set used {}
+set used_clusters {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    if {[spare_used $inst $cluster]} {
+      lappend used $inst
+      if {$cluster ni $used_clusters} {
+        lappend used_clusters $cluster
+      }
+    }
+  }
+}
+if {$spare_used_allowed} {
+  foreach inst $used {
+    puts [format "USED %-36s %-22s cluster %s" [$inst getName] [[$inst getMaster] getName] \
+      [lindex [regexp -inline "^${spare_prefix}_(r\\d+_c\\d+_\\d+)_" [$inst getName]] 1]]
+  }
+  puts "spares: [llength $used] spares of [llength $used_clusters] cluster(s) carry logic"
+}
+
 # Count each cluster's cells by kind
 set complete {}
 set incomplete {}
@@ -89,6 +130,9 @@ dict for {cluster insts} $clusters {
   if {[dict size $counts] != [llength $spare_mix] / 2} {
     set whole 0
   }
+  if {$whole && $spare_used_allowed && $cluster in $used_clusters} {
+    continue
+  }
   if {$whole} {
     lappend complete $cluster
   } else {
@@ -99,7 +143,27 @@ set kind_list [join [lmap {cell count} $spare_mix {
   format "%s %d" [string range $cell 7 end] [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
 }] ", "]
 report [expr {[llength $complete] > 0 && $incomplete eq ""}] spare_clusters \
-  "[llength $complete] complete clusters ($kind_list), [llength $incomplete] incomplete [lrange $incomplete 0 3]"
+  "[llength $complete] complete clusters ($kind_list), [llength $incomplete] incomplete [lrange $incomplete 0 3][expr {$spare_used_allowed ? ", [llength $used_clusters] with spares in use" : ""}]"
+
+# A spare in use reads a signal on every input
+if {$spare_used_allowed} {
+  set open_inputs {}
+  foreach inst $used {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $tie_masters} {
+        lappend open_inputs "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  report [expr {$used ne "" && $open_inputs eq ""}] spare_used_inputs \
+    "[llength $used] spares in use, [llength $open_inputs] of their inputs open or tied [lrange $open_inputs 0 3]"
+}
 
 # Hold every spare input on a tie cell of its own cluster within the fanout
 # limit, and leave every output open
@@ -108,6 +172,9 @@ set crowded {}
 set loaded {}
 dict for {cluster insts} $clusters {
   foreach inst $insts {
+    if {$spare_used_allowed && $inst in $used} {
+      continue
+    }
     set master [$inst getMaster]
     set is_tie [expr {[$master getName] in $tie_masters}]
     foreach iterm [$inst getITerms] {
@@ -189,14 +256,22 @@ foreach inst $logic_cells {
     set farthest_cell [$inst getName]
   }
 }
-report [expr {[llength $logic_cells] > 0 && $farthest <= $spare_reach}] spare_coverage \
-  [format "farthest of %d logic cells %.1f um from a complete cluster's centre (limit %.0f): %s" \
-    [llength $logic_cells] $farthest $spare_reach $farthest_cell]
+set coverage [format "farthest of %d logic cells %.1f um from a complete cluster's centre (limit %.0f): %s" \
+  [llength $logic_cells] $farthest $spare_reach $farthest_cell]
 
 # Hold the spares' share of the standard cell area
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 100.0}]
-report [expr {$share <= $spare_share_limit}] spare_area \
-  [format "%.0f of %.0f um2 of standard cells, %.2f%% (limit %.1f%%)" $spare_area $cell_area $share $spare_share_limit]
+set area [format "%.0f of %.0f um2 of standard cells, %.2f%% (limit %.1f%%)" $spare_area $cell_area $share $spare_share_limit]
+
+# Coverage and share bind a base-layer release; after a metal-only ECO they
+# are figures only
+if {$spare_used_allowed} {
+  puts [format "NOTE %-22s %s, not judged after a metal-only ECO" spare_coverage $coverage]
+  puts [format "NOTE %-22s %s, not judged after a metal-only ECO" spare_area $area]
+} else {
+  report [expr {[llength $logic_cells] > 0 && $farthest <= $spare_reach}] spare_coverage $coverage
+  report [expr {$share <= $spare_share_limit}] spare_area $area
+}
 
 if {[info exists spare_check_alone]} {
   if {$failures > 0} {

@@ -47,10 +47,30 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--only", help="write this fault alone")
     options = parser.parse_args()
 
     text = options.def_file.read_text()
     prefix = re.escape(options.prefix)
+
+    # Leave one input of a spare that an ECO has taken open
+    if options.only == "used_input_open":
+        nets = text.split("\nNETS ", 1)[1]
+        used = None
+        for entry in re.split(r"\n\s+- ", nets):
+            name = entry.split(None, 1)[0]
+            if "_tie_" in name:
+                continue
+            match = re.search(rf"\( ({prefix}_r\d+_c\d+_\d+_(?!tie)\w+) (A|B|A0|A1|A2|B1|S|D) \)", entry)
+            if match:
+                used = match
+                break
+        if used is None:
+            fail(f"no spare in use in {options.def_file}")
+        options.out.mkdir(parents=True, exist_ok=True)
+        (options.out / "used_input_open.def").write_text(text.replace(used.group(0), "", 1))
+        print(f"spare_faults: used_input_open, {used.group(1)} {used.group(2)} taken off net {name}")
+        return
     names = re.findall(rf"^\s+- ({prefix}_r\d+_c\d+_\d+)_flop ", text, re.M)
     if not names:
         fail(f"no spare flop in {options.def_file}")
