@@ -140,7 +140,8 @@ $(ECO_VIEWS)/snook_cp_%.spef: $(ECO_TOP)/6_final.def $(FLOW_DIR)/common/extract.
 	@tail -1 $(@:.spef=_spef.log)
 
 # Timing views of the top, one corner a session, and its LEF, which must
-# equal release 2.1's
+# equal release 2.1's. The database read from the DEF lists the supply pins
+# first, so the comparison takes the pins in any order.
 ECO_ABSTRACT := $(ECO_TOP)/abstract
 ECO_BASE_ABSTRACT := $(ECO_BUILD)/base_abstract
 top_abstract = ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(CORNER_$(2)) $(ABSTRACT_DIR)/voxel_bank_$(2).lib" \
@@ -162,9 +163,7 @@ $(ECO_BASE_ABSTRACT)/snook_cp_slow.lib: $(ECO_BASE)/6_final.odb $(FLOW_DIR)/comm
 
 .PHONY: eco-lef-check
 eco-lef-check: $(ECO_ABSTRACT)/snook_cp_slow.lib $(ECO_BASE_ABSTRACT)/snook_cp_slow.lib
-	@cmp $(ECO_ABSTRACT)/snook_cp.lef $(ECO_BASE_ABSTRACT)/snook_cp.lef \
-	  || { echo "eco: FAIL the top's LEF differs from release 2.1's"; exit 1; }
-	@echo "eco: the top's LEF equals release 2.1's"
+	python3 $(PROJECT_DIR)/scripts/lef_compare.py $(ECO_ABSTRACT)/snook_cp.lef $(ECO_BASE_ABSTRACT)/snook_cp.lef
 
 ECO_OUTPUTS = $(ECO_TOP)/6_final.gds $(ECO_VIEW_FILES) \
   $(foreach corner,slow typ fast,$(ECO_ABSTRACT)/snook_cp_$(corner).lib)
@@ -179,3 +178,33 @@ eco:
 	$(MAKE) --no-print-directory voxel_bank.final voxel_bank.abstract snook_cp.final
 	$(MAKE) --no-print-directory release-defs-check
 	$(MAKE) --no-print-directory eco-top
+
+# Run the edit and the ECO stage on the ECO's own output, which both must
+# refuse: the cones already hold the range bits and the load no longer reads
+# the valid bit
+ECO_AGAIN := $(ECO_BUILD)/again
+.PHONY: eco-again
+eco-again: $(ECO_TOP)/6_final.odb
+	@rm -rf $(ECO_AGAIN) && mkdir -p $(ECO_AGAIN)
+	@if python3 $(PROJECT_DIR)/scripts/eco_edit.py --base $(ECO_TOP)/6_final.v --patched $(ECO_SYNTH)/snook_cp.v \
+	    --liberty $(ECO_EDIT_LIBS) --macro-liberty $(ECO_MACRO_LIBS) \
+	    --valid u_ingress.s1_valid --range 'u_ingress.s1_range[11:4]' --out $(ECO_AGAIN)/edit.txt > $(ECO_AGAIN)/edit.log 2>&1; then \
+	  echo "eco-again: FAIL the edit was computed again on the ECO netlist"; exit 1; \
+	fi
+	@grep 'FAIL' $(ECO_AGAIN)/edit.log
+	@if ECO_START_ODB=$(ECO_TOP)/6_final.odb ECO_EDIT=$(ECO_TOP)/edit.txt ECO_SPARE_PREFIX=$(SPARE_PREFIX) \
+	    ECO_NETS_OUT=$(ECO_AGAIN)/nets.txt ECO_DEF_OUT=$(ECO_AGAIN)/patched.def \
+	    $(PNR) -threads $(ECO_THREADS) -exit $(FLOW_DIR)/snook_cp/eco_near_range.tcl > $(ECO_AGAIN)/stage.log 2>&1; then \
+	  echo "eco-again: FAIL the ECO stage ran again on its own output"; exit 1; \
+	fi
+	@grep '^ECO: FAIL' $(ECO_AGAIN)/stage.log
+	@echo "eco-again: PASS the edit and the stage refuse the ECO's own output"
+
+# The masks that the ECO changes, from a layer-by-layer comparison of the
+# top's GDS with release 2.1's: Metal1 to Metal4 and Via1 to Via3 may change
+ECO_MASK_LAYERS = 8 19 10 29 30 49 50
+.PHONY: eco-masks
+eco-masks: $(ECO_TOP)/6_final.gds
+	klayout -b -r $(PROJECT_DIR)/scripts/gds_compare.py -rd before=$(SNOOK_CP_FINAL).gds -rd after=$< \
+	  -rd map=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/sg13g2.map -rd allowed="$(ECO_MASK_LAYERS)" \
+	  | tee $(ECO_BUILD)/masks.txt

@@ -151,7 +151,8 @@ eco-paths:
 	@$(call require,$(ECO_TOP)/6_final.odb $(ECO_VIEWS)/snook_cp_slow.spef $(ECO_VIEWS)/snook_cp_fast.spef,eco)
 	@rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
 	@for mode in $(CHECK_MODES); do for corner in slow fast; do \
-	  PATHS_LIBS="$(CORNER_$$corner) $(ABSTRACT_DIR)/voxel_bank_$$corner.lib" PATHS_ODB=$(ECO_TOP)/6_final.odb \
+	  case $$corner in slow) libs="$(CORNER_slow)" ;; fast) libs="$(CORNER_fast)" ;; esac; \
+	  PATHS_LIBS="$$libs $(ABSTRACT_DIR)/voxel_bank_$$corner.lib" PATHS_ODB=$(ECO_TOP)/6_final.odb \
 	  PATHS_SDC=$(PROJECT_DIR)/constraints/snook_cp/$$mode.sdc PATHS_SPEF=$(ECO_VIEWS)/snook_cp_$$corner.spef \
 	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_NETS='eco_near_*' PATHS_GATE=u_ingress.u_s2_gate.u_cell/GATE \
 	  PATHS_OUT=$(ECO_PATHS_DIR)/$${mode}_$$corner \

@@ -26,8 +26,8 @@ proc worst {kind args} {
   }
   set path [lindex $paths 0]
   set end [get_full_name [$path pin]]
-  set start [get_full_name [[$path start_path] pin]]
-  return [format "%.3f ns from %s to %s" [$path slack] $start $end]
+  set start [get_full_name [$path startpoint]]
+  return [format "%s ns from %s to %s" [sta::format_time [$path slack] 3] $start $end]
 }
 
 puts "Edit $mode $corner setup: [worst max -through $nets]"
