@@ -24,7 +24,8 @@ require = missing=0; \
 # cells on the routed scan nets, so shift-sim-eco runs the chains instead,
 # and the script is judged by its lines.
 ROUTED_FLOORPLAN_CHECKS := placed core outline sram_keepout pin_layers supply_pins routing_layers \
-  macro_orientation pin_channels pin_gap pin_sides utilization aspect strap_pitch strap_symmetry_VDD strap_symmetry_VSS
+  partition_u_bank0 partition_u_bank1 partition_u_bank2 partition_u_bank3 channel channel_limit moat \
+  u_sram u_buffer_high u_buffer_low pin_sides pin_clk pin_rst_n chain_ends
 ROUTED_FLOORPLAN_LOG = $(CHECKS_ECO)/floorplan/snook_cp_eco.log
 
 flow-own-checks-eco:
