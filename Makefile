@@ -148,7 +148,7 @@ lock:
 
 # Check that the machine has every tool that the build calls
 check-tools:
-	@for command in $(TOOL_COMMANDS) verilator openroad python3 sha256sum; do \
+	@for command in $(TOOL_COMMANDS) verilator openroad python3 sha256sum patch; do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
 	@echo "every tool is installed"

@@ -208,6 +208,11 @@ For a detection with ``row``, ``col`` and ``range``, each axis is computed exact
 The hit voxel is (``ihx``, ``ihy``, ``ihz``) and the sensor voxel is (``isx``, ``isy``, ``isz``).
 A detection whose hit voxel lies outside the grid is dropped and makes no update.
 
+From release 2.2 a detection whose range bin is below 16 (``range[11:4]`` all zero) is also dropped and makes no update, whatever its hit voxel.
+These are the transmitter's own leakage through the pod's window, which the capture block passes on as detections in the first range bins after each shot.
+Release 2.1 and earlier count such a detection like any other.
+Markers are not detections and are never dropped by this rule.
+
 Ray walk
 --------
 
@@ -294,6 +299,8 @@ Throughput
 With ``RAY_ENGINES`` ray engines, each engine makes one update per cycle, and detections are handed to the engines in strict rotation.
 Each bank applies one update per cycle.
 A stream in which every detection makes 33 updates and no two engines need one bank in the same cycle runs at one detection every ``ceil(33 / RAY_ENGINES)`` cycles, 9 cycles for four engines.
+A dropped detection, near-range or outside the grid, still takes the three issue cycles of the ingress front end, so the rate above holds for streams whose detections make 33 updates each.
+In release 2.2 the stream of one far detection and three near ones at full input rate runs at 12.00 cycles per far detection, against 9 for the far stream alone.
 Where two engines need one bank in the same cycle, one of them waits a cycle; which one waits is free.
 
 Pass-through bus

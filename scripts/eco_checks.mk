@@ -9,8 +9,8 @@ ECO_SIGNOFF_FILES = layout/final.v parasitics/$(SIGNOFF_CORNER_slow).spef parasi
 ECO_IR_DIR ?= $(CHECKS2_ECO)/ir_windows
 RTL_ECO_snook_cp = $(call design_list,snook_cp_eco,files)
 
-OWN_CHECKS_ECO := flow-own-checks-eco spare-check-eco reset-xcheck-eco shift-sim-eco flat-timing-eco \
-  stagger-spacing-eco ir-windows-eco hold-buffers-eco
+OWN_CHECKS_ECO := flow-own-checks-eco spare-check-eco spare-check-eco-fault eco-again eco-masks eco-paths \
+  reset-xcheck-eco shift-sim-eco flat-timing-eco stagger-spacing-eco ir-windows-eco hold-buffers-eco
 
 .PHONY: own-checks-eco checks-netlists-eco $(OWN_CHECKS_ECO)
 
