@@ -208,3 +208,12 @@ eco-masks: $(ECO_TOP)/6_final.gds
 	klayout -b -r $(PROJECT_DIR)/scripts/gds_compare.py -rd before=$(SNOOK_CP_FINAL).gds -rd after=$< \
 	  -rd map=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/sg13g2.map -rd allowed="$(ECO_MASK_LAYERS)" \
 	  | tee $(ECO_BUILD)/masks.txt
+
+# Pictures of the cluster and the touched nets before and after the ECO
+ECO_PICTURE = PICTURE_LEFS="$(ECO_LEFS)" PICTURE_NETS=$(ECO_TOP)/nets.txt PICTURE_MARGIN=10 PICTURE_WIDTH=900 \
+  PICTURE_CLUSTER=$$(sed -n 's/^ECO: [0-9]* complete clusters, taking \([^ ]*\) .*/\1/p' $(ECO_TOP)/edit.log) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/eco_picture.tcl
+.PHONY: eco-pictures
+eco-pictures: $(ECO_TOP)/6_final.def
+	PICTURE_DEF=$(SNOOK_CP_FINAL).def PICTURE_FILE=$(ECO_BUILD)/eco_before.png $(ECO_PICTURE)
+	PICTURE_DEF=$< PICTURE_FILE=$(ECO_BUILD)/eco_after.png $(ECO_PICTURE)
