@@ -207,3 +207,50 @@ The rows below carry the plan's numbers S1 to S5, which are not those of the rel
      - Medium
      - The post-route steps remove the decap under each new, resized or trim cell and hold the rest in place before detailed placement, then connect the supplies again.
      - Sign-off's ``drc`` at both levels
+
+Release 2.2 near-range ECO review
+---------------------------------
+
+The plan for near-range blanking was reviewed in the same way, from the statement of work and the plan's section on release 2.2, with the released RTL, documents, cases, run records and spare scripts for reference, and each reviewer traced the released ingress front end in a short simulation.
+The range test, the seven detections of ``edges`` below range 16, the tie-low-only clusters, the count of seven changed masks, the electrical limits on the edit's nets and the hold margin of its path were worked through and found sound.
+The rows below carry the plan's numbers N1 to N6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The drop is decided where the range registers already hold a later detection. With words 0x0000000C, 0x00000100, 0x00000200 and 0x0000000C back to back, ``s2_range`` holds 0x100 at the first word's gather and 0x00C at the third's, so a test at the outside-grid drop keeps the near word and drops the far one.
+     - High
+     - The test is taken at the entry to the second stage, where each slot still holds its own range: the slot's valid becomes ``s1_valid & (s1_range[11:4] != 0)``. Markers never issue, so frame ends are kept.
+     - Case ``near_range`` (those words twice, behind far walks, with one far hit a voxel) in the ``collide`` run of ``snook_cp_eco``'s bench on the patched RTL and in its gate simulation of the ECO netlist; sign-off's ``equiv`` of the ECO netlist with the patched RTL's synthesis. A probe that took the test one stage later failed ``near_range``.
+   * - N2
+     - With only the valid changed, ``u_s2_gate`` still opens on a near slot and its 36 registers load, so either equivalence fails against an RTL patch that follows the gating rule or the patch breaks that rule.
+     - Medium
+     - The same term replaces ``s1_valid`` in the gate's enable. In release 2.1's netlist one AND gate feeds both the valid and the enable, so the ECO moves one pin.
+     - Sign-off's ``equiv`` (clock gates proved as enables) and the gating checks at ``u_s2_gate`` in every mode at both corners (``make eco-paths``: +5.113 ns setup, +0.512 ns hold)
+   * - N3
+     - Release 1.1's routing method cannot keep the ECO below Via4: a global route can take a new net to Metal5, and a whole-top detailed route moves neighbouring nets and clock trunks.
+     - Medium
+     - The touched nets are routed in a session from the patched DEF with every other net held as special wiring and Metal4 as the top layer, and their wiring is spliced into the patched DEF.
+     - ``snook_cp_eco``'s ``frozen`` check (layers from Via4 up and base layers unchanged, 21 nets rerouted), ``drc``, ``lvs`` and ``antenna``, and ``make eco-masks``
+   * - N4
+     - The spares to be reconnected are ``dont_touch``, so moving an input off its tie net stops with the router's dont-touch error.
+     - Low
+     - The ECO clears ``dont_touch`` on the nine spares that it takes and on the three tie nets that it edits, and on nothing else.
+     - The ECO stage's log and ``make spare-check-eco``
+   * - N5
+     - A dropped word still takes three issue cycles, so the stream far, near, near, near at full input rate runs at 12 cycles per far detection against 9.
+     - Low
+     - The specification states that a dropped detection costs the three issue cycles of an outside-grid one and that the rate of 9 cycles applies to streams whose detections make 33 updates.
+     - The ``collide`` run with ``near_range`` appended and ``+far_figure``: 12.00 cycles per far detection, beside ``workload`` at 9.00
+   * - N6
+     - An edit spread over three clusters has 600 um wires, since nine inputs mapped role by role need five NOR2 gates.
+     - Low
+     - The edit fits one cluster with joined inputs (nine cells), which leaves its buffer, delay cell and XOR.
+     - The ECO record's list of spares used, 38 to 134 um from the registers (``runs/eco-near-range.rst``)

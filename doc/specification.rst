@@ -154,6 +154,10 @@ A detection then passes through a line-of-sight pipeline that handles one axis p
 Ingress thus hands out one detection every three cycles at most, which is faster than four engines need.
 All multipliers are pipelined over at least two stages.
 
+From release 2.2 a detection whose range bin is below 16 is dropped at the entry to the second stage, where each of its three slots still holds its own range in ``s1_range``: the slot's valid into that stage is ``s1_valid & (s1_range[11:4] != 0)``, and the same term enables the stage's clock gate ``u_s2_gate``.
+Later stages already hold the next detection's range, so no later stage can take the test.
+A dropped detection has taken its three issue cycles by then, as one outside the grid does.
+
 At a marker, ingress waits until every engine is idle and then asks the crossbar for frame-end tokens.
 Once the crossbar has sent a token to every bank, the next frame starts: ingress takes the pending geometry, or waits for one.
 
@@ -449,6 +453,8 @@ The engines set the rate as long as ingress can hand out one detection every 4 c
 Each bank takes one update per cycle, so four banks cap the rate at four engines.
 With four engines an engine may spend up to two cycles between rays, since 35 cycles per ray over four engines is still under 9 cycles per detection.
 At 115 MHz, 9 cycles per detection is 12.8 million detections per second.
+A dropped detection (near-range from release 2.2, or outside the grid) costs the three issue cycles of the front end and makes no update, so the rate of 9 cycles applies to streams whose detections make 33 updates each.
+The stream of one far detection and three near ones at full input rate runs at 12.00 cycles per far detection in the simulator (the ``collide`` run with ``near_range`` appended, ``+far_figure``), while ``workload`` stays at 9.00.
 
 A sweep takes 2,048 cycles (17.8 us).
 During it the bank takes no update, so detections queue in ingress: at one every 9 cycles about 228 arrive, which the 512-word buffer holds.
@@ -1059,8 +1065,91 @@ Its function is release 1.1's, which the main line now carries in its own source
 The floorplan, outline, pins, channels, power grid and scan structure are release 1.0's, and both levels are synthesized and laid out again.
 
 Release 2.0 is commit 7964297.
-Release 2.1 is a base-layer revision of both levels that adds spare clusters and decap (see `Spare cells and decap`_), with release 2.0's function, RTL, benches, cases, constraints, floorplan, pins, power grid and scan chains, and every target of release 2.0.
+Release 2.1 (commit e13768c) is a base-layer revision of both levels that adds spare clusters and decap (see `Spare cells and decap`_), with release 2.0's function, RTL, benches, cases, constraints, floorplan, pins, power grid and scan chains, and every target of release 2.0.
+Release 2.2 drops near-range detections, made as a metal-only ECO on release 2.1's routed top from one spare cluster (see `Near-range ECO`_).
 
-Releases 1.0, 1.1 and 2.0 stay buildable from their commits.
-``make release-1.0``, ``make release-1.1`` and ``make release-2.0`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.
+Releases 1.0 to 2.1 stay buildable from their commits.
+``make release-1.0``, ``make release-1.1``, ``make release-2.0`` and ``make release-2.1`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.
 Each release's sign-off and hand-off are then made with that commit's own targets in the worktree.
+
+Near-range ECO
+--------------
+
+Release 2.2 changes the top in metal only, on release 2.1's routed database, and leaves the partition as released.
+The main line's sources stay release 2.1's, and the change lives in patches under ``eco/near_range`` (ingress RTL, model, case generator, cases and top bench) that ``make eco-src`` applies to a copy in ``build/eco/near_range/src``.
+``make eco`` builds both 2.1 levels, checks their final DEFs against ``runs/release-defs.sha256``, synthesizes the patched top as the reference for equivalence, and runs the ECO.
+
+Edit
+~~~~
+
+``scripts/eco_edit.py`` computes the edit from the patched netlist.
+It compares the registers that reach each register and clock-gate input in the 2.1 netlist and in the patched synthesis: exactly two inputs gain ``s1_range[11:4]`` (``s2_valid``'s next state and ``u_s2_gate``'s enable), and no input gains anything else.
+In the 2.1 netlist one AND gate of ``s1_valid`` and ``front_advance`` feeds both, so one pin moves from ``s1_valid`` to the new term.
+
+The term ``s1_valid & (s1_range[11:4] != 0)`` is built from the nine cells of one spare cluster, with joined inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``nor_a`` (NOR2)
+     - bits 4 and 5
+     - ``eco_near_range_4_5_n``
+   * - ``nor_b`` (NOR2)
+     - bits 6 and 7
+     - ``eco_near_range_6_7_n``
+   * - ``nand_a`` (NAND2)
+     - the two above
+     - ``eco_near_range_low`` (bits 4 to 7 not all zero)
+   * - ``aoi`` (A21OI), A1 and A2 joined
+     - bit 8 on A1 and A2, bit 9 on B1
+     - ``eco_near_range_8_9_n``
+   * - ``mux`` (MUX2), A1 joined to S
+     - bit 10 on S and A1, bit 11 on A0
+     - ``eco_near_range_10_11``
+   * - ``inv_a`` (INV)
+     - the above
+     - ``eco_near_range_10_11_n``
+   * - ``nand_b`` (NAND2)
+     - ``eco_near_range_8_9_n`` and ``eco_near_range_10_11_n``
+     - ``eco_near_range_high`` (bits 8 to 11 not all zero)
+   * - ``oai`` (O21AI)
+     - low and high on A1 and A2, ``s1_valid`` on B1
+     - ``eco_near_taken_n``
+   * - ``inv_b`` (INV)
+     - the above
+     - ``eco_near_taken``, which replaces ``s1_valid`` at the AND gate
+
+
+The ECO stage (``flow/snook_cp/eco_near_range.tcl``) finds the registers, the load and the clusters by query on release 2.1's routed database.
+It takes the complete cluster whose centre is nearest the nine registers in sum, ``spare_r0_c3_1`` at (1243.7, 1213.5) um, which lies 38 to 99 um from the eight range registers and 134 um from ``s1_valid``.
+It clears ``dont_touch`` on the nine cells that it takes and on the three tie nets whose loads change (``tie_1``, ``tie_2`` and ``tie_3``), moves each used input off its tie net, and leaves the buffer, the delay cell, the XOR and the flop tied and open.
+The cluster's ``tie_2`` net keeps its tie cell and no load.
+No cell is added, removed, resized or moved, so the base layers, fill and decap are release 2.1's.
+Run again on its own output, the stage stops, because the load no longer reads ``s1_valid`` (``make eco-again``).
+
+Routing
+~~~~~~~
+
+The 21 touched nets (nine new nets, the eight range bits, ``s1_valid`` and the three tie nets) are routed in a session of their own (``flow/snook_cp/eco_route.tcl``).
+It reads the patched DEF, holds every other net as special wiring with its exact shapes, and keeps a blockage around each wire of a net with a non-default rule, because the router keeps only the default spacing from special wiring.
+Global and detailed routing then run on Metal2 to Metal4, with antennas cured by metal bridges alone, since no diode can be added.
+The session fails on any change to a held net or a cell, on a router marker or an open on a touched net, on a touched shape above Metal4 and on an antenna violation.
+``scripts/eco_splice.py`` puts the touched nets' wiring into the patched DEF and checks that every other line is unchanged.
+The new wiring is 1,171 um on Metal2 to Metal4 (the longest net, ``s1_valid``, 198.5 um), with no marker and no antenna violation.
+
+The changed masks are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, by a layer-by-layer comparison of the 2.1 and 2.2 top GDS (``make eco-masks``), where Metal1 changes only in the via pads.
+Every other layer, the partition's GDS and every cell's own layout are unchanged, and the top's LEF equals release 2.1's pin by pin.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+The edit is timed like any logic of the top, by ``snook_cp_eco``'s sign-off with release 2.1's partition views.
+Its worst setup path (``s1_range[10]`` to ``u_s2_gate``'s enable) has +6.150 ns at the slow corner and its worst hold path +0.396 ns at the fast corner, and the gating check at ``u_s2_gate`` has +5.113 ns setup and +0.512 ns hold (``make eco-paths``), so the cluster's delay cell stays a spare.
+The chains, their order, the scan definitions and the stagger are release 2.1's.
+
+After the ECO the nine used spares are functional logic.
+``make spare-check-eco`` lists them, holds every unused spare to the tie, open and fanout rules and every used one to no open input, and reports the complete clusters' coverage (258.9 um) and the spares' share (1.87%) as figures, since those targets bind a base-layer release.
+``make spare-check-eco-fault`` shows the check failing on a used spare with an input left open, and the hand-off's spare list leaves the used cells out.
