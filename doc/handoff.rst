@@ -5,9 +5,9 @@ Snook-CP goes to chip integration as one folder, which ``make handoff`` writes f
 The folder holds the layout, abstract, timing, netlist, parasitics and constraints of each level, the scan chains, the shift stagger and the IR drop reports, with a manifest that gives the size and SHA-256 of every file.
 The manifest's header names the release and the commit that built it.
 
-``make handoff`` builds the main line's release, release 2.0, into ``build/handoff``.
-The hand-offs of releases 1.0 and 1.1 come from their own commits.
-``make release-1.1`` checks commit 6d46904 out into ``build/releases/1.1`` and rebuilds its layouts, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 1.1's hand-off as its README describes (``make release-1.0`` and ``build/releases/1.0`` for release 1.0).
+``make handoff`` builds the main line's release, release 2.2, into ``build/handoff``: release 2.1's partition and the top after the near-range ECO, with the ECO's merged GDS, netlists, parasitics, timing models, the top's LEF (equal to release 2.1's), the IR reports of the ECO layout and a spare list without the nine spares that the ECO uses.
+The hand-offs of earlier releases come from their own commits.
+``make release-2.1`` checks commit e13768c out into ``build/releases/2.1`` and rebuilds its layouts, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 2.1's hand-off as its README describes (``make release-1.0``, ``release-1.1`` and ``release-2.0`` for the others).
 Nothing in these folders is committed.
 
 Building the hand-off
@@ -112,7 +112,7 @@ The constraints source the sign-off command's script ``/opt/signoff/sdc.tcl``, w
    * - ``ir/``, the rest
      - Every other file that the IR check left, its pictures and session logs included
    * - ``spares.txt``
-     - Every spare cell of both levels: level, instance, cell, placement origin in um and orientation
+     - Every spare cell of both levels that no ECO uses: level, instance, cell, placement origin in um and orientation
    * - ``manifest.txt``
      - Size and SHA-256 of every other file, with the commit and input folders in its header
 

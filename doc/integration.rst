@@ -260,7 +260,9 @@ To make a metal-only fix with a spare:
 #. Disconnect each input that the fix uses from its tie net, and connect it to the fix's signal; connect the spare's output to the fix's load.
 #. Leave the spare's other inputs on their tie, and every unused spare as it is, tied and open. A tie cell whose last load has gone may stay with an open output.
 #. For the spare flop, take its clock from the group's clock net at a leaf of the tree, its reset from the reset net of the registers beside it, and stitch ``SCD`` and ``SCE`` into the group's chain at the nearest register, so that chain lengths stay within 5% of each other.
-#. Route only the touched nets again, as the release 1.1 fix did, and run the full sign-off on the changed level. A fix in a partition changes its abstract and timing views, so run the top's sign-off too.
+#. Route only the touched nets again, with every other net held, as the release 2.2 fix did (``flow/snook_cp/eco_route.tcl``), and run the full sign-off on the changed level. A fix in a partition changes its abstract and timing views, so run the top's sign-off too.
+
+Release 2.2 took nine spares of the top's cluster ``spare_r0_c3_1`` for its near-range rule, so that cluster now carries logic, and 36 complete clusters remain in the top's own rows.
 
 The spare cells are dont-touch in the flow's repairs except the flop and its tie cell. Spares take 3.65% of a partition's standard-cell area and 1.87% of the top's own.
 The final netlists carry the spares, and no decap.
