@@ -5,7 +5,8 @@ foreach lef $::env(ECO_LEFS) {
 }
 read_def $::env(ECO_DEF)
 
-# Leave cells without logic out of the netlist, as the flow's final netlist does
+# Leave fill, decap, antenna and other cells without logic out of the
+# netlist, as the flow's final netlist does
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -15,7 +16,8 @@ foreach lib [[ord::get_db] getLibs] {
         set logic 1
       }
     }
-    if {!$logic} {
+    if {!$logic || [string match {CORE_SPACER} [$master getType]] || [string match {CORE_ANTENNACELL} [$master getType]]
+        || [string match {CORE_WELLTAP} [$master getType]] || [string match {ENDCAP*} [$master getType]]} {
       lappend physical [$master getName]
     }
   }
