@@ -1,10 +1,24 @@
 Near-range blanking ECO on the top
 ==================================
 
+Release runs
+------------
+
+``make release-signoff THREADS=8`` on the build of the clean run of commit 785aad1 (26 minutes) ended with::
+
+   SIGNOFF PASS voxel_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS snook_cp: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS snook_cp_eco: 33 passed; not applicable: rebuilt
+
+``make handoff THREADS=2`` and ``make handoff-check`` on the same build ended with::
+
+   handoff: PASS 82 files in build/handoff match manifest.txt
+
 Release 2.2 drops every detection whose range bin is below 16 (``range[11:4]`` all zero) at the entry to the ingress's second stage.
 The change was made in metal only on the top's routed release 2.1 database, from nine cells of one spare cluster, and the partition is release 2.1's.
 Every figure below is from one ``make signoff THREADS=8`` in an empty clean checkout of commit 541eadf, which built both 2.1 levels (their final DEFs equal to the checksums in ``runs/release-defs.sha256``), ran the ECO and signed off ``voxel_bank``, ``snook_cp`` and ``snook_cp_eco``, unless a line names another run.
 The ECO's final DEF of that run (``55dc7af2...``) is byte-identical to the one made earlier in the working tree, on which the bench patches, pictures and partial runs were judged.
+The final clean run, of commit 785aad1 (which changed only the ECO's netlist writer, see What failed on the way), gave the same DEFs, the ECO's ``55dc7af2...`` included, the same figures in ``runs/signoff.csv`` and the same own-check results, and so did a second clean checkout of 785aad1; ``runs/runs.csv`` lists both runs.
 
 Base layouts
 ------------
@@ -338,6 +352,7 @@ What failed on the way
 * The first route stopped on the tie net that the edit empties (``touched net spare_r0_c3_1_tie_2_net has no wiring``). A net with one pin needs no wiring, which the route and the splice now accept.
 * The top's LEF from the ECO database differed from release 2.1's in the order of its pins alone, because a database read from a DEF lists the supply pins first. The comparison now takes the pins in any order.
 * The first run of the routed-layout floorplan checks used the partition's list of checks; the top's list is now used.
+* The first hand-off of release 2.2 stopped at its netlist check: the ECO's final netlist held 498 antenna cells, which the flow's final netlist leaves out. The ECO now leaves antenna, tap and end cells out of its netlist too, and its cell counts by kind equal release 2.1's. The layout was not touched, and the sign-off, which writes its own netlist from the DEF, was run again on the fixed commit.
 * The first sign-off of ``snook_cp_eco`` in the working tree ran beside the partition's, before its report existed, so ``power``, ``ir``, ``drc``, ``lvs`` and ``levels`` could not run; a second run of those checks passed. The clean run signs off the partition first.
 
 What was not run

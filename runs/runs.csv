@@ -70,3 +70,14 @@ release21-signoff-release,e13768c,both,sign-off,0.799,0,0.071,0,0,470855,release
 release21-release-final,e13768c,both,sign-off,0.799,0,0.071,0,0,470855,signoff --release on both levels: SIGNOFF PASS voxel_bank (30; 13 min) and snook_cp (31; 19 min)
 release21-handoff-final,e13768c,both,hand-off,,,,,,,make handoff and make handoff-check: 82 files match the manifest (release 2.1; commit e13768c1522d); spare-check-faults: 7 of 7 faults fail their checks
 ci-release21-final,e13768c,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps in 7 min
+release22-base-rebuild,461625d,both,flow,,,,,,,make voxel_bank.final voxel_bank.abstract snook_cp.final at 8 threads after the pre-route hook's comment changed: both final DEFs equal to release 2.1's checksums; make release-defs-check RELEASE_BASE=2.0 fails on both
+release22-eco-worktree,0ed396a,snook_cp,ECO,,,,,0,,make eco-top in the working tree: 29 pins moved on spare_r0_c3_1 and _14098_; 21 nets routed on Metal2 to Metal4 (1171 um); first try stopped on the emptied tie net (one pin); LEF compare failed on pin order before the pin-wise comparison
+release22-top-repair-cause,603b005,snook_cp,global route,,,,,,,reruns of 2.0's and 2.1's global-routing stage from 4_1_cts: the logged repairs reproduced; cause in runs/top-repair-2.1.rst
+release22-signoff-clean,541eadf,all,sign-off,0.799,0,0.071,0,0,470855,make signoff in an empty clone: SIGNOFF PASS voxel_bank (29), snook_cp (30), snook_cp_eco (32); own checks 8 of 8 and 12 of 12; ECO DEF 55dc7af2; 54 min
+ci-release22,e345ebc,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 8 of 8 steps in 8 min
+release22-handoff-first,541eadf,both,hand-off,,,,,,,make handoff stopped at its netlist check: 498 antenna cells in the ECO netlist; fixed in 785aad1
+release22-signoff-785aad1-second,785aad1,all,sign-off,0.799,0,0.071,0,0,470855,make signoff THREADS=8 in a second empty clone on a replaced machine: SIGNOFF PASS voxel_bank (28), snook_cp (29), snook_cp_eco (31) with lock not applicable (no lock beside the clone); own checks 8 of 8 and 12 of 12; ECO DEF 55dc7af2; 56 min; make handoff and handoff-check: 82 files match
+release22-signoff-785aad1,785aad1,all,sign-off,0.799,0,0.071,0,0,470855,make signoff THREADS=8 in an empty clone: SIGNOFF PASS voxel_bank (29), snook_cp (30), snook_cp_eco (32); both 2.1 DEFs equal their checksums; own checks 8 of 8 and 12 of 12; ECO DEF 55dc7af2; 51 min
+release22-release-785aad1,785aad1,all,release,0.799,0,0.071,0,0,,make release-signoff THREADS=8 on that build: SIGNOFF PASS voxel_bank (30), snook_cp (31), snook_cp_eco (33), record matches runs/signoff.csv; 26 min
+release22-handoff-785aad1,785aad1,both,hand-off,,,,,,,make handoff THREADS=2 and make handoff-check on that build: 82 files match the manifest (release 2.2; commit 785aad18b58f)
+ci-release22-785aad1,785aad1,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 8 of 8 steps in 7 min
