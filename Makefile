@@ -25,8 +25,6 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include scripts/handoff.mk
 include scripts/releases.mk
-include eco/eco.mk
-include scripts/eco_checks.mk
 
 # Name the placed partition for the equivalence and early checks
 PLACED_ODB = $(call flow_results,voxel_bank)/3_3_place_gp.odb
@@ -37,7 +35,7 @@ PLACED_NETLIST := $(PLACED_DIR)/voxel_bank.v
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean design-snook_cp_eco \
+.PHONY: help FORCE synth counts bench ci signoff views lock check-tools clean \
 	$(foreach level,$(LEVELS),synth-$(level) bench-$(level) design-$(level) early-$(level)) \
 	place-voxel_bank equiv-voxel_bank
 
@@ -59,12 +57,8 @@ help:
 	@echo "make power-groups                     power by cell class and by gated group, from the sign-off runs"
 	@echo "make decap-capacitance                the decap cells' capacitance from a circuit simulation of the kit's netlist"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
-	@echo "make release-signoff                  the sign-off command's release bars on both levels and the ECO top"
-	@echo "make eco-src, eco-synth               release 2.2's patches applied to a copy, and its synthesis"
-	@echo "make eco                              release 2.2's metal-only ECO on the top's release 2.1 layout"
-	@echo "make own-checks-eco                   the project's own checks on the release 2.2 layout"
-	@echo "make release-1.0, -1.1, -2.0, -2.1    rebuild a release from its commit and check its final DEFs"
-	@echo "make release-defs-check               the built final DEFs against release 2.1's checksums"
+	@echo "make release-signoff                  the sign-off command's release bars on all four configurations"
+	@echo "make release-1.0 ... release-2.2      rebuild a release from its commit and check its final DEFs"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
@@ -137,12 +131,6 @@ design-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
-# Check release 2.2's sources in the patched copy
-CI_CHECKS_snook_cp_eco ?= lock,design,bench
-
-design-snook_cp_eco: eco-src
-	$(call sign_off,signoff/snook_cp_eco.toml,--only $(CI_CHECKS_snook_cp_eco))
-
 lock:
 	$(SIGNOFF) lock
 
@@ -169,15 +157,25 @@ place-voxel_bank: $(VOXEL_BANK_NETLIST)
 equiv-voxel_bank: $(PLACED_NETLIST)
 	$(call prove,voxel_bank,$(PLACED_NETLIST),$(BUILD)/equiv/voxel_bank,$(RTL_voxel_bank),$(CLOCKS_voxel_bank),$(BUILD)/synth/voxel_bank/run)
 
-# Check the constraints of the placed partition and the synthesized top
-early-voxel_bank:
-	$(call sign_off,signoff/voxel_bank.toml,--early $(PLACED_DEF))
+# Check the constraints of the placed partition and the synthesized top, at
+# the grade and at the mission's period
+GRADES := 130
+CONFIGS_voxel_bank := voxel_bank $(addprefix voxel_bank_,$(GRADES))
+CONFIGS_snook_cp := snook_cp $(addprefix snook_cp_,$(GRADES))
+CONFIGS := $(CONFIGS_voxel_bank) $(CONFIGS_snook_cp)
 
-early-snook_cp: $(BUILD)/synth/snook_cp/snook_cp.v
-	$(call sign_off,signoff/snook_cp.toml,--early $<)
+.PHONY: early-voxel_bank early-snook_cp $(addprefix early-,$(CONFIGS))
+early-voxel_bank: $(addprefix early-,$(CONFIGS_voxel_bank))
+early-snook_cp: $(addprefix early-,$(CONFIGS_snook_cp))
+
+$(addprefix early-,$(CONFIGS_voxel_bank)): early-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early/$*
+
+$(addprefix early-,$(CONFIGS_snook_cp)): early-%: $(BUILD)/synth/snook_cp/snook_cp.v
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $< --out $(BUILD)/signoff_early/$*
 
 # Run the CI steps, counting passes and failures
-CI_STEPS := design-voxel_bank design-snook_cp design-snook_cp_eco \
+CI_STEPS := design-voxel_bank design-snook_cp \
 	place-voxel_bank equiv-voxel_bank early-voxel_bank early-snook_cp flow-check
 
 ci:
@@ -193,49 +191,43 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Build every level to GDS, then sign off from the bottom up, recording the
-# figures of each level. The layouts are synthesized and built at a fixed
-# thread count, since the router's result depends on it. The partition's
-# sign-off runs beside the top's layout, with half the threads. The stock
-# flow runs one step at a time, since its steps are not ordered for
-# parallel make.
+# Build both levels to GDS once, at the grade, then sign each off against
+# the mission's limits and the grade's, from the bottom up, recording the
+# figures. The layouts are built at a fixed thread count, since the router's
+# result depends on it. The partition's sign-offs run one after the other
+# beside the top's layout, and the top's two side by side, each with half the
+# threads. The stock flow runs one step at a time, since its steps are not
+# ordered for parallel make.
 SIGNOFF_OPTIONS ?= --record
 LAYOUT_THREADS := 8
 SHARED_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-.PHONY: signoff signoff-top-flow signoff-voxel_bank signoff-snook_cp signoff-snook_cp_eco release-signoff
+.PHONY: signoff signoff-top-flow signoff-partition release-signoff $(addprefix signoff-,$(CONFIGS))
 
 signoff:
 	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) voxel_bank.final voxel_bank.abstract
-	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-voxel_bank
-	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-snook_cp signoff-snook_cp_eco
+	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) signoff-top-flow signoff-partition
+	$(MAKE) --no-print-directory -j2 THREADS=$(SHARED_THREADS) $(addprefix signoff-,$(CONFIGS_snook_cp))
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks-eco
 
-# The top of release 2.1, its final DEFs against their checksums, then the
-# release 2.2 ECO on it
 signoff-top-flow:
-	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) snook_cp.final
-	$(MAKE) --no-print-directory release-defs-check
-	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) eco-top
+	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_THREADS) FLOW_THREADS=$(LAYOUT_THREADS) snook_cp.final snook_cp.views
 
-signoff-voxel_bank:
-	$(call sign_off,signoff/voxel_bank.toml,$(SIGNOFF_OPTIONS))
+signoff-partition:
+	$(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(CONFIGS_voxel_bank))
 
-signoff-snook_cp:
-	$(call sign_off,signoff/snook_cp.toml,$(SIGNOFF_OPTIONS))
+$(addprefix signoff-,$(CONFIGS)): signoff-%:
+	$(call sign_off,signoff/$*.toml,$(SIGNOFF_OPTIONS))
 
-signoff-snook_cp_eco:
-	$(call sign_off,signoff/snook_cp_eco.toml,$(SIGNOFF_OPTIONS))
-
-# Run the release bars on the built layouts, both levels side by side, each
-# in a folder of its own
-RELEASE_SIGNOFFS := $(addprefix release-signoff-,$(LEVELS) snook_cp_eco)
+# Run the release bars on the built layouts, two configurations side by side,
+# each in a folder of its own
+RELEASE_SIGNOFFS := $(addprefix release-signoff-,$(CONFIGS))
 
 .PHONY: $(RELEASE_SIGNOFFS)
 
 release-signoff:
-	$(MAKE) --no-print-directory -j3 $(RELEASE_SIGNOFFS)
+	$(MAKE) --no-print-directory -j2 $(addprefix release-signoff-,$(CONFIGS_voxel_bank))
+	$(MAKE) --no-print-directory -j2 $(addprefix release-signoff-,$(CONFIGS_snook_cp))
 
 $(RELEASE_SIGNOFFS): release-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --release -j $(SHARED_THREADS) --out $(BUILD)/signoff_release/$* \

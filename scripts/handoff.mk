@@ -1,9 +1,8 @@
 # Integration hand-off
 
-# The main line's release: release 2.1's partition with the release 2.2
-# ECO top. Releases 1.0 to 2.1 build their own hand-offs from their commits
-# (make release-1.0 and so on).
-HANDOFF_RELEASE ?= 2.2
+# The main line's release, both levels from this commit. Releases 1.0 to 2.2
+# build their own hand-offs from their commits (make release-1.0 and so on).
+HANDOFF_RELEASE ?= 3.0
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PARTIAL = $(HANDOFF_DIR).partial
@@ -16,13 +15,13 @@ HANDOFF_CORNERS = slow typ fast
 
 # Final layouts, the flow's views and chain order, and the IR check's folder
 HANDOFF_BANK_RESULTS ?= $(call flow_results,voxel_bank)
-HANDOFF_TOP_RESULTS ?= $(ECO_TOP)
+HANDOFF_TOP_RESULTS ?= $(call flow_results,snook_cp)
 HANDOFF_BANK_VIEWS ?= $(ABSTRACT_DIR)
-HANDOFF_TOP_VIEWS ?= $(ECO_VIEWS)
+HANDOFF_TOP_VIEWS ?= $(SNOOK_CP_VIEWS_DIR)
 HANDOFF_BANK_CHAINS ?= $(FLOW_BUILD)/voxel_bank/scan/voxel_bank.chains
 HANDOFF_TOP_CHAINS ?= $(FLOW_BUILD)/snook_cp/scan/snook_cp.chains
 HANDOFF_TOP_SDC ?= $(SNOOK_CP_SDC)
-HANDOFF_IR_DIR ?= $(ECO_IR_DIR)
+HANDOFF_IR_DIR ?= $(IR_DIR)
 HANDOFF_IR_SKIP ?= *.saif *.vcd *.fst *_current.csv
 
 HANDOFF_ODB_voxel_bank = $(HANDOFF_BANK_RESULTS)/6_final.odb
@@ -33,8 +32,8 @@ HANDOFF_TOP_VIEW_FILES = $(addprefix $(HANDOFF_TOP_VIEWS)/,snook_cp.v snook_cp_s
 # Pair each input with the target that writes it
 handoff_need = $(addsuffix =$(1),$(2))
 HANDOFF_BANK_TARGET ?= voxel_bank.abstract
-HANDOFF_TOP_TARGET ?= eco
-HANDOFF_IR_TARGET ?= ir-windows-eco
+HANDOFF_TOP_TARGET ?= snook_cp.views
+HANDOFF_IR_TARGET ?= ir-windows
 HANDOFF_NEEDS = \
   $(call handoff_need,$(HANDOFF_BANK_TARGET),$(addprefix $(HANDOFF_BANK_RESULTS)/6_final.,odb gds)) \
   $(call handoff_need,$(HANDOFF_BANK_TARGET),$(HANDOFF_BANK_VIEW_FILES)) \

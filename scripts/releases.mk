@@ -10,12 +10,14 @@ RELEASE_COMMIT_1.0  := d6809e2
 RELEASE_COMMIT_1.1  := 6d46904
 RELEASE_COMMIT_2.0  := 7964297
 RELEASE_COMMIT_2.1  := e13768c
+RELEASE_COMMIT_2.2  := 785aad1
 RELEASE_TARGETS_1.0 := voxel_bank.final voxel_bank.abstract snook_cp.final
 RELEASE_TARGETS_1.1 := $(RELEASE_TARGETS_1.0) eco-partition
 RELEASE_TARGETS_2.0 := $(RELEASE_TARGETS_1.0)
 RELEASE_TARGETS_2.1 := $(RELEASE_TARGETS_1.0)
+RELEASE_TARGETS_2.2 := $(RELEASE_TARGETS_1.0) eco-top
 
-RELEASES := 1.0 1.1 2.0 2.1
+RELEASES := 1.0 1.1 2.0 2.1 2.2
 
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-check-,$(RELEASES))
 
@@ -43,25 +45,3 @@ $(addprefix release-check-,$(RELEASES)): release-check-%:
 	@cd $(RELEASES_DIR) && grep " $*/" $(RELEASE_CHECKSUMS) | sha256sum --check --strict \
 	  && echo "release: PASS release $*'s final DEFs equal their recorded checksums" \
 	  || { echo "release: FAIL release $*'s final DEFs differ from their recorded checksums"; exit 1; }
-
-# Compare the main line's final DEFs with the base release's recorded
-# checksums, which shows that the ECO starts from the released layouts
-RELEASE_BASE   ?= 2.1
-RELEASE_LEVELS ?= voxel_bank snook_cp
-
-.PHONY: release-defs-check
-release-defs-check:
-	@failed=0; \
-	for level in $(RELEASE_LEVELS); do \
-	  def=$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base/6_final.def; \
-	  recorded=$$(awk -v path="$(RELEASE_BASE)/build/flow/$$level/" 'index($$2, path) == 1 {print $$1}' $(RELEASE_CHECKSUMS)); \
-	  if [ -z "$$recorded" ]; then echo "release-defs: FAIL no checksum of release $(RELEASE_BASE)'s $$level"; failed=1; continue; fi; \
-	  if [ ! -f $$def ]; then echo "release-defs: FAIL $$def is missing (make $$level.final)"; failed=1; continue; fi; \
-	  built=$$(sha256sum $$def | cut -d' ' -f1); \
-	  if [ "$$built" = "$$recorded" ]; then \
-	    echo "release-defs: PASS $$level's final DEF equals release $(RELEASE_BASE)'s ($$built)"; \
-	  else \
-	    echo "release-defs: FAIL $$level's final DEF is $$built, release $(RELEASE_BASE)'s is $$recorded"; failed=1; \
-	  fi; \
-	done; \
-	test $$failed -eq 0

@@ -1,196 +1,0 @@
-# Snook-CP top level, release 2.2: near-range blanking as a metal-only ECO
-include = "signoff/snook_cp.limits.toml"
-name = "snook_cp_eco"
-design = "designs/snook_cp_eco.json"
-
-# The top's layout is flat with four partitions and three SRAMs, and its tools
-# take several times the default time-outs
-patience = 3
-
-[vars]
-released = "build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base"
-eco = "build/eco/near_range/snook_cp"
-bank = "build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base"
-views = "build/flow/voxel_bank/abstract"
-
-[files]
-synth = "build/eco/near_range/synth/snook_cp/snook_cp.v"
-def = "$eco/6_final.def"
-gds = "$eco/6_final.gds"
-
-# Release 2.2 changes the top in metal only, from Metal1 to Metal4 and Via1
-# to Via3: every cell, pin and the clock tree stay as in release 2.1, and
-# Via4 and the layers above it are not touched
-[frozen]
-start = "$released/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.2 takes nine spare cells of one cluster and moves one input of an existing gate, so only wiring below Via4 changes"
-
-# Targets of the edit: no cell changes, and the 21 nets that the edit
-# touches are routed again (nine new nets, the eight range bits, the valid
-# bit and three tie nets of the cluster)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 21
-
-[[mode]]
-name = "func"
-sdc = ["constraints/snook_cp/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/snook_cp/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/snook_cp/capture.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "voxel_bank"
-lef = "$views/voxel_bank.lef"
-gds = "$bank/6_final.gds"
-lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
-report = "build/signoff/voxel_bank/report.json"
-
-# Over 10,000 cells the kit's extra rules run as at a release
-[decks]
-extra_rules = false
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the flow puts a lockup latch between chain segments on different clocks: after every partition chain's head register and around the ring registers"
-
-[[allow]]
-what = "unread_input"
-names = ["det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "det_tdata[15]", "det_tdata[16]", "det_tdata[17]", "det_tdata[18]"]
-reason = "bits 18 to 12 of the detection word are ignored, as the interface description's detection word states"
-
-# In shift the top group's registers still see the functional ports, which
-# keep their functional budgets
-[[timing.port]]
-name = "det_*"
-modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "pnt_*"
-modes = ["shift"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = "pass_*"
-modes = ["shift"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-
-[[timing.port]]
-name = "ring_*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# The scan ports carry nothing in functional operation: the test controller
-# holds scan_in and ignores scan_out, so they get a nominal budget there.
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "capture"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 1.0]
-
-[[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement; the partitions' scan inputs, which the RTL ties to the ports and the layout feeds from the chains' head registers through lockup latches, are read only in shift"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_bank*.rst_n"]
-modes = ["func"]
-reason = "each partition takes the raw core reset into its own synchronizer, which the partition's sign-off checks as a reset scheme"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control_ring.offer"]
-reason = "the commit offer enters the core through u_control_ring.u_offer_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control_ring.accept", "u_control_ring.core_loaded", "u_control_ring.geometry_pending", "u_bank_xbar.ready"]
-reason = "the accept, reload and status bits enter the ring through u_control_ring.u_core_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_ring.committed_set"]
-reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
-
-# The chip grid feeds each rail at five points on TopMetal2, where a strap of
-# that rail crosses its bar in the north moat
-[power]
-workload = "test=workload,figure"
-sources.VDD = [["TopMetal2", 271.92, 2812.48], ["TopMetal2", 859.44, 2812.48], ["TopMetal2", 1373.52, 2812.48],
-               ["TopMetal2", 1961.04, 2812.48], ["TopMetal2", 2548.56, 2812.48]]
-sources.VSS = [["TopMetal2", 308.64, 2798.48], ["TopMetal2", 896.16, 2798.48], ["TopMetal2", 1421.74, 2798.48],
-               ["TopMetal2", 1924.32, 2798.48], ["TopMetal2", 2511.84, 2798.48]]
-
-[[mutants.keep]]
-module = "delay_line"
-reason = "its delays are its function, and the shift simulation measures them"
-
-[[mutants.keep]]
-module = "sram_2p_512x32"
-reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
-
-# Release 2.0's power goals hold. Release 2.0 takes the power of registers clocked while idle out by clock
-# gating: 80% of release 1.1's 56.64 mW with the partitions, and 80% of the
-# top's own 19.64 mW, so that the top's own groups are gated too
-[[goal]]
-figure = "power_mw"
-max = 45.3
-
-[[goal]]
-figure = "own_power_mw"
-value = "power_mw - macro_power_mw"
-max = 15.7
-
-# Restoring the release 2.1 rule in the patched copy must fail the bench
-[[fault]]
-name = "rule_2_1"
-build = "cp rtl/ingress.v build/eco/near_range/src/rtl/ingress.v"
-fails = "bench"
