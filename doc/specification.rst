@@ -509,7 +509,12 @@ At the slow corner a path from a top register into the partition takes:
 
 The input budget is 3.0 ns, which leaves about 1 ns for detours in the channels.
 A path out of the partition runs the same wire into a top register, 0.9 ns with 0.22 ns of setup and the skew, and is held to 3.0 ns as well.
-The partition then keeps 8.70 - 3.0 - 0.26 = 5.44 ns for its port paths, which start or end at a register.
+
+The budgets are the same at both clock grades, because they are wire and register delays in nanoseconds.
+At 7.69 ns the top's own port budgets leave 7.69 - 3.5 - 0.26 = 3.93 ns inside the block after a detection input, 7.69 - 3.9 - 0.26 = 3.53 ns before a point output, and 7.69 - 4.35 - 0.26 = 3.08 ns on each side of the pass-through registers.
+None of these paths reaches a partition pin: the detections are registered in ingress, the points leave from the merge's output register, and the pass-through bus has registers of its own, so the partition's pins see only the crossbar's and the merge's registers at the top.
+The 3.08 ns of the pass-through registers is the tightest wire budget at the top, and a partition pin lies at most 1.5 mm from its top register where the pass-through wire crosses 2.82 mm, so 3.0 ns is still more than either side of a partition path needs.
+The partition then keeps 7.69 - 3.0 - 0.26 = 4.43 ns for its port paths at the grade (5.44 ns at 8.70 ns), which start or end at a register.
 
 In shift the partition's clock rises 1.0 ns to 10 ns after the top group's clock.
 Its inputs then arrive earlier, never later, so they keep 3.0 ns, and the hold-only exception at the top covers what arrives before the partition's edge.
@@ -535,8 +540,8 @@ The scan inputs come from the top's lockup latches, which open when the top grou
      - Not timed
      - 13.0 ns
    * - ``rst_n``
-     - At most 8.70 ns, no hold check
-     - At most 8.70 ns, no hold check
+     - At most one core period (7.69 ns, or 8.70 ns for the mission), no hold check
+     - The same
 
 If the partition's pins or the crossbar move, recompute the wire term before you change a budget.
 
