@@ -73,3 +73,47 @@ Release 2.0 (commit 7964297) was added to the same target with its two final DEF
      - Equal
 
 Not run for release 2.0: the sign-off and hand-off of the rebuilt layouts, which are the layouts that the release 2.0 records were made on.
+
+Rebuild of release 2.2
+----------------------
+
+Release 2.2 (commit 785aad1) left the main line when its near-range rule went into the sources, and ``make release-2.2`` now rebuilds it from its commit: both levels of release 2.1 and the ECO on the top (``eco-top``), at 8 threads.
+Its three final DEFs are checked against ``runs/release-defs.sha256``, where the two base-layer DEFs carry release 2.1's checksums, because release 2.2 kept release 2.1's base layers.
+``make release-2.2`` ran once from the main line at commit 2cb1a33, in an empty ``build/releases``, and passed in about 4 minutes:
+
+.. code-block:: text
+
+   release: building release 2.2 at 785aad1 with 8 threads
+   release: make voxel_bank.final
+   release: make voxel_bank.abstract
+   release: make snook_cp.final
+   release: make eco-top
+   2.2/build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base/6_final.def: OK
+   2.2/build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base/6_final.def: OK
+   2.2/build/eco/near_range/snook_cp/6_final.def: OK
+   release: PASS release 2.2's final DEFs equal their recorded checksums
+
+The check was then run against a copy of the checksums with the partition's first eight digits changed, and failed on that DEF alone:
+
+.. code-block:: text
+
+   2.2/build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base/6_final.def: FAILED
+   release: FAIL release 2.2's final DEFs differ from their recorded checksums
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final DEF
+     - Recorded SHA-256
+     - Rebuilt
+   * - Release 2.2 partition (release 2.1's)
+     - ``53f4a12b...``
+     - Equal
+   * - Release 2.2 top base layers (release 2.1's)
+     - ``a19ec3f2...``
+     - Equal
+   * - Release 2.2 ECO top
+     - ``55dc7af2...``
+     - Equal
+
+Not run for release 2.2: the sign-off and hand-off of the rebuilt layouts, which are the layouts that the release 2.2 records were made on.
