@@ -57,6 +57,12 @@ link_design $top
 # Read the constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Leave the layout room for the skew between gated clock branches, which the
+# estimate does not see: a late derate 5% over the sign-off's
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+set_timing_derate -late -cell_delay 1.05 [get_lib_cells RM_IHPSG13_*]
+
 # Keep the instantiated clock cells
 # An always-enabled clock gate would otherwise be taken out, and the muxes and
 # delay cells must stay as placed in the clock paths.
