@@ -500,6 +500,36 @@ Ring reset (``ring_rst_n`` alone):
 * the core keeps the settings and the pending or active geometry that it has, and goes on processing;
 * a commit made after the ring reset is offered to the core as usual.
 
+Near-range detections behave at a reset like any other detection.
+A core reset loses every detection in the ingress buffer and the front end, near or far, and the frame that follows counts only detections that arrive after the release.
+Near detections held in a stalled front end, while ``det_tready`` is 0, are dropped when they move on, and the far detections around them count exactly once.
+A ring reset does not reach the core's front end: the frame in progress goes on with the core's settings and geometry, and after the reset ``STATUS.committed`` reads 0, so a later core reset does not reload the old committed set and the next frame waits for a new commit.
+
+The top testbench checks these rules with three cases, each run behind an existing case with ``+then=`` (``+cases=tests/cases`` names the case folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind
+     - What it does
+     - Outcome on the release 3.0 RTL
+   * - ``near_reset``
+     - ``reset_core``
+     - 14 core resets, 0 to 8 cycles long, land 0 to 130 cycles after a burst of long walks with near detections in the buffer and the front end (a near word in the front end's first stage at five of them, a stalled front end at two). The frame after each reset repeats every far detection of the lost burst once, so a detection that leaked through the reset shows as an extra point.
+     - Passes
+   * - ``near_stall``
+     - ``conflicts``
+     - Long walks arrive faster than four engines take them, so the front end stalls (about 6,700 refused cycles). Near and far words follow a de Bruijn sequence of order 5, and near words land on voxels that far words make into points, so a counted near word or a far word lost or doubled at a stall shows as a wrong hit count.
+     - Passes
+   * - ``near_ring``
+     - ``reset_ring``
+     - A ring reset in mid-frame with near words during and after it. The frame keeps the core's settings, ``STATUS.committed`` reads 0, a core reset after it reloads nothing, and the next commit carries the cleared staging registers, so every far detection of that frame hits voxel (0, 0, 0).
+     - Passes
+
+``scripts/gen_cases_3_0.py`` writes the three cases from the reference model.
+Each case was seen to fail on a faulty copy of the RTL: the release 2.1 rule without the near-range drop fails all three, a second-stage valid that changes during a stall fails all three, an issue slot counter without its reset fails ``near_reset``, a core reload that ignores the ring reset's clearing of ``STATUS.committed`` fails ``near_ring``, and a ring reset that also clears the core's settings fails ``near_ring``.
+
 Where requests meet
 -------------------
 

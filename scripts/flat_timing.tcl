@@ -2,9 +2,10 @@
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set period $::env(FLAT_PERIOD)
 set out_dir $::env(FLAT_OUT_DIR)
 file mkdir $out_dir
-puts "Flat timing of mode $mode at the $corner corner"
+puts "Flat timing of mode $mode at the $corner corner, core clock at $period ns"
 
 proc fail {message} {
   puts "FAIL $message"
@@ -83,8 +84,20 @@ must "parasitics of the top and of [llength $partitions] partition copies" read_
 # Read the top's constraints with the tree built, so that the port delays
 # count from the mean arrival at the registers
 set ::clock_tree_built 1
+set ::clk_period $period
 must "constraints $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
+
+# Check that the core clock took the period asked for, in the modes that
+# define it
+set core_clock [get_clocks -quiet clk]
+if {$core_clock ne ""} {
+  set defined [get_property $core_clock period]
+  if {abs($defined - $period) > 0.001} {
+    fail "the core clock has a period of $defined ns, not $period ns"
+  }
+  puts "Core clock period $defined ns"
+}
 
 # Read the parasitics again, because the loads that the constraints set after
 # a first reading are timed wrongly until then
@@ -231,7 +244,7 @@ if {[llength $reasons] > 0} {
 }
 
 # Write the row of this session for the summary table
-set row [format "%-8s %-5s %9.3f %10.3f %9.3f %10.3f %6d %-4s %s | %s" $mode $corner \
+set row [format "%-6s %-8s %-5s %9.3f %10.3f %9.3f %10.3f %6d %-4s %s | %s" $period $mode $corner \
   $setup_worst $setup_total $hold_worst $hold_total [llength $unannotated] $verdict $setup_end $hold_end]
 set channel [open $out_dir/row.txt w]
 puts $channel $row
@@ -241,6 +254,6 @@ puts [format "Setup worst %.3f ns, total %.3f ns, at %s" $setup_worst $setup_tot
 puts [format "Hold worst %.3f ns, total %.3f ns, at %s" $hold_worst $hold_total $hold_end]
 puts "Worst paths in $paths_file, every failing endpoint in $violations_file"
 if {$verdict eq "FAIL"} {
-  fail "flat timing of $mode at $corner: [join $reasons {, }]"
+  fail "flat timing of $mode at $corner, $period ns: [join $reasons {, }]"
 }
-puts "PASS flat timing of $mode at $corner"
+puts "PASS flat timing of $mode at $corner, $period ns"

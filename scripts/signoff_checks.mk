@@ -31,8 +31,11 @@ FLAT_SPEFS = $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) $(FLAT_PARTITION_SPEF_s
 FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/snook_cp/layout/final.v
 FLAT_PARTITION_NETLIST ?= $(SIGNOFF_DIR)/voxel_bank/layout/final.v
 
-# Run one session a mode and corner, so that each corner's clock latencies
-# stay apart, and collect a row of each into the summary
+# Run one session a period, mode and corner, so that each corner's clock
+# latencies stay apart, and collect a row of each into the summary. The core
+# clock is timed at the mission's period and at the grade's.
+FLAT_PERIODS ?= 8.70 7.69
+
 flat-timing:
 	$(flow_check_tools)
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
@@ -46,6 +49,7 @@ flat-timing:
 	test $$missing -eq 0 || { echo "flat-timing: run make signoff first, or point FLAT_TOP_PARASITICS and FLAT_PARTITION_PARASITICS at its parasitics"; exit 1; }
 	@echo "flat-timing: parasitics of $(FLAT_TOP_PARASITICS) and $(FLAT_PARTITION_PARASITICS)"
 	@failed=0; sessions=0; \
+	for period in $(FLAT_PERIODS); do \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
 	    sessions=$$((sessions + 1)); \
@@ -53,10 +57,10 @@ flat-timing:
 	      slow) libs="$(CORNER_slow)"; top_spef=$(FLAT_TOP_SPEF_slow); bank_spef=$(FLAT_PARTITION_SPEF_slow) ;; \
 	      fast) libs="$(CORNER_fast)"; top_spef=$(FLAT_TOP_SPEF_fast); bank_spef=$(FLAT_PARTITION_SPEF_fast) ;; \
 	    esac; \
-	    out=$(FLAT_DIR)/$${mode}_$$corner; \
+	    out=$(FLAT_DIR)/$${period}_$${mode}_$$corner; \
 	    mkdir -p $$out; \
-	    echo "flat-timing: $$mode at $$corner"; \
-	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT_DIR=$$out FLAT_LIBS="$$libs" \
+	    echo "flat-timing: $$mode at $$corner, $$period ns"; \
+	    if FLAT_PERIOD=$$period FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT_DIR=$$out FLAT_LIBS="$$libs" \
 	      FLAT_SDC=$(PROJECT_DIR)/constraints/snook_cp/$$mode.sdc \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	      FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$$bank_spef \
@@ -67,11 +71,12 @@ flat-timing:
 	      failed=$$((failed + 1)); \
 	      grep -E '^(Coverage|Drivers|Setup|Hold|FAIL) ' $$out/session.log || tail -5 $$out/session.log; \
 	    fi; \
-	    test -f $$out/row.txt || printf "%-8s %-5s %s\n" $$mode $$corner "no result, see $$out/session.log" > $$out/row.txt; \
+	    test -f $$out/row.txt || printf "%-6s %-8s %-5s %s\n" $$period $$mode $$corner "no result, see $$out/session.log" > $$out/row.txt; \
 	  done; \
 	done; \
-	{ printf "%-8s %-5s %9s %10s %9s %10s %6s %-4s %s\n" mode corner setup_wns setup_tns hold_wns hold_tns unann verdict "worst setup end | worst hold end"; \
-	  for mode in $(CHECK_MODES); do for corner in slow fast; do cat $(FLAT_DIR)/$${mode}_$$corner/row.txt; done; done; } \
+	done; \
+	{ printf "%-6s %-8s %-5s %9s %10s %9s %10s %6s %-4s %s\n" period mode corner setup_wns setup_tns hold_wns hold_tns unann verdict "worst setup end | worst hold end"; \
+	  for period in $(FLAT_PERIODS); do for mode in $(CHECK_MODES); do for corner in slow fast; do cat $(FLAT_DIR)/$${period}_$${mode}_$$corner/row.txt; done; done; done; } \
 	  > $(FLAT_DIR)/summary.txt; \
 	cat $(FLAT_DIR)/summary.txt; \
 	echo "flat-timing: $$failed of $$sessions sessions failed, table in $(FLAT_DIR)/summary.txt"; \
@@ -120,13 +125,15 @@ IR_MARGIN ?= 1.25
 IR_DECAP_CELLS ?= sg13g2_decap_8:35.5 sg13g2_decap_4:17.9
 IR_FEED_CURRENT_TOLERANCE_PCT ?= 2.0
 
-IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +period_ns=8.70
+# Run the workload at the grade's period, the block's highest functional power
+IR_PERIOD_NS ?= 7.69
+IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +cases=$(PROJECT_DIR)/tests/cases +period_ns=$(IR_PERIOD_NS)
 
 # Feed points of the chip grid on TopMetal2, x in um. Their y is that of each
 # rail's bar in the layout.
 # Take the feed points from the top's sign-off configuration, so that both
 # analyses feed the grid at the same places
-feed_points = $(shell python3 -c "import tomllib; print(' '.join(str(point[1]) for point in tomllib.load(open('signoff/snook_cp.toml', 'rb'))['power']['sources']['$(1)']))")
+feed_points = $(shell python3 -c "import tomllib; print(' '.join(str(point[1]) for point in tomllib.load(open('signoff/snook_cp.base.toml', 'rb'))['power']['sources']['$(1)']))")
 IR_FEED_X_VDD ?= $(call feed_points,VDD)
 IR_FEED_X_VSS ?= $(call feed_points,VSS)
 
