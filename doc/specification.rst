@@ -239,7 +239,7 @@ Clocks, modes and resets
      - Modes
    * - ``clk``
      - Port ``clk``
-     - 8.70 ns
+     - 7.69 ns (130 MHz grade), 8.70 ns (mission)
      - ``func``, ``capture``
    * - ``ring_clk``
      - Port ``ring_clk``, asynchronous to ``clk``
@@ -254,7 +254,12 @@ Clocks, modes and resets
      - 20 ns
      - ``shift``
 
-In the partition's own constraints the clock is ``clk`` on port ``clk`` in every mode, at 8.70 ns in ``func`` and ``capture`` and 20 ns in ``shift``.
+In the partition's own constraints the clock is ``clk`` on port ``clk`` in every mode, at the core period in ``func`` and ``capture`` and 20 ns in ``shift``.
+
+From release 3.0 the block has two speed grades, laid out once.
+Every constraint file takes the core period from the Tcl variable ``clk_period``, 7.69 ns (130 MHz) unless it is set before the file is read, and the layout flow builds both levels at 7.69 ns.
+The mission's sign-off configurations (``voxel_bank``, ``snook_cp``) set ``clk_period`` to 8.70 ns in every mode, and the grade's (``voxel_bank_130``, ``snook_cp_130``) leave it at 7.69 ns.
+Every other clock, uncertainty and port budget in nanoseconds is the same at both grades, so the grade leaves less time inside the block and never more.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +457,7 @@ An engine makes one update per cycle, and a detection makes at most 33 updates, 
 The engines set the rate as long as ingress can hand out one detection every 4 cycles or faster.
 Each bank takes one update per cycle, so four banks cap the rate at four engines.
 With four engines an engine may spend up to two cycles between rays, since 35 cycles per ray over four engines is still under 9 cycles per detection.
-At 115 MHz, 9 cycles per detection is 12.8 million detections per second.
+At 115 MHz, 9 cycles per detection is 12.8 million detections per second, and at the 130 MHz grade 14.4 million.
 A dropped detection (near-range from release 2.2, or outside the grid) costs the three issue cycles of the front end and makes no update, so the rate of 9 cycles applies to streams whose detections make 33 updates each.
 The stream of one far detection and three near ones at full input rate runs at 12.00 cycles per far detection in the simulator (the ``collide`` run with ``near_range`` appended, ``+far_figure``), while ``workload`` stays at 9.00.
 
@@ -463,7 +468,9 @@ Timing margins
 --------------
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with 5% derating on cells and nets, early and late, at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
-The SRAM's clock-to-output time of 6.6 ns at the slow corner leaves ``8.70 - 0.26 - 6.6 - 0.435`` (the 5% derate), about 1.4 ns for the register's setup and the wire, so read data always goes straight into a register.
+The SRAM's clock-to-output time at the slow corner is 6.63 ns at a 0.19 ns clock slew and a 10 fF load, 6.96 ns with the 5% late derate.
+The capturing register is the scan flop ``sg13g2_sdfrbpq_1``, whose D setup at the slow corner is about 0.30 ns at these slews, so with 0.26 ns of uncertainty the read needs 6.96 + 0.26 + 0.30 = 7.52 ns.
+At 8.70 ns that leaves 1.18 ns for the read-data wire and the clock skew, and at 7.69 ns only 0.17 ns, so read data always goes straight into a register, which stands at the SRAM's read-data pins, and at the grade the read-data registers' clock arrives later than the SRAM's, as the section on the read clock describes.
 SRAM hold times reach 1.0 ns at the slow corner and 0.4 ns at the fast corner, so SRAM inputs get delay cells, and hold buffers must stay under 10% of the cell area.
 Before RTL freeze, placed setup slack at the slow corner, with scan registers, clock gates, derating and uncertainty in, must be no worse than -0.435 ns (5% of the period) at both levels.
 The top's clock tree is balanced to the latency that the partition's timing views give, and paths between the top and the partitions are judged by flat timing.

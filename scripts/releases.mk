@@ -45,3 +45,32 @@ $(addprefix release-check-,$(RELEASES)): release-check-%:
 	@cd $(RELEASES_DIR) && grep " $*/" $(RELEASE_CHECKSUMS) | sha256sum --check --strict \
 	  && echo "release: PASS release $*'s final DEFs equal their recorded checksums" \
 	  || { echo "release: FAIL release $*'s final DEFs differ from their recorded checksums"; exit 1; }
+
+# Compare the static drop of releases 2.1 and 2.2 on one parasitic source.
+# The ECO's IR windows read OpenROAD's typical extraction of its DEF, where
+# release 2.1's read the flow's own, so both tops are extracted here the
+# ECO's way and run through the IR windows of the release 2.2 worktree.
+IR_COMPARE_TREE := $(RELEASES_DIR)/2.2
+IR_COMPARE_DIR  := $(IR_COMPARE_TREE)/build/ir_compare
+IR_COMPARE_BASE := $(IR_COMPARE_TREE)/build/flow/snook_cp/results/$(PLATFORM_NAME)/snook_cp/base
+IR_COMPARE_ECO  := $(IR_COMPARE_TREE)/build/eco/near_range
+
+.PHONY: ir-compare-2.2
+ir-compare-2.2:
+	@test -f $(IR_COMPARE_ECO)/snook_cp/6_final.def || { echo "ir-compare: FAIL no release 2.2 build (make release-2.2)"; exit 1; }
+	@mkdir -p $(IR_COMPARE_DIR)
+	$(MAKE) --no-print-directory -C $(IR_COMPARE_TREE) shift-sim shift-sim-eco > $(IR_COMPARE_DIR)/shift.log 2>&1 \
+	  || { tail -20 $(IR_COMPARE_DIR)/shift.log; exit 1; }
+	@echo "ir-compare: extracting release 2.1's top as the ECO's views are"
+	EXTRACT_CORNER=typ EXTRACT_DEF=$(IR_COMPARE_BASE)/6_final.def EXTRACT_SPEF=$(IR_COMPARE_DIR)/snook_cp_2.1_typ.spef \
+	  EXTRACT_LEFS="$(PICTURE_LEFS) $(IR_COMPARE_TREE)/build/flow/voxel_bank/abstract/voxel_bank.lef" \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
+	  $(OPENROAD) -no_splash -threads 4 -exit $(IR_COMPARE_TREE)/flow/common/extract.tcl > $(IR_COMPARE_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(IR_COMPARE_DIR)/extract.log; exit 1; }
+	$(MAKE) --no-print-directory -C $(IR_COMPARE_TREE) ir-windows CHECKS_DIR=$(IR_COMPARE_DIR)/2.1 \
+	  IR_TOP_SPEF=$(IR_COMPARE_DIR)/snook_cp_2.1_typ.spef > $(IR_COMPARE_DIR)/ir_2.1.log 2>&1 \
+	  || { tail -20 $(IR_COMPARE_DIR)/ir_2.1.log; exit 1; }
+	$(MAKE) --no-print-directory -C $(IR_COMPARE_TREE) ir-windows-eco > $(IR_COMPARE_DIR)/ir_2.2.log 2>&1 \
+	  || { tail -20 $(IR_COMPARE_DIR)/ir_2.2.log; exit 1; }
+	@echo "ir-compare: release 2.1"; cat $(IR_COMPARE_DIR)/2.1/ir_windows/summary.txt
+	@echo "ir-compare: release 2.2"; cat $(IR_COMPARE_TREE)/build/checks2_eco/ir_windows/summary.txt
