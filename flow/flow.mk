@@ -59,7 +59,8 @@ $(call flow_stage,$(1),floorplan,$(FLOW_COMMON) $(FLOW_DIR)/$(1)/config.mk $(4) 
   $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/common/post_floorplan.tcl $(FLOW_DIR)/common/scan.tcl \
   $(wildcard $(FLOW_DIR)/$(1)/keep_cells.tcl),2_1_floorplan.odb)
 
-$(call flow_stage,$(1),macros,$(FLOW_DIR)/$(1)/macros.tcl $(FLOW_DIR)/common/post_macro_place.tcl,2_2_floorplan_macro.odb)
+$(call flow_stage,$(1),macros,$(FLOW_DIR)/$(1)/macros.tcl $(FLOW_DIR)/common/post_macro_place.tcl \
+  $(FLOW_DIR)/common/read_registers.tcl,2_2_floorplan_macro.odb)
 
 $(call flow_stage,$(1),rows,$(FLOW_DIR)/common/rows.tcl,2_3_floorplan_tapcell.odb)
 
@@ -73,7 +74,8 @@ $(call flow_stage,$(1),place,$(FLOW_DIR)/common/post_global_place.tcl \
   $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/spare_grid.py \
   $(FLOW_DIR)/common/post_resize.tcl $(FLOW_DIR)/common/post_detail_place.tcl,3_3_place_gp.odb)
 
-$(call flow_stage,$(1),cts,$(FLOW_DIR)/common/post_cts.tcl $(PROJECT_DIR)/tools/tools.mk,4_1_cts.odb)
+$(call flow_stage,$(1),cts,$(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/read_registers.tcl \
+  $(PROJECT_DIR)/tools/tools.mk,4_1_cts.odb)
 
 $(call flow_stage,$(1),global_route,$(FLOW_DIR)/common/post_global_route.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,pre_global_route.tcl routing_layers.tcl)),5_1_grt.odb)

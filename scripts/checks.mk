@@ -34,3 +34,27 @@ shift-sim: checks-netlists
 reset-xcheck: checks-netlists
 	SIM="$(SIM)" bash scripts/reset_xcheck.sh $(CHECKS_BUILD)/xcheck \
 	  $(CHECKS_NETLISTS)/snook_cp.v $(CHECKS_NETLISTS)/voxel_bank.v
+
+# SRAM read clock: for every SRAM read port of a final layout, the clock
+# arrival of its read-data registers against its read clock pin at both
+# corners, held to [0, bound] with the bound of the clock tree script, and
+# read-data nets free of buffers. READ_CLOCK_BOUND=NS overrides the bound.
+READ_CLOCK_DIR = $(or $(BUILD),$(CURDIR)/build)/checks/read_clock
+read_clock_check = READ_CHECK_DB=$(1) READ_CHECK_SDC=$(2) \
+  READ_CHECK_LIBS_SLOW="$(CORNER_slow) $(3)" READ_CHECK_LIBS_FAST="$(CORNER_fast) $(4)" \
+  READ_CHECK_SPEF_SLOW=$(5) READ_CHECK_SPEF_FAST=$(6) READ_CHECK_TREE=$(FLOW_DIR)/common/post_cts.tcl \
+  READ_CHECK_REPORT=$(READ_CLOCK_DIR)/$(7).rpt FLOW_COMMON_DIR=$(FLOW_DIR)/common \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+  $(PNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/read_clock_check.tcl
+
+.PHONY: read-clock-check read-clock-check-top
+
+# The partition's final layout with its extracted parasitics
+read-clock-check: $(ABSTRACT_DIR)/voxel_bank_slow.spef $(ABSTRACT_DIR)/voxel_bank_fast.spef
+	@mkdir -p $(READ_CLOCK_DIR)
+	$(call read_clock_check,$(VOXEL_BANK_FINAL),$(VOXEL_BANK_SDC),,,$(word 1,$^),$(word 2,$^),voxel_bank)
+
+# The top's final layout, on the partition's views, with the top's parasitics
+read-clock-check-top:
+	@mkdir -p $(READ_CLOCK_DIR)
+	$(call read_clock_check,$(SNOOK_CP_FINAL).odb,$(SNOOK_CP_SDC),$(ABSTRACT_DIR)/voxel_bank_slow.lib,$(ABSTRACT_DIR)/voxel_bank_fast.lib,$(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef,$(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef,snook_cp)
