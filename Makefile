@@ -235,7 +235,8 @@ $(RELEASE_SIGNOFFS): release-signoff-%:
 	@tail -3 $(BUILD)/signoff_release_$*.log
 
 # Run the project's own checks on the built layouts, every one even after a failure
-OWN_CHECKS := flow-own-checks spare-check reset-xcheck shift-sim flat-timing stagger-spacing ir-windows hold-buffers
+OWN_CHECKS := flow-own-checks spare-check reset-xcheck shift-sim flat-timing stagger-spacing ir-windows hold-buffers \
+	read-clock-check read-clock-check-top
 
 own-checks:
 	@passed=0; failed=0; \

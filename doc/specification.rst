@@ -168,6 +168,30 @@ An engine takes one detection with its hit voxel, step directions, step counts a
 Detections go to the engines in strict rotation.
 Each step compares the three ``(2n + 1) * P`` terms of the interface's walk rule, which are kept as running sums so that a step needs only additions and compares.
 
+From release 3.0 each engine writes its updates into a two-entry output buffer of a hit flag and a 13-bit address each.
+The head entry (``head_valid``, ``head_hit``, ``head_addr``) drives ``upd_valid``, ``upd_hit`` and ``upd_addr`` from registers, and ``upd_accept`` pops it.
+A new update goes into the head when the head is empty or popped on the same edge, and into the spare entry (``spare_valid``, ``spare_hit``, ``spare_addr``) otherwise; a popped head takes the spare's update.
+The engine advances while the spare is empty (``advance = ~spare_valid``), so its take, its step and its axis gates' enables no longer wait for the crossbar's arbitration in the same cycle.
+``idle`` is ``~busy & ~head_valid``, and the spare is full only while the head is, so an idle engine has no update left and frame-end tokens still follow each engine's last update.
+While the crossbar accepts every cycle the spare stays empty and the engine writes one update per cycle, and each refused cycle costs one cycle as before, so the walk rate and ``workload``'s 9.00 cycles per detection are unchanged, and the updates and their order are the same at any pattern of accepts.
+
+The three term compares (``x_not_above_y``, ``x_not_above_z``, ``y_not_above_z``) are registers that hold the result for the next step.
+A take loads them from the ray's products, and a step loads the two that involve the stepping axis from its stepped sum (term plus twice the product), while the third keeps its value.
+The axis choice, the grid-edge test, the next voxel and the axis gates' enables therefore read only registers and the step counts.
+A walk takes at most 32 steps, so every term and every stepped sum stays below 65 times the largest product and fits in 37 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+   * - Take
+     - ``advance & ~busy & ray_offer``: the products, terms, step counts and compares load, and the hit update goes into the buffer
+   * - Each step
+     - The axis comes from the compare registers and step counts, the voxel moves on it, its term moves to its stepped sum, the two compares of that axis load, and the pass-through update goes into the buffer
+   * - Every cycle
+     - The head drives the crossbar, ``upd_accept`` pops it, and the spare or the new update refills it on the same edge
+
 Bank crossbar
 ~~~~~~~~~~~~~
 
@@ -445,7 +469,7 @@ The gated groups of the top level are measured in the top's sign-off workload, a
      - under 0.1%
 
 The top also keeps the gates of release 1.0: the frame geometry in ingress, each engine's ray products, the merge's input buffer entries, held point and output register, and the control ring's staging, commit and copy registers.
-In the engines only the per-axis groups are gated, because the rest of an engine loads on ``take | step``, which is true in 33 cycles of 36.
+In the engines the per-axis groups and, from release 3.0, the spare update of the output buffer (``spare_hit``, ``spare_addr``, enabled by ``push & head_valid & ~upd_accept``, an update that finds the head full and not taken) are gated, because the rest of an engine loads on a take, a step or a pop, which is true in about 33 cycles of 36.
 
 The shares are the time that each gate's enable is high in the simulation that gives sign-off its activity, averaged over the copies of a gate (``make power-groups``).
 They come from the RTL, so they do not change with the layout.
