@@ -494,10 +494,34 @@ Timing margins
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with 5% derating on cells and nets, early and late, at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC).
 The SRAM's clock-to-output time at the slow corner is 6.63 ns at a 0.19 ns clock slew and a 10 fF load, 6.96 ns with the 5% late derate.
 The capturing register is the scan flop ``sg13g2_sdfrbpq_1``, whose D setup at the slow corner is about 0.30 ns at these slews, so with 0.26 ns of uncertainty the read needs 6.96 + 0.26 + 0.30 = 7.52 ns.
-At 8.70 ns that leaves 1.18 ns for the read-data wire and the clock skew, and at 7.69 ns only 0.17 ns, so read data always goes straight into a register, which stands at the SRAM's read-data pins, and at the grade the read-data registers' clock arrives later than the SRAM's, as the section on the read clock describes.
+At 8.70 ns that leaves 1.18 ns for the read-data wire and the clock skew, and at 7.69 ns only 0.17 ns, so read data always goes straight into a register, which stands at the SRAM's read-data pins, and at the grade the read-data registers' clock arrives later than the SRAM's, as the section on the SRAM read clock describes.
 SRAM hold times reach 1.0 ns at the slow corner and 0.4 ns at the fast corner, so SRAM inputs get delay cells, and hold buffers must stay under 10% of the cell area.
 Before RTL freeze, placed setup slack at the slow corner, with scan registers, clock gates, derating and uncertainty in, must be no worse than -0.435 ns (5% of the period) at both levels.
 The top's clock tree is balanced to the latency that the partition's timing views give, and paths between the top and the partitions are judged by flat timing.
+
+SRAM read clock
+---------------
+
+At 7.69 ns the SRAM read leaves 0.17 ns for the read-data wire, the skew between the SRAM's ``A_CLK`` and the register's clock pin, and the derate on their unshared clock path, so the read is closed by placement and the clock together.
+Every read-data register of the 19 SRAMs (each lane's ``read_data``, the ingress FIFO's ``read_word`` and the merge's ``pnt_tdata``) is found by query as a load of its SRAM's ``A_DOUT`` pins, and is placed before global placement in the first free row beside the SRAM's pin edge, outside its halo, and fixed there.
+Its data net is kept from the repairs, so no buffer stands between the pin and the register.
+After the clock tree each read port's registers get a branch of their own behind one buffer, so that they capture later than ``A_CLK``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Target lateness at the slow corner
+     - 0.25 ns
+     - Covers the 0.17 ns shortfall with the tree's spread
+   * - Bound on the lateness at either corner
+     - 0 to 0.50 ns
+     - The stage that a read register launches (a lane's forward select and saturating increment, the ingress head word's decode, the merge's output against its port budget) had 1.45 ns or more after the tree, and routing takes up to 0.6 ns of it
+
+The flow stops if the bound exceeds the launched stage's slack after the tree, or if a read-data net carries a buffer.
+``make read-clock-check`` and ``make read-clock-check-top`` report, on each final layout with its extracted parasitics, the earliest and latest register clock arrival against ``A_CLK`` for every SRAM at both corners, and fail outside the bound, on a buffered read-data net, or on a read-data register that is not fixed beside its pins.
 
 IR budget
 ---------
