@@ -52,9 +52,10 @@ read_clock_check = READ_CHECK_DB=$(1) READ_CHECK_SDC=$(2) \
 # The partition's final layout with its extracted parasitics
 read-clock-check: $(ABSTRACT_DIR)/voxel_bank_slow.spef $(ABSTRACT_DIR)/voxel_bank_fast.spef
 	@mkdir -p $(READ_CLOCK_DIR)
-	$(call read_clock_check,$(VOXEL_BANK_FINAL),$(VOXEL_BANK_SDC),,,$(word 1,$^),$(word 2,$^),voxel_bank)
+	$(call read_clock_check,$(VOXEL_BANK_FINAL),$(PROJECT_DIR)/constraints/voxel_bank/func.sdc,,,$(word 1,$^),$(word 2,$^),voxel_bank)
 
-# The top's final layout, on the partition's views, with the top's parasitics
+# The top's final layout, on the partition's views, with the top's parasitics, in
+# the functional mode, where only the core clock reaches the SRAMs
 read-clock-check-top:
 	@mkdir -p $(READ_CLOCK_DIR)
-	$(call read_clock_check,$(SNOOK_CP_FINAL).odb,$(SNOOK_CP_SDC),$(ABSTRACT_DIR)/voxel_bank_slow.lib,$(ABSTRACT_DIR)/voxel_bank_fast.lib,$(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef,$(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef,snook_cp)
+	$(call read_clock_check,$(SNOOK_CP_FINAL).odb,$(PROJECT_DIR)/constraints/snook_cp/func.sdc,$(ABSTRACT_DIR)/voxel_bank_slow.lib,$(ABSTRACT_DIR)/voxel_bank_fast.lib,$(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef,$(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef,snook_cp)
