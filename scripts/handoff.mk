@@ -13,6 +13,10 @@ HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
 
+# The constraints take the 130 MHz grade's period unless clk_period is set
+# first, so the mission's copies set it
+HANDOFF_MISSION_PERIOD = 8.70
+
 # Final layouts, the flow's views and chain order, and the IR check's folder
 HANDOFF_BANK_RESULTS ?= $(call flow_results,voxel_bank)
 HANDOFF_TOP_RESULTS ?= $(call flow_results,snook_cp)
@@ -177,6 +181,14 @@ handoff:
 	  $(HANDOFF_WORK)/snook_cp.lef $(HANDOFF_PARTIAL)/snook_cp/
 	@for mode in $(HANDOFF_MODES); do \
 	  cp $(PROJECT_DIR)/constraints/snook_cp/$$mode.sdc $(HANDOFF_PARTIAL)/snook_cp/snook_cp.$$mode.sdc; \
+	done
+
+	@echo "handoff: the constraints of the mission's 8.70 ns beside the grade's"
+	@for level in voxel_bank snook_cp; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    { echo "# $$level $$mode mode at the mission's core period"; echo "set clk_period $(HANDOFF_MISSION_PERIOD)"; echo; \
+	      cat $(PROJECT_DIR)/constraints/$$level/$$mode.sdc; } > $(HANDOFF_PARTIAL)/$$level/$$level.$$mode.mission.sdc; \
+	  done; \
 	done
 
 	@$(handoff_py) netlists --full $(HANDOFF_PARTIAL)/voxel_bank/voxel_bank_physical.v \

@@ -109,7 +109,6 @@ reason = "the core copies the committed set through a clock gate that the synchr
 # The chip grid feeds each rail at five points on TopMetal2, where a strap of
 # that rail crosses its bar in the north moat
 [power]
-workload = "test=workload,figure,cases=tests/cases"
 sources.VDD = [["TopMetal2", 271.92, 2812.48], ["TopMetal2", 859.44, 2812.48], ["TopMetal2", 1373.52, 2812.48],
                ["TopMetal2", 1961.04, 2812.48], ["TopMetal2", 2548.56, 2812.48]]
 sources.VSS = [["TopMetal2", 308.64, 2798.48], ["TopMetal2", 896.16, 2798.48], ["TopMetal2", 1421.74, 2798.48],

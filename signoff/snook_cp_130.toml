@@ -20,6 +20,10 @@ gds = "$bank/6_final.gds"
 report = "build/signoff/voxel_bank_130/report.json"
 lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
 
+# Run the workload at the grade's period
+[power]
+workload = "test=workload,figure,cases=tests/cases +period_ns=7.69"
+
 # Release 2.0's power goals scaled by 130/115: the whole top with its
 # partitions, and the top's own groups
 [[goal]]

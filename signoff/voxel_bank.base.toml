@@ -50,9 +50,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through the partition's own synchronizer"
 
-[power]
-workload = "test=workload"
-
 [[mutants.keep]]
 module = "sram_2p_512x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"

@@ -18,6 +18,9 @@ name = "capture"
 sdc = ["constraints/voxel_bank/capture.sdc"]
 vars = { clk_period = "8.70" }
 
+[power]
+workload = "test=workload"
+
 # Release 2.0 takes the power of registers clocked while idle out by clock
 # gating: 80% of release 1.1's 9.23 mW at the same workload
 [[goal]]

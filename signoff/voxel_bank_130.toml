@@ -13,6 +13,10 @@ sdc = ["constraints/voxel_bank/shift.sdc"]
 name = "capture"
 sdc = ["constraints/voxel_bank/capture.sdc"]
 
+# Run the workload at the grade's period
+[power]
+workload = "test=workload +period_ns=7.69"
+
 # Release 2.0's power goal scaled by 130/115
 [[goal]]
 figure = "power_mw"
