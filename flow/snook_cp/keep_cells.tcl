@@ -1,9 +1,11 @@
 # Cells kept as built
 
-# Keep the clock muxes and the shift stagger lines from every repair, because
-# the delay cells look like buffers and would be removed.
+# Keep the clock muxes, the reset bypass muxes and the shift stagger lines
+# from every repair, because the delay cells look like buffers and would be
+# removed. The reset muxes' output nets stay free for buffering.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "u_test_clocking.*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "u_test_clocking.*" $name] || [string match "u_*_reset.u_bypass.u_cell" $name]} {
     $inst setDoNotTouch 1
   }
 }
