@@ -157,7 +157,7 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low, and each is released through a two-stage synchronizer to its own clock.
 Either can be asserted alone, with the effects that the interface description gives: a core reset keeps the committed ring settings and asks for them again, and a ring reset leaves the core running.
 Assert ``rst_n`` at power-up for at least two ``clk`` cycles, and allow 2,048 cycles after its release for the banks' clear before ``STATUS.core_ready`` reads 1.
-With ``scan_mode`` at 1 both resets bypass their synchronizers, so the tester drives them directly.
+With ``scan_mode`` at 1 both resets bypass their synchronizers, so the tester drives them directly, and changes them only between shift cycles, at least 20 ns before the next rising edge of any clock, because they then reach every register across the block within one shift period.
 
 Port budgets
 ------------

@@ -591,6 +591,7 @@ The test controller must change ``scan_en`` only while ``scan_clk``, ``clk`` and
 The first condition keeps the clock muxes from making a spurious edge on any domain, since each mux switches between ``scan_clk`` and a functional clock.
 The second lets the last staggered shift pulse leave the delay lines before the muxes switch.
 ``scan_mode`` changes only while the block is in reset.
+With ``scan_mode`` at 1, ``rst_n`` and ``ring_rst_n`` reach the registers' reset pins directly, across the whole block, so the test controller changes them only between shift cycles and at least 20 ns (one ``scan_clk`` period) before the next rising edge of ``scan_clk``, ``clk`` or ``ring_clk``.
 
 Chains 0 to 3 hold the top's registers, and chains 4k + 4 to 4k + 7 those of bank k.
 The test controller times every scan port against ``scan_clk`` at the port, so the first and last register of every chain is a top register on the top group's clock, placed by the south scan ports.

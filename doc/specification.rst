@@ -595,8 +595,8 @@ The scan inputs come from the top's lockup latches, which open when the top grou
      - Not timed
      - 13.0 ns
    * - ``rst_n``
-     - At most one core period (7.69 ns, or 8.70 ns for the mission), no hold check
-     - The same
+     - At most one core period in ``func`` (7.69 ns, or 8.70 ns for the mission), 20 ns in ``capture``, no hold check
+     - At most 20 ns, no hold check
 
 If the partition's pins or the crossbar move, recompute the wire term before you change a budget.
 
