@@ -68,19 +68,20 @@ $(call flow_stage,$(1),grid,$(FLOW_DIR)/$(1)/power_grid.tcl $(FLOW_DIR)/common/p
   $(FLOW_DIR)/common/post_power_grid.tcl $(wildcard $(FLOW_DIR)/$(1)/post_power_grid.tcl),2_4_floorplan_pdn.odb)
 
 $(call flow_stage,$(1),first_place,$(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/common/post_first_place.tcl \
-  $(wildcard $(FLOW_DIR)/$(1)/stagger_lines.tcl),3_1_place_gp_skip_io.odb)
+  $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,stagger_lines.tcl post_first_place.tcl reset_cells.tcl)),3_1_place_gp_skip_io.odb)
 
 $(call flow_stage,$(1),place,$(FLOW_DIR)/common/post_global_place.tcl \
   $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/spare_grid.py \
   $(FLOW_DIR)/common/post_resize.tcl $(FLOW_DIR)/common/post_detail_place.tcl,3_3_place_gp.odb)
 
 $(call flow_stage,$(1),cts,$(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/read_registers.tcl \
-  $(PROJECT_DIR)/tools/tools.mk,4_1_cts.odb)
+  $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,post_cts.tcl post_cts_top.tcl reset_branch.tcl)) $(PROJECT_DIR)/tools/tools.mk,4_1_cts.odb)
 
 $(call flow_stage,$(1),global_route,$(FLOW_DIR)/common/post_global_route.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,pre_global_route.tcl routing_layers.tcl)),5_1_grt.odb)
 
-$(call flow_stage,$(1),route,$(FLOW_DIR)/common/post_detail_route.tcl $(FLOW_DIR)/common/extract.tcl \
+$(call flow_stage,$(1),route,$(FLOW_DIR)/common/post_detail_route.tcl $(FLOW_DIR)/common/routed_repair.tcl \
+  $(FLOW_DIR)/common/extract.tcl \
   $(FLOW_DIR)/common/pre_detail_route.tcl $(FLOW_DIR)/common/decap.tcl \
   $(wildcard $(FLOW_DIR)/$(1)/post_detail_route.tcl) $(PROJECT_DIR)/scripts/stagger_spacing.tcl,5_2_route.odb)
 

@@ -34,7 +34,8 @@ set cluster_rows {
 }
 
 # Keep the rows of the named cells clear, a row either side, along their
-# whole length
+# whole length. A point also keeps a row from that band, because its
+# cluster spreads a row either side of it.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set keep_out {}
@@ -44,7 +45,7 @@ foreach pattern [expr {[info exists ::env(SPARE_KEEP_OUT)] ? $::env(SPARE_KEEP_O
       continue
     }
     set y [[$inst getBBox] yMin]
-    lappend keep_out [list [expr {$y - $row_height}] [expr {$y + 2 * $row_height}]]
+    lappend keep_out [list [expr {$y - 2 * $row_height}] [expr {$y + 3 * $row_height}]]
   }
 }
 

@@ -115,8 +115,14 @@ export EXTRACT_EXE         = $(or $(OPENROAD),openroad)
 # is bounded, or the tree builder spends it on setup.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Skew of the ring-to-core crossing in shift, bounded after the tree by
+# buffers at the ring tree's root
+export SHIFT_TREE_SKEW    = 0.05
+export SHIFT_TREE_BUFFER  = sg13g2_buf_2
+export SHIFT_TREE_BUFFERS = 6
 
 # Global route, with diodes at the partitions' pins placed first and the
 # channels given more of the routing layers
@@ -130,6 +136,11 @@ export SKIP_ANTENNA_REPAIR   = 1
 
 # Detailed route, with the stagger trims chosen again after it
 export POST_DETAIL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/post_detail_route.tcl
+
+# Repair on the extracted wires after detailed routing, as in the partition
+export ECO_CAP_MARGIN        = 15
+export ECO_SETUP_MARGIN      = 0.05
+export ECO_HOLD_MARGIN       = 0.05
 
 # Decap within reach of the clock elements, placed before detailed routing.
 # The capacitance of each cell (fF) is the kit netlist's at 1.20 V.

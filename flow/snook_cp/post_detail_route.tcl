@@ -3,6 +3,10 @@
 source $::env(FLOW_COMMON_DIR)/library.tcl
 source $::env(FLOW_COMMON_DIR)/decap.tcl
 
+# Repair capacitance, setup and hold on the extracted wires before the trims
+# are measured, because the trims must see the final clock tree
+source $::env(FLOW_COMMON_DIR)/routed_repair.tcl
+
 # The shift stagger's steps follow the top's clock tree and the routes of the
 # bank clocks, which move from one layout to the next by up to 0.15 ns. The
 # trims that placement puts behind each line are therefore measured on the

@@ -82,6 +82,8 @@ export SKIP_ANTENNA_REPAIR   = 1
 # Detailed route, with a capacitance repair on the extracted wires after it
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_detail_route.tcl
 export ECO_CAP_MARGIN        = 15
+export ECO_SETUP_MARGIN      = 0.05
+export ECO_HOLD_MARGIN       = 0.05
 
 # Decap within reach of the clock elements, placed before detailed routing.
 # The capacitance of each cell (fF) is the kit netlist's at 1.20 V.
