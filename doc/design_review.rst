@@ -254,3 +254,39 @@ The rows below carry the plan's numbers N1 to N6.
      - Low
      - The edit fits one cluster with joined inputs (nine cells), which leaves its buffer, delay cell and XOR.
      - The ECO record's list of spares used, 38 to 134 um from the registers (``runs/eco-near-range.rst``)
+
+Release 3.0 speed grade review
+------------------------------
+
+The plan for the 130 MHz grade was reviewed from the statement of work, the whole plan, the locked limits of both grades and the released repository, and each fault was checked against the kit's Liberty, the locked benches and the run records.
+The rows below carry the plan's numbers G1 to G4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM read budget took 0.10 ns of register setup, but the capturing scan flop ``sg13g2_sdfrbpq_1`` needs about 0.30 ns at the slow corner, so the read needs 6.96 + 0.26 + 0.30 = 7.52 ns and leaves 0.17 ns at 7.69 ns against a 0.14 ns spread of register clock arrivals, and registers at the pins alone do not close it.
+     - High
+     - Every read-data register of the 19 SRAMs is placed at its SRAM's read-data pins before global placement, fixed and with no buffer on its data net, and its clock branch gets a late arrival of 0.25 ns, bounded at 0.50 ns by the slack of the stage that it launches.
+     - ``make read-clock-check`` and ``make read-clock-check-top`` at both corners, and the ``slack`` check of ``voxel_bank_130`` and ``snook_cp_130`` (``runs/read-clock.rst``)
+   * - G2
+     - A lane stage ahead of the modify stage makes the sweep take 5 cycles per 4 voxels (2,560 against the locked partition bench's 2,088), and a stage inside the loop leaves the fourth forwarding distance untested.
+     - Medium
+     - No lane stage was added; the read wire is handled by placement and the clock (G1).
+     - The locked partition bench's sweep run in ``bench`` of ``voxel_bank_130``
+   * - G3
+     - The engine's step loop (``x_term`` compares, ``x_first``, the axis gate's enable, the crossbar's accept through ``advance``) reads -0.69 ns at 7.69 ns before repair, and a pipeline stage would halve the walk rate.
+     - Medium
+     - A two-entry output buffer per engine makes ``advance`` a register, and the term compares are registers computed one step ahead; the gate enables stay their registers' load conditions.
+     - The ``slack`` check of ``snook_cp_130`` (engine ends +0.667 ns, axis gate enables +2.642 ns), ``workload`` at 9.00 cycles per detection, the engine's walk bench (``runs/engine-loop.rst``)
+   * - G4
+     - At 130 MHz a partition's functional window (about 12.9 mW) passes its shift window (12.65 mW), so the shift window is no longer the peak of every level.
+     - Low
+     - The IR windows take the peak per level, the workload runs at 7.69 ns for them, and the partition's share stays under the 17.0 mW peak from which it was scaled.
+     - ``make ir-windows`` at the grade's power (``runs/release-3.0.rst``)
