@@ -527,7 +527,10 @@ The top testbench checks these rules with three cases, each run behind an existi
      - A ring reset in mid-frame with near words during and after it. The frame keeps the core's settings, ``STATUS.committed`` reads 0, a core reset after it reloads nothing, and the next commit carries the cleared staging registers, so every far detection of that frame hits voxel (0, 0, 0).
      - Passes
 
-``scripts/gen_cases_3_0.py`` writes the three cases from the reference model.
+The walk rule itself is checked by a fourth case, ``walk_order``, behind ``walks``: its frames score a voxel as hits less exposures against a threshold of 2, and at a marked step of each probe walk the voxel that the step enters scores 1 while the voxel that the next axis would have entered scores 2, so a walk that takes another axis, or leaves the grid elsewhere, adds or loses a point.
+Each probe is sent four times so that every engine walks it, sensors lie beyond all eight corners of the grid, up to 31,000 voxels out, and the probes cover every kind of step by axis taken, next axis, axis before and the size of the margin between their terms, exact ties included.
+
+``scripts/gen_cases_3_0.py`` writes the four cases from the reference model.
 Each case was seen to fail on a faulty copy of the RTL: the release 2.1 rule without the near-range drop fails all three, a second-stage valid that changes during a stall fails all three, an issue slot counter without its reset fails ``near_reset``, a core reload that ignores the ring reset's clearing of ``STATUS.committed`` fails ``near_ring``, and a ring reset that also clears the core's settings fails ``near_ring``.
 
 Where requests meet

@@ -1,7 +1,6 @@
-# Near-range cases for the top bench: core reset among near words, near words in a
-# stalled front end, and the ring reset's reach
+# Near-range and walk order cases for the top bench
 #
-# Writes tests/cases/near_reset, near_stall and near_ring (.stim and .expect) for the
+# Writes tests/cases/near_reset, near_stall, near_ring and walk_order (.stim and .expect) for the
 # locked top bench (tb/snook_cp_tb.sv). The expected frames come from the locked
 # reference model (model/snook_model.py), and the geometry, aiming and case helpers
 # from the locked case generator (model/gen_cases.py), which this script only imports.
@@ -168,6 +167,253 @@ def mixed(pick, far_words, pattern):
             else:
                 words += near_words(pick, 1)
     return words
+
+
+# Walk order
+
+# Every frame of walk_order scores a voxel as hits less exposures against a threshold of 2
+ORDER = model.Settings(w_hit=1, w_exposure=1, threshold=2, pitch=1, base=(0x0200, 0x0400, 0x0600))
+LOSS_MARGIN = 1
+GAIN_MARGIN = 2
+
+# four ray engines take the detections in strict rotation
+ENGINES = 4
+
+# far sensors, one beyond each corner of the grid, and three with one axis inside its span
+ORDER_SENSORS = [
+    (-1900.5, -1850.5, -1800.5),
+    (1800.5, -600.5, -150.5),
+    (-400.5, 1900.5, -900.5),
+    (1000.5, 1000.5, -40.5),
+    (-120.5, -1500.5, 1500.5),
+    (1900.5, -30.5, 700.5),
+    (-1700.5, 1650.5, 1600.5),
+    (900.5, 850.5, 1900.5),
+    (-1500.5, 8.5, -60.5),
+    (16.5, 1200.5, 900.5),
+    (1700.5, 90.5, 7.5),
+]
+
+# sensors near the origin's limit of 32,768 voxels, where the rows set the length of the direction
+ORDER_FAR_SENSORS = [
+    (-31000.5, -27000.5, -23000.5),
+    (29000.5, 25000.5, 31000.5),
+]
+
+
+def fan(origin, centre_range):
+    # pixel (32, 32) looks at the grid centre from range bin centre_range, and
+    # the 64 rows and columns span about 44 voxels there
+    centre = [size / 2 for size in model.GRID_SIZE]
+    view = [c - o for c, o in zip(centre, origin)]
+    length = sum(v * v for v in view) ** 0.5
+    unit = [v / length for v in view]
+    helper = (0.0, 0.0, 1.0) if abs(unit[2]) < 0.9 else (1.0, 0.0, 0.0)
+    side = cross(unit, helper)
+    norm = sum(v * v for v in side) ** 0.5
+    side = [v / norm for v in side]
+    upward = cross(unit, side)
+    step = 44.0 / 64 / centre_range
+    dirrow = [u * step for u in upward]
+    dircol = [v * step for v in side]
+    dir0 = [v / centre_range - 32 * (r + c) for v, r, c in zip(view, dirrow, dircol)]
+    return base.make_geometry(origin, dir0, dirrow, dircol)
+
+
+def far_fan(origin):
+    # For a sensor too far out for dir0 alone, the rows set the length of the
+    # direction: every row from 32 to 63 reaches the grid, row 32 near range bin
+    # 4000. Rows and columns both turn the view, by about half a voxel a row and a
+    # third of a voxel a column at the grid. Only a few hundred voxels can be hit.
+    centre = [size / 2 for size in model.GRID_SIZE]
+    view = [c - o for c, o in zip(centre, origin)]
+    length = sum(v * v for v in view) ** 0.5
+    unit = [v / length for v in view]
+    helper = (0.0, 0.0, 1.0) if abs(unit[2]) < 0.9 else (1.0, 0.0, 0.0)
+    side = cross(unit, helper)
+    norm = sum(v * v for v in side) ** 0.5
+    side = [v / norm for v in side]
+    upward = cross(unit, side)
+    row_length = length / (32 * 4000)
+    turn = 0.015 * row_length
+    dirrow = [u * row_length - w * turn / 45 for u, w in zip(unit, upward)]
+    dircol = [v * 0.00018 * row_length for v in side]
+    dir0 = [w * turn - 32 * c for w, c in zip(upward, dircol)]
+    return base.make_geometry(origin, dir0, dirrow, dircol)
+
+
+def cross(a, b):
+    return [a[1] * b[2] - a[2] * b[1], a[2] * b[0] - a[0] * b[2], a[0] * b[1] - a[1] * b[0]]
+
+
+def reachable(geometry):
+    # detection words that land in the grid, at most eight for each hit voxel
+    words = {}
+    for row in range(64):
+        for col in range(64):
+            low, high = model.NEAR_RANGE, 4095
+            starts, slopes = [], []
+            for axis in range(3):
+                d = geometry.dir0[axis] + row * geometry.dirrow[axis] + col * geometry.dircol[axis]
+                start = geometry.origin[axis] << 8
+                top = (model.GRID_SIZE[axis] << 16) - 1
+                if d == 0:
+                    if not 0 <= start <= top:
+                        high = -1
+                elif d > 0:
+                    low = max(low, -(start // d))
+                    high = min(high, (top - start) // d)
+                else:
+                    low = max(low, -((top - start) // -d))
+                    high = min(high, start // -d)
+                starts.append(start)
+                slopes.append(d)
+            for range_bin in range(low, high + 1):
+                hit = tuple((start + range_bin * d) >> 16 for start, d in zip(starts, slopes))
+                found = words.setdefault(hit, [])
+                if len(found) < 8:
+                    found.append(word_of(row, col, range_bin))
+    return words
+
+
+def steps(hit, sensor):
+    # The walk of the interface description, step by step: the axis taken, the open
+    # axis that came next and how far its (2n + 1) * P lay behind, and the voxels
+    # that each of them enters
+    distance = [abs(s - h) for h, s in zip(hit, sensor)]
+    direction = [(s > h) - (s < h) for h, s in zip(hit, sensor)]
+    stepping = [axis for axis in range(3) if distance[axis]]
+    weight = [1, 1, 1]
+    for axis in stepping:
+        for other in stepping:
+            if other != axis:
+                weight[axis] *= distance[other]
+    taken = [0, 0, 0]
+    voxel = list(hit)
+    found = []
+    previous = None
+    while len(found) < model.PASS_THROUGH_LIMIT:
+        keys = sorted(((2 * taken[axis] + 1) * weight[axis], axis) for axis in stepping if taken[axis] < distance[axis])
+        if not keys:
+            break
+        axis = keys[0][1]
+        runner = keys[1][1] if len(keys) > 1 else None
+        margin = keys[1][0] - keys[0][0] if runner is not None else None
+        beside = None
+        if runner is not None:
+            beside = list(voxel)
+            beside[runner] += direction[runner]
+            beside = tuple(beside)
+        taken[axis] += 1
+        voxel[axis] += direction[axis]
+        entered = tuple(voxel)
+        leaves = not model.in_grid(entered)
+        found.append(dict(axis=axis, runner=runner, margin=margin, previous=previous, entered=entered,
+                          beside=beside, leaves=leaves, sign=direction[axis]))
+        if leaves or entered == sensor:
+            break
+        previous = axis
+    return found
+
+
+def step_class(step):
+    # an exact tie, or how many bits the margin takes
+    if step["leaves"]:
+        return ("leaves", step["axis"], step["sign"])
+    if step["runner"] is None:
+        return None
+    return (step["previous"], step["axis"], step["runner"], step["margin"].bit_length())
+
+
+def order_frame(geometry, pick, quota):
+    # Choose probe walks and, on each, one step whose axis choice shows: the voxel the
+    # step enters is one exposure short of the threshold, so that a walk that leaves it
+    # adds a point, and the voxel the next open axis would have entered is exactly on it,
+    # so that a walk that enters it instead drops a point
+    words = reachable(geometry)
+    sensor = base.sensor_voxel(geometry)
+    roles = {}
+    counts = {}
+    marked = set()
+    shaded = set()
+    for hit in pick.shuffled(sorted(words)):
+        if hit in roles:
+            continue
+        walk = steps(hit, sensor)
+        visited = {step["entered"] for step in walk}
+        if visited & marked:
+            continue
+        for step in walk:
+            key = step_class(step)
+            if key is None or counts.get(key, 0) >= quota:
+                continue
+            entered, beside = step["entered"], step["beside"]
+            if step["leaves"]:
+                # the voxel that a walk wrapping round the grid edge would enter
+                entered = walk[-2]["entered"] if len(walk) > 1 else None
+                beside = list(step["entered"])
+                beside[step["axis"]] %= model.GRID_SIZE[step["axis"]]
+                beside = tuple(beside)
+            chosen = {voxel for voxel in (entered, beside) if voxel is not None}
+            if any(voxel in roles or voxel not in words or voxel == sensor for voxel in chosen):
+                continue
+            if beside in visited or chosen & shaded:
+                continue
+
+            # keep the marked voxels off each other's walks, so that no voxel's hits
+            # have to cover another's exposures
+            paths = set()
+            for voxel in chosen:
+                paths.update(model.walk(voxel, sensor))
+            if paths & (marked | chosen):
+                continue
+            roles[hit] = "probe"
+            if entered is not None:
+                roles[entered] = "loss"
+            roles[beside] = "gain"
+            marked |= chosen
+            shaded |= paths
+            counts[key] = counts.get(key, 0) + 1
+            break
+    return words, sensor, roles, counts
+
+
+def order_hits(roles, sensor):
+    # Walks only lower the distance to the sensor, so each voxel's exposures are final
+    # once every voxel farther out has its hits
+    exposures = {}
+    hits = {}
+    for voxel in sorted(roles, key=lambda v: (-sum(abs(i - s) for i, s in zip(v, sensor)), v)):
+        role = roles[voxel]
+        found = exposures.get(voxel, 0)
+        hits[voxel] = ENGINES if role == "probe" else found + (LOSS_MARGIN if role == "loss" else GAIN_MARGIN)
+        for passed in model.walk(voxel, sensor):
+            exposures[passed] = exposures.get(passed, 0) + hits[voxel]
+    return hits
+
+
+def order_words(geometry, pick, quota):
+    words, sensor, roles, counts = order_frame(geometry, pick, quota)
+    hits = order_hits(roles, sensor)
+
+    # send each probe's copies back to back, so that every engine walks it once
+    probes = [voxel for voxel in sorted(roles) if roles[voxel] == "probe"]
+    others = [voxel for voxel in sorted(roles) if roles[voxel] != "probe"]
+    stream = []
+    for voxel in pick.shuffled(probes) + pick.shuffled(others):
+        choices = words[voxel]
+        stream += [choices[pick.below(len(choices))] for _ in range(hits[voxel])]
+
+    # check that every marked voxel sits where one exposure moves it across the threshold
+    scores = base.frame_counts(geometry, stream)
+    for voxel, role in roles.items():
+        if role == "probe":
+            continue
+        expected = ORDER.threshold - (ORDER.w_exposure if role == "loss" else 0)
+        hit_count, exposures = scores[voxel]
+        if hit_count < model.MIN_HITS or model.score(ORDER, hit_count, exposures) != expected:
+            raise SystemExit(f"walk_order: {role} voxel {voxel} has {hit_count} hits and {exposures} exposures")
+    return stream, counts, roles
 
 
 # Cases
@@ -338,9 +584,28 @@ def near_ring():
     case.save()
 
 
+def walk_order():
+    case = Case("walk_order", "walks whose step order, axis choice and stepped sums show in the points, from far sensors on every side")
+    pick = Pick(0x3C5A_9E17)
+
+    case.fresh_start()
+    geometries = [(origin, fan(origin, 3900)) for origin in ORDER_SENSORS]
+    geometries += [(origin, far_fan(origin)) for origin in ORDER_FAR_SENSORS]
+    for number, (origin, geometry) in enumerate(geometries, start=1):
+        words, counts, roles = order_words(geometry, pick, 2)
+        probes = sum(role == "probe" for role in roles.values())
+        print(f"walk_order frame {number}: {probes} probe walks over {len(counts)} kinds of step")
+        case.note(f"frame {number}: sensor at ({origin[0]}, {origin[1]}, {origin[2]}), {probes} probe walks")
+        case.configure(ORDER, geometry)
+        case.burst(words)
+        case.marker()
+    case.drain()
+    case.save()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    for generate in (near_reset, near_stall, near_ring):
+    for generate in (near_reset, near_stall, near_ring, walk_order):
         generate()
 
 

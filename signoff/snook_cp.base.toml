@@ -121,3 +121,11 @@ reason = "its delays are its function, and the shift simulation measures them"
 [[mutants.keep]]
 module = "sram_2p_512x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+# Walk bench of one ray engine, which checks each update of random rays against
+# the walk rule under backpressure. It builds the engine from the RTL sources,
+# so no mutant of the flattened top reaches it.
+[[extra_bench]]
+top = "ray_engine_walk_tb"
+files = ["tb/ray_engine_walk_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
