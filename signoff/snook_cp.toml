@@ -25,7 +25,7 @@ gds = "$bank/6_final.gds"
 lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
 
 [power]
-workload = "test=workload,figure,cases=tests/cases"
+workload = "test=workload,figure,cases=cases"
 
 # Release 2.0 takes the power of registers clocked while idle out by clock
 # gating: 80% of release 1.1's 56.64 mW with the partitions, and 80% of the

@@ -22,7 +22,7 @@ lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.li
 
 # Run the workload at the grade's period
 [power]
-workload = "test=workload,figure,cases=tests/cases +period_ns=7.69"
+workload = "test=workload,figure,cases=cases +period_ns=7.69"
 
 # Release 2.0's power goals scaled by 130/115: the whole top with its
 # partitions, and the top's own groups

@@ -60,3 +60,11 @@ reason = "its tie-offs are the macro's datasheet settings, and the model ignores
 top = "voxel_bank_forward_tb"
 files = ["tb/voxel_bank_forward_tb.sv"]
 plusargs = ["+test=forward_high"]
+
+# Reset bypass bench: a release in test mode acts without the synchronizer's
+# two edges, one in functional mode takes them, and an asserted reset clears
+# the credit and record outputs with no clock edge in either mode
+[[extra_bench]]
+top = "voxel_bank_test_reset_tb"
+files = ["tb/voxel_bank_test_reset_tb.sv"]
+plusargs = ["+test=bypass"]

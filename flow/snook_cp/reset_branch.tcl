@@ -44,8 +44,8 @@ if {[llength $pins] == 0} {
 }
 
 # Connect them to a new net from one buffer at the channel's mouth
-set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] reset_branch_channel]
-set branch [odb::dbNet_create $block reset_branch_channel]
+set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] reset_branch_buffer]
+set branch [odb::dbNet_create $block reset_branch_net]
 [$buffer findITerm A] connect $root_net
 [$buffer findITerm X] connect $branch
 foreach reset $pins {
@@ -56,4 +56,4 @@ $buffer setLocation [expr {($west_edge + $east_edge) / 2}] $mouth
 $buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
-puts "Core reset branch: [llength $pins] reset pins in the south channel from reset_branch_channel"
+puts "Core reset branch: [llength $pins] reset pins in the south channel through reset_branch_buffer"
