@@ -162,3 +162,36 @@ No bench was added for it, since no port rule tells the two apart.
 Mutants 13 and 14 change the scan clock paths inside ``test_clocking``: the ring's test clock inverted into bank 0's stagger line, and bank 0's mux taking a constant 1 as its test clock.
 Both act only with ``scan_mode`` and ``scan_en`` at 1, where the RTL has no chains, so the RTL benches cannot see them, as with mutants 13 and 15 of release 1.0.
 The scan shift simulation runs every chain on the layouts, but it was not run with either mutant in place.
+
+Release 3.0
+-----------
+
+The engine's output buffer and compares one step ahead, and the reset synchronizers' kept bypass, changed the RTL and so the draw.
+Before the new benches the top's check left two engine mutants that change a walk's step order, and the partition's one mutant of the bypass:
+
+.. code-block:: text
+
+   note: survivor 21 (all): g_engine[0].u_ray_engine: bit 19 of x_product stuck at 0 in the stepped x sum x_stepped
+   note: survivor 96 (all): g_engine[1].u_ray_engine: the load x_term <= y_stepped stuck at 1
+   note: survivor 4 (all): rtl/reset_mux.v:9: u_reset_sync.u_bypass.select_test stuck at 0 at pin S of u_reset_sync.u_bypass.u_cell
+
+Mutants 21 and 96 change which voxels a walk passes through in some walks, and the locked cases never made one exposure more or less show in the point records, nor reached walk products past 438,864, so bit 19 was never 1.
+The case ``walk_order`` behind ``walks`` (``scripts/gen_cases_3_0.py``) puts a voxel on each side of the threshold at a marked step of every probe walk and reaches products of 898,789,012, and both mutants fail it in its third frame.
+A copy of the engine with bit 19 dropped from ``x_stepped`` by hand fails the ``walks`` run in ``walk_order`` and passes the eleven others.
+
+Mutant 4 ties the bypass's select to the functional reset, so the test mode's direct reset is lost, which no bench looked at since none ran with ``scan_mode`` at 1.
+``tb/voxel_bank_test_reset_tb.sv`` (run ``bypass``) releases the partition's reset in both modes with the clock held, and requires the first update credit and the end of the post-reset sweep exactly two edges earlier in test mode (2,053 and 2,052 edges after the release against 2,055 and 2,054).
+It fails with the mutant and with a copy of ``reset_mux`` whose select is tied to 0 by hand.
+
+The clean ``make signoff`` of commit c1a00ae then left these survivors, with every check passing its bar (partition 30 of 30 with its extra benches and 28 of 30 by its own bench alone, control 18 of 20; top 28 of 30, control 20 of 20):
+
+.. code-block:: text
+
+   note: survivor 90 (control): rtl/rmw_lane.v:50: g_lane[1].u_lane.modify_valid is never reset
+   note: survivor 105 (control): rtl/frame_sweep.v:72: bit 0 of a constant inverted in 'if (advance && final_step) begin', in the logic of u_frame_sweep.drain_count (Yosys's $mux, pin B, bit 0 of 2)
+   note: survivor 12 (all): rtl/test_clocking.v:46: u_test_clocking.u_mux_ring.test_clk inverted at pin clk_in of u_test_clocking.u_line_bank0
+   note: survivor 13 (all): rtl/clock_mux.v:9: u_test_clocking.u_mux_bank0.test_clk stuck at 1 at pin A1 of u_test_clocking.u_mux_bank0.u_cell
+
+Mutants 90 and 105 are those of the releases before, for the reasons above.
+Mutants 12 and 13 are the scan clock mutants numbered 13 and 14 before, which act only in shift; the scan shift simulation was not run with either in place.
+The engine's walk bench (``tb/ray_engine_walk_tb.sv``) instantiates the engine alone, so the mutants of the flattened top never reach it; it checks every update of one engine against the walk rule under backpressure and failed on each of the twelve engine mutants of the draw applied by hand.
