@@ -167,13 +167,11 @@ Release 3.0
 -----------
 
 The engine's output buffer and compares one step ahead, and the reset synchronizers' kept bypass, changed the RTL and so the draw.
-Before the new benches the top's check left two engine mutants that change a walk's step order, and the partition's one mutant of the bypass:
+Before the new benches the top's check left two engine mutants that change a walk's step order, and the partition's one mutant of the bypass (the first two in words, the third as the check printed it):
 
-.. code-block:: text
-
-   note: survivor 21 (all): g_engine[0].u_ray_engine: bit 19 of x_product stuck at 0 in the stepped x sum x_stepped
-   note: survivor 96 (all): g_engine[1].u_ray_engine: the load x_term <= y_stepped stuck at 1
-   note: survivor 4 (all): rtl/reset_mux.v:9: u_reset_sync.u_bypass.select_test stuck at 0 at pin S of u_reset_sync.u_bypass.u_cell
+* survivor 21 (all): in ``g_engine[0]``, bit 19 of ``x_product`` stuck at 0 in the stepped x sum ``x_stepped``;
+* survivor 96 (all): in ``g_engine[1]``, the load ``x_term <= y_stepped`` stuck at 1;
+* ``survivor 4 (all): rtl/reset_mux.v:9: u_reset_sync.u_bypass.select_test stuck at 0 at pin S of u_reset_sync.u_bypass.u_cell``.
 
 Mutants 21 and 96 change which voxels a walk passes through in some walks, and the locked cases never made one exposure more or less show in the point records, nor reached walk products past 438,864, so bit 19 was never 1.
 The case ``walk_order`` behind ``walks`` (``scripts/gen_cases_3_0.py``) puts a voxel on each side of the threshold at a marked step of every probe walk and reaches products of 898,789,012, and both mutants fail it in its third frame.
