@@ -22,6 +22,7 @@ vars = { clk_period = "8.70" }
 name = "voxel_bank"
 lef = "$views/voxel_bank.lef"
 gds = "$bank/6_final.gds"
+report = "build/signoff/voxel_bank/report.json"
 lib = { slow = "$views/voxel_bank_slow.lib", typical = "$views/voxel_bank_typ.lib", fast = "$views/voxel_bank_fast.lib" }
 
 [power]
