@@ -5,9 +5,10 @@ Snook-CP goes to chip integration as one folder, which ``make handoff`` writes f
 The folder holds the layout, abstract, timing, netlist, parasitics and constraints of each level, the scan chains, the shift stagger and the IR drop reports, with a manifest that gives the size and SHA-256 of every file.
 The manifest's header names the release and the commit that built it.
 
-``make handoff`` builds the main line's release, release 2.2, into ``build/handoff``: release 2.1's partition and the top after the near-range ECO, with the ECO's merged GDS, netlists, parasitics, timing models, the top's LEF (equal to release 2.1's), the IR reports of the ECO layout and a spare list without the nine spares that the ECO uses.
+``make handoff`` builds the main line's release, release 3.0, into ``build/handoff``: both levels laid out once at the 130 MHz grade, with their GDS, netlists, parasitics, timing models, LEF, the IR reports at the grade's power and the spare list.
+The timing models serve both grades, because a Liberty view holds no period, and the constraints of each level and mode come twice: ``LEVEL.MODE.sdc`` at the grade's 7.69 ns and ``LEVEL.MODE.mission.sdc``, which sets ``clk_period`` to 8.70 ns before the same constraints.
 The hand-offs of earlier releases come from their own commits.
-``make release-2.1`` checks commit e13768c out into ``build/releases/2.1`` and rebuilds its layouts, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 2.1's hand-off as its README describes (``make release-1.0``, ``release-1.1`` and ``release-2.0`` for the others).
+``make release-2.2`` checks commit 785aad1 out into ``build/releases/2.2`` and rebuilds its layouts and ECO, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 2.2's hand-off as its README describes (``make release-1.0`` to ``release-2.1`` for the others).
 Nothing in these folders is committed.
 
 Building the hand-off
@@ -82,7 +83,9 @@ Every level has a folder of its own.
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - Parasitics of each extraction corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``
-     - Constraints of each mode, exactly as sign-off reads them
+     - Constraints of each mode at the 130 MHz grade, exactly as sign-off reads them
+   * - ``LEVEL.func.mission.sdc``, ``LEVEL.shift.mission.sdc``, ``LEVEL.capture.mission.sdc``
+     - The same constraints with ``clk_period`` set to the mission's 8.70 ns first, as the mission's sign-off sets it
    * - ``LEVEL.scandef``
      - Scan chains as a DEF ``SCANCHAINS`` section
    * - ``LEVEL_chains.txt``

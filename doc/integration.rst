@@ -92,8 +92,8 @@ Any drop in the chip grid up to the feed points comes on top of that and is the 
 Power
 -----
 
-The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block of release 2.0 (commit 7964297), with the activity of a gate-level simulation in each window.
-Clock gating lowered the functional windows by about a fifth against release 1.1, and scan shift, which opens every gate, by under 1%.
+The figures are at the typical corner (1.20 V, 25 C), from the project's IR check on the routed block of release 3.0 (commit c1a00ae), with the activity of a gate-level simulation in each window and the functional windows run at the 130 MHz grade.
+At 115 MHz the functional windows draw about 130/115 less in the clocked part; release 2.0's figures at 115 MHz were 57.3 mW (steady stream) and 50.2 mW (sweep).
 
 .. list-table::
    :header-rows: 1
@@ -101,19 +101,19 @@ Clock gating lowered the functional windows by about a fifth against release 1.1
    * - Mode and window
      - Power of the block
      - Of which one partition
-   * - Functional, steady stream of detections at 115 MHz
-     - 57.3 mW
-     - 11.4 mW
-   * - Functional, frame-end sweep
-     - 50.2 mW
-     - 9.5 mW
+   * - Functional, steady stream of detections at 130 MHz
+     - 65.4 mW
+     - 13.0 mW
+   * - Functional, frame-end sweep at 130 MHz
+     - 56.9 mW
+     - 10.9 mW
    * - Scan shift at 50 MHz, staggered
-     - 87.0 mW
-     - 12.7 mW
+     - 89.0 mW
+     - 13.1 mW
 
-Scan shift is the peak.
-At the peak each rail draws 72.3 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit 7964297).
-The other windows, scaled to the peak, put at most 17.7 mA on one feed point, and the hand-off's IR reports give every window's currents.
+Scan shift is the block's peak, and each level's peak is taken on its own, since a partition's functional window at the grade comes within 1% of its shift window.
+At the peak each rail draws 74.2 mA, which the five feed points share as below (``make ir-windows``, shift window, on the layouts of commit c1a00ae).
+The other windows, scaled to the peak, put at most 18.2 mA on one feed point, and the hand-off's IR reports give every window's currents.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,9 @@ The other windows, scaled to the peak, put at most 17.7 mA on one feed point, an
    * - Rail
      - Current at each feed point, west to east (mA)
    * - VDD
-     - 12.1, 15.2, 16.3, 15.5, 13.2
+     - 12.4, 15.2, 16.8, 15.9, 13.8
    * - VSS
-     - 12.9, 16.0, 14.4, 15.2, 13.9
+     - 13.3, 16.0, 14.7, 15.6, 14.5
 
 Clocks
 ------
@@ -137,7 +137,7 @@ Clocks
      - Relation
    * - Core
      - ``clk``
-     - 8.70 ns (115 MHz)
+     - 8.70 ns (115 MHz), or 7.69 ns (130 MHz) in the speed grade
      - Port delays count from the mean clock arrival at the block's registers
    * - Ring
      - ``ring_clk``
@@ -260,9 +260,9 @@ To make a metal-only fix with a spare:
 #. Disconnect each input that the fix uses from its tie net, and connect it to the fix's signal; connect the spare's output to the fix's load.
 #. Leave the spare's other inputs on their tie, and every unused spare as it is, tied and open. A tie cell whose last load has gone may stay with an open output.
 #. For the spare flop, take its clock from the group's clock net at a leaf of the tree, its reset from the reset net of the registers beside it, and stitch ``SCD`` and ``SCE`` into the group's chain at the nearest register, so that chain lengths stay within 5% of each other.
-#. Route only the touched nets again, with every other net held, as the release 2.2 fix did (``flow/snook_cp/eco_route.tcl``), and run the full sign-off on the changed level. A fix in a partition changes its abstract and timing views, so run the top's sign-off too.
+#. Route only the touched nets again, with every other net held, as the release 2.2 fix did (``flow/snook_cp/eco_route.tcl`` of commit 785aad1), and run the full sign-off on the changed level. A fix in a partition changes its abstract and timing views, so run the top's sign-off too.
 
-Release 2.2 took nine spares of the top's cluster ``spare_r0_c3_1`` for its near-range rule, so that cluster now carries logic, and 36 complete clusters remain in the top's own rows.
+Release 3.0 is a base-layer revision, so every spare cluster is complete again: 20 in each partition and 37 in the top's own rows.
 
 The spare cells are dont-touch in the flow's repairs except the flop and its tie cell. Spares take 3.65% of a partition's standard-cell area and 1.87% of the top's own.
 The final netlists carry the spares, and no decap.

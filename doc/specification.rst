@@ -1126,18 +1126,19 @@ The floorplan, outline, pins, channels, power grid and scan structure are releas
 
 Release 2.0 is commit 7964297.
 Release 2.1 (commit e13768c) is a base-layer revision of both levels that adds spare clusters and decap (see `Spare cells and decap`_), with release 2.0's function, RTL, benches, cases, constraints, floorplan, pins, power grid and scan chains, and every target of release 2.0.
-Release 2.2 drops near-range detections, made as a metal-only ECO on release 2.1's routed top from one spare cluster (see `Near-range ECO`_).
+Release 2.2 (commit 785aad1) drops near-range detections, made as a metal-only ECO on release 2.1's routed top from one spare cluster (see `Near-range ECO`_).
+Release 3.0 is a base-layer revision of both levels that carries release 2.2's rule in its sources and adds the 130 MHz grade (see `Clocks, modes and resets`_, `Ray engine`_ and `SRAM read clock`_), laid out once at 7.69 ns and signed off at both periods.
 
-Releases 1.0 to 2.1 stay buildable from their commits.
-``make release-1.0``, ``make release-1.1``, ``make release-2.0`` and ``make release-2.1`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.
+Releases 1.0 to 2.2 stay buildable from their commits.
+``make release-1.0`` to ``make release-2.2`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.
 Each release's sign-off and hand-off are then made with that commit's own targets in the worktree.
 
 Near-range ECO
 --------------
 
-Release 2.2 changes the top in metal only, on release 2.1's routed database, and leaves the partition as released.
-The main line's sources stay release 2.1's, and the change lives in patches under ``eco/near_range`` (ingress RTL, model, case generator, cases and top bench) that ``make eco-src`` applies to a copy in ``build/eco/near_range/src``.
-``make eco`` builds both 2.1 levels, checks their final DEFs against ``runs/release-defs.sha256``, synthesizes the patched top as the reference for equivalence, and runs the ECO.
+Release 2.2 changed the top in metal only, on release 2.1's routed database, and left the partition as released.
+Its sources were release 2.1's with patches under ``eco/near_range``, and its ECO scripts and targets stand in commit 785aad1, from which ``make release-2.2`` rebuilds it; from release 3.0 the rule is in the main line's sources.
+This section describes that ECO as built.
 
 Edit
 ~~~~

@@ -81,3 +81,10 @@ release22-signoff-785aad1,785aad1,all,sign-off,0.799,0,0.071,0,0,470855,make sig
 release22-release-785aad1,785aad1,all,release,0.799,0,0.071,0,0,,make release-signoff THREADS=8 on that build: SIGNOFF PASS voxel_bank (30), snook_cp (31), snook_cp_eco (33), record matches runs/signoff.csv; 26 min
 release22-handoff-785aad1,785aad1,both,hand-off,,,,,,,make handoff THREADS=2 and make handoff-check on that build: 82 files match the manifest (release 2.2; commit 785aad18b58f)
 ci-release22-785aad1,785aad1,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 8 of 8 steps in 7 min
+grade-first-layout-dd8e711,dd8e711,both,sign-off timing,-0.161,,0.066,0,,,first layouts at 7.69 ns from the release 2.2 RTL: partition -0.052 ns (SRAM read) and top -0.161 ns (SRAM read) at 7.69 ns; +0.958 and +0.849 ns at 8.70 ns; runs/grade-first-layout.rst
+release22-rebuild-2cb1a33,2cb1a33,all,release rebuild,,,,,,,make release-2.2 from the main line: three final DEFs of commit 785aad1 equal their checksums; 4 min; runs/release-rebuild.rst
+ir-compare-2.2,118af9b,snook_cp,IR windows,,,,,,,make ir-compare-2.2: releases 2.1 and 2.2 both 0.704% at the worst window on OpenROAD's typical extraction; runs/ir-compare-2.1-2.2.rst
+release30-signoff-c1a00ae,c1a00ae,all,sign-off,0.284,0,0.070,0,0,478388,make signoff THREADS=8 in a clean clone: SIGNOFF PASS voxel_bank (29) voxel_bank_130 (29) snook_cp (30) snook_cp_130 (30); own checks 10 of 10; setup +1.294/+0.284 top and +1.314/+0.304 partition at 8.70/7.69 ns; 37 min
+ci-release30-c1a00ae,c1a00ae,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps in 5 min
+release30-release-e6eef08,e6eef08,all,release,0.284,0,0.070,0,0,,make release-signoff on the c1a00ae build: SIGNOFF PASS voxel_bank (30) voxel_bank_130 (30) snook_cp_130 (31); snook_cp failed record on power (grade partition's run taken) and passed (31) on e6eef08 after make signoff-snook_cp again
+release30-handoff-32bf7d6,32bf7d6,both,hand-off,,,,,,,make handoff THREADS=4 and make handoff-check on that build: 88 files match the manifest (release 3.0; commit 32bf7d6f7dc8)
