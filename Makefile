@@ -58,7 +58,8 @@ help:
 	@echo "make decap-capacitance                the decap cells' capacitance from a circuit simulation of the kit's netlist"
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
 	@echo "make release-signoff                  the sign-off command's release bars on all four configurations"
-	@echo "make release-1.0 ... release-2.2      rebuild a release from its commit and check its final DEFs"
+	@echo "make release-1.0 ... release-3.0      rebuild a release from its commit and check its final DEFs"
+	@echo "make cases-check                      release 3.0's case files against their recorded checksums"
 
 # Read a list from a level's design description
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
@@ -175,7 +176,7 @@ $(addprefix early-,$(CONFIGS_snook_cp)): early-%: $(BUILD)/synth/snook_cp/snook_
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $< --out $(BUILD)/signoff_early/$*
 
 # Run the CI steps, counting passes and failures
-CI_STEPS := design-voxel_bank design-snook_cp \
+CI_STEPS := cases-check design-voxel_bank design-snook_cp \
 	place-voxel_bank equiv-voxel_bank early-voxel_bank early-snook_cp flow-check
 
 ci:

@@ -11,13 +11,15 @@ RELEASE_COMMIT_1.1  := 6d46904
 RELEASE_COMMIT_2.0  := 7964297
 RELEASE_COMMIT_2.1  := e13768c
 RELEASE_COMMIT_2.2  := 785aad1
+RELEASE_COMMIT_3.0  := e6eef08
 RELEASE_TARGETS_1.0 := voxel_bank.final voxel_bank.abstract snook_cp.final
 RELEASE_TARGETS_1.1 := $(RELEASE_TARGETS_1.0) eco-partition
 RELEASE_TARGETS_2.0 := $(RELEASE_TARGETS_1.0)
 RELEASE_TARGETS_2.1 := $(RELEASE_TARGETS_1.0)
 RELEASE_TARGETS_2.2 := $(RELEASE_TARGETS_1.0) eco-top
+RELEASE_TARGETS_3.0 := $(RELEASE_TARGETS_1.0)
 
-RELEASES := 1.0 1.1 2.0 2.1 2.2
+RELEASES := 1.0 1.1 2.0 2.1 2.2 3.0
 
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-check-,$(RELEASES))
 
@@ -74,3 +76,21 @@ ir-compare-2.2:
 	  || { tail -20 $(IR_COMPARE_DIR)/ir_2.2.log; exit 1; }
 	@echo "ir-compare: release 2.1"; cat $(IR_COMPARE_DIR)/2.1/ir_windows/summary.txt
 	@echo "ir-compare: release 2.2"; cat $(IR_COMPARE_TREE)/build/checks2_eco/ir_windows/summary.txt
+
+# Release 3.0's case files and expected outputs stay as released. The list is
+# written from the release commit's tree, and the check fails on a changed,
+# missing or unreadable file.
+RELEASE_CASES := $(CURDIR)/runs/release-3.0-cases.sha256
+
+.PHONY: cases-record cases-check
+cases-record:
+	@{ echo "# SHA-256 of release 3.0's case files and expected outputs, written by 'make cases-record' at commit $(RELEASE_COMMIT_3.0)"; \
+	  git ls-tree -r --name-only $(RELEASE_COMMIT_3.0) tests/cases | while read -r file; do \
+	    git show $(RELEASE_COMMIT_3.0):$$file | sha256sum | sed "s|-\$$|$$file|"; \
+	  done; } > $(RELEASE_CASES)
+	@echo "cases: $$(grep -vc '^#' $(RELEASE_CASES)) files of release 3.0 recorded"
+
+cases-check:
+	@grep -v '^#' $(RELEASE_CASES) | sha256sum --check --strict --quiet \
+	  && echo "cases: PASS $$(grep -vc '^#' $(RELEASE_CASES)) case files equal release 3.0's" \
+	  || { echo "cases: FAIL release 3.0's case files changed"; exit 1; }
