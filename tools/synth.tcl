@@ -26,6 +26,7 @@ puts "synth: $top into $out_dir with $threads threads"
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Bar cells that synthesis must not choose
@@ -55,7 +56,8 @@ read_rtl {*}$options {*}$sources
 link_design $top
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff $sdc
+# The derivative's constraints set its period and source the shared files
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Leave the layout room for the skew between gated clock branches, which the
 # estimate does not see: a late derate 5% over the sign-off's

@@ -25,3 +25,8 @@ sign_off = $(SIGNOFF) run $(1) -j $(THREADS) $(2)
 # They replace the flow's tree settings, so they repeat the fanout limit of 8.
 # -max_skew keeps the tree balanced, which the router otherwise trades for slack.
 PNR_FLOW_SETTINGS_voxel_bank = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15"
+PNR_FLOW_SETTINGS_voxel_bank_1k = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15"
+
+# Prove a level's RTL equal to an earlier release's RTL:
+# $(call prove_rtl,TOP,OUT_DIR,OPTIONS,OLD_FILES,NEW_FILES)
+prove_rtl = THREADS=$(THREADS) bash tools/equiv_rtl.sh $(1) $(2) $(3) $(4) -- $(5)
