@@ -7,19 +7,27 @@ FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_NAME = ihp-sg13g2
 
-VOXEL_BANK_NETLIST ?= $(PROJECT_DIR)/build/synth/voxel_bank/voxel_bank.v
-VOXEL_BANK_SDC     ?= $(PROJECT_DIR)/constraints/voxel_bank/flow.sdc
-SNOOK_CP_NETLIST   ?= $(PROJECT_DIR)/build/synth/snook_cp/snook_cp.v
-SNOOK_CP_SDC       ?= $(PROJECT_DIR)/constraints/snook_cp/flow.sdc
+PARTITION ?= voxel_bank
+TOP       ?= snook_cp
+LANE_SRAM  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+MERGE_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAMS      ?= $(sort $(LANE_SRAM) $(MERGE_SRAM))
+PARTITION_SDC_DIR ?= $(PROJECT_DIR)/constraints/voxel_bank
+TOP_SDC_DIR       ?= $(PROJECT_DIR)/constraints/snook_cp
+PARTITION_NETLIST ?= $(PROJECT_DIR)/build/synth/$(PARTITION)/$(PARTITION).v
+PARTITION_SDC     ?= $(abspath $(PARTITION_SDC_DIR))/flow.sdc
+TOP_NETLIST       ?= $(PROJECT_DIR)/build/synth/$(TOP)/$(TOP).v
+TOP_SDC           ?= $(abspath $(TOP_SDC_DIR))/flow.sdc
+SDC_FILES = $(foreach mode,func shift capture flow,$(PARTITION_SDC_DIR)/$(mode).sdc $(TOP_SDC_DIR)/$(mode).sdc)
 
 # Partition abstract
 SRAM_LIB_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CELL_LIB_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lib
-CORNER_slow    = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-CORNER_fast    = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-CORNER_typ     = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-ABSTRACT_DIR   = $(FLOW_BUILD)/voxel_bank/abstract
-ABSTRACT_VIEWS = $(ABSTRACT_DIR)/voxel_bank.lef $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/voxel_bank_$(corner).lib)
+CORNER_slow    = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+CORNER_fast    = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+CORNER_typ     = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_typ_1p20V_25C.lib)
+ABSTRACT_DIR   = $(FLOW_BUILD)/$(PARTITION)/abstract
+ABSTRACT_VIEWS = $(ABSTRACT_DIR)/$(PARTITION).lef $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
 
 FLOW_COMMON = $(addprefix $(FLOW_DIR)/common/,library.tcl tracks.tcl layers.tcl parasitics.tcl)
 
@@ -50,7 +58,7 @@ $(call flow_results,$(1))/1_2_yosys.v: $(2)
 	cp $$< $$@
 	rm -f $(call flow_results,$(1))/1_synth.odb
 
-$(call flow_results,$(1))/1_2_yosys.sdc: $(3)
+$(call flow_results,$(1))/1_2_yosys.sdc: $(3) $(SDC_FILES)
 	@mkdir -p $$(@D)
 	echo "source $(abspath $(3))" > $$@
 	rm -f $(call flow_results,$(1))/1_synth.odb
@@ -89,185 +97,186 @@ $(1)_FLOW_INPUTS = $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1
   $(addprefix $(call flow_work,$(1))/stage/,floorplan macros rows grid first_place place cts global_route route)
 endef
 
-$(eval $(call flow_stages,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)))
-$(eval $(call flow_stages,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC),$(ABSTRACT_VIEWS)))
+$(eval $(call flow_stages,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)))
+$(eval $(call flow_stages,$(TOP),$(TOP_NETLIST),$(TOP_SDC),$(ABSTRACT_VIEWS)))
 
 flow_check_tools = @test -n "$(PNR)" || { echo "The router is not set: include tools/tools.mk"; exit 1; }
 
-.PHONY: voxel_bank.floorplan voxel_bank.global_place voxel_bank.place
+.PHONY: $(PARTITION).floorplan $(PARTITION).global_place $(PARTITION).place
 
 # Partition through floorplan and power grid
-voxel_bank.floorplan: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).floorplan: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/2_floorplan.odb
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/2_floorplan.odb
 
 # Partition through global placement, with scan stitched
-voxel_bank.global_place: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).global_place: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/3_3_place_gp.odb
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/3_3_place_gp.odb
 
 # Partition through detailed placement
-voxel_bank.place: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).place: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/3_place.odb $(call flow_results,voxel_bank)/3_place.sdc
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/3_place.odb $(call flow_results,$(PARTITION))/3_place.sdc
 
 # Partition through the clock tree and its timing repair
-.PHONY: voxel_bank.cts voxel_bank.global_route voxel_bank.route voxel_bank.final
-voxel_bank.cts: $(voxel_bank_FLOW_INPUTS)
+.PHONY: $(PARTITION).cts $(PARTITION).global_route $(PARTITION).route $(PARTITION).final
+$(PARTITION).cts: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/4_cts.odb
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/4_cts.odb
 
 # Partition through global routing and antenna repair
-voxel_bank.global_route: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).global_route: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/5_1_grt.odb
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/5_1_grt.odb
 
 # Partition through detailed routing and fill
-voxel_bank.route: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).route: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/5_route.odb
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/5_route.odb
 
 # Partition's final layout, netlist and GDS
-voxel_bank.final: $(voxel_bank_FLOW_INPUTS)
+$(PARTITION).final: $($(PARTITION)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,voxel_bank,$(VOXEL_BANK_NETLIST),$(VOXEL_BANK_SDC)) \
-	  $(call flow_results,voxel_bank)/6_final.gds $(call flow_results,voxel_bank)/6_final.v
+	$(call flow_make,$(PARTITION),$(PARTITION_NETLIST),$(PARTITION_SDC)) \
+	  $(call flow_results,$(PARTITION))/6_final.gds $(call flow_results,$(PARTITION))/6_final.v
 
 # Parasitics of the final layout, one file a corner. OpenROAD scales them,
 # from the DEF, because the router cannot.
-VOXEL_BANK_FINAL = $(call flow_results,voxel_bank)/6_final.odb
-$(ABSTRACT_DIR)/voxel_bank_%.spef: $(VOXEL_BANK_FINAL) $(FLOW_DIR)/common/extract.tcl
+PARTITION_FINAL = $(call flow_results,$(PARTITION))/6_final.odb
+$(ABSTRACT_DIR)/$(PARTITION)_%.spef: $(PARTITION_FINAL) $(FLOW_DIR)/common/extract.tcl
 	@mkdir -p $(@D)
-	EXTRACT_CORNER=$* EXTRACT_DEF=$(call flow_results,voxel_bank)/6_final.def EXTRACT_SPEF=$@ \
+	EXTRACT_CORNER=$* EXTRACT_DEF=$(call flow_results,$(PARTITION))/6_final.def EXTRACT_SPEF=$@ \
 	  EXTRACT_LEFS="$(PICTURE_LEFS)" EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
 	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(@:.spef=_spef.log) 2>&1 \
 	  || { tail -20 $(@:.spef=_spef.log); exit 1; }
 	@tail -1 $(@:.spef=_spef.log)
 
 # Partition abstract from the final layout, one corner a session
-$(ABSTRACT_DIR)/voxel_bank_%.lib: $(VOXEL_BANK_FINAL) $(ABSTRACT_DIR)/voxel_bank_%.spef $(FLOW_DIR)/common/abstract.tcl
+$(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(PARTITION_FINAL) $(ABSTRACT_DIR)/$(PARTITION)_%.spef $(FLOW_DIR)/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(flow_check_tools)
 	ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(CORNER_$*)" ABSTRACT_ODB=$< \
-	  ABSTRACT_SDC=$(VOXEL_BANK_SDC) ABSTRACT_LIB=$@ \
-	  ABSTRACT_SPEF=$(ABSTRACT_DIR)/voxel_bank_$*.spef \
-	  $(if $(filter slow,$*),ABSTRACT_LEF=$(ABSTRACT_DIR)/voxel_bank.lef) \
+	  ABSTRACT_SDC=$(PARTITION_SDC) ABSTRACT_LIB=$@ \
+	  ABSTRACT_SPEF=$(ABSTRACT_DIR)/$(PARTITION)_$*.spef \
+	  $(if $(filter slow,$*),ABSTRACT_LEF=$(ABSTRACT_DIR)/$(PARTITION).lef) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
 	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/abstract.tcl > $(@:.lib=.log) 2>&1 \
 	  || { tail -20 $(@:.lib=.log); exit 1; }
 	@tail -2 $(@:.lib=.log)
 
-$(ABSTRACT_DIR)/voxel_bank.lef: $(ABSTRACT_DIR)/voxel_bank_slow.lib
+$(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
 
 # Netlist and the constraints of each mode, beside the views
-$(ABSTRACT_DIR)/voxel_bank.v: $(call flow_results,voxel_bank)/6_final.v
+$(ABSTRACT_DIR)/$(PARTITION).v: $(call flow_results,$(PARTITION))/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ABSTRACT_DIR)/voxel_bank.%.sdc: $(PROJECT_DIR)/constraints/voxel_bank/%.sdc
+$(ABSTRACT_DIR)/$(PARTITION).%.sdc: $(abspath $(PARTITION_SDC_DIR))/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_VIEWS = $(ABSTRACT_VIEWS) $(ABSTRACT_DIR)/voxel_bank.v \
-  $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/voxel_bank_$(corner).spef) \
-  $(foreach mode,func shift capture,$(ABSTRACT_DIR)/voxel_bank.$(mode).sdc)
+HANDOFF_VIEWS = $(ABSTRACT_VIEWS) $(ABSTRACT_DIR)/$(PARTITION).v \
+  $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).spef) \
+  $(foreach mode,func shift capture,$(ABSTRACT_DIR)/$(PARTITION).$(mode).sdc)
 
-.PHONY: voxel_bank.abstract
-voxel_bank.abstract: voxel_bank.final
+.PHONY: $(PARTITION).abstract
+$(PARTITION).abstract: $(PARTITION).final
 	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
 
 # Top through detailed placement, on the partition's abstract. The top's
 # targets take the abstract as it stands, and the partition's own targets
 # rebuild it.
-.PHONY: snook_cp.floorplan snook_cp.place
-snook_cp.floorplan: $(snook_cp_FLOW_INPUTS)
+.PHONY: $(TOP).floorplan $(TOP).place
+$(TOP).floorplan: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(call flow_results,snook_cp)/2_floorplan.odb
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(call flow_results,$(TOP))/2_floorplan.odb
 
-snook_cp.place: $(snook_cp_FLOW_INPUTS)
+$(TOP).place: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(call flow_results,snook_cp)/3_place.odb $(call flow_results,snook_cp)/3_place.sdc
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(call flow_results,$(TOP))/3_place.odb $(call flow_results,$(TOP))/3_place.sdc
 
 # Top through the clock tree, global routing and detailed routing
-.PHONY: snook_cp.cts snook_cp.global_route snook_cp.route
-snook_cp.cts: $(snook_cp_FLOW_INPUTS)
+.PHONY: $(TOP).cts $(TOP).global_route $(TOP).route
+$(TOP).cts: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(call flow_results,snook_cp)/4_cts.odb
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(call flow_results,$(TOP))/4_cts.odb
 
-snook_cp.global_route: $(snook_cp_FLOW_INPUTS)
+$(TOP).global_route: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(call flow_results,snook_cp)/5_1_grt.odb
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(call flow_results,$(TOP))/5_1_grt.odb
 
-snook_cp.route: $(snook_cp_FLOW_INPUTS)
+$(TOP).route: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(call flow_results,snook_cp)/5_route.odb
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(call flow_results,$(TOP))/5_route.odb
 
 # Top's final layout with fill, its netlist and parasitics, and the GDS with
 # the partition's own GDS merged in
-SNOOK_CP_FINAL = $(call flow_results,snook_cp)/6_final
-.PHONY: snook_cp.final
-snook_cp.final: $(snook_cp_FLOW_INPUTS)
+TOP_FINAL = $(call flow_results,$(TOP))/6_final
+.PHONY: $(TOP).final
+$(TOP).final: $($(TOP)_FLOW_INPUTS)
 	$(flow_check_tools)
-	$(call flow_make,snook_cp,$(SNOOK_CP_NETLIST),$(SNOOK_CP_SDC)) \
-	  $(SNOOK_CP_FINAL).def $(SNOOK_CP_FINAL).v
-	$(MAKE) --no-print-directory $(SNOOK_CP_FINAL).gds
+	$(call flow_make,$(TOP),$(TOP_NETLIST),$(TOP_SDC)) \
+	  $(TOP_FINAL).def $(TOP_FINAL).v
+	$(MAKE) --no-print-directory $(TOP_FINAL).gds
 
 # Cells of the SRAM's bit kit that its GDS holds empty
 SRAM_EMPTY_CELLS = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(SNOOK_CP_FINAL).gds: $(SNOOK_CP_FINAL).def $(call flow_results,voxel_bank)/6_final.gds \
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(call flow_results,$(PARTITION))/6_final.gds \
     $(PROJECT_DIR)/scripts/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_DIR)/scripts/merge_gds.py \
-	  -rd design=snook_cp -rd routed=$< -rd out=$@ -rd empty='$(SRAM_EMPTY_CELLS)' \
+	  -rd design=$(TOP) -rd routed=$< -rd out=$@ -rd empty='$(SRAM_EMPTY_CELLS)' \
 	  -rd tech=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/sg13g2.lyt \
-	  -rd lefs="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" \
+	  -rd lefs="$(PICTURE_LEFS) $(ABSTRACT_DIR)/$(PARTITION).lef" \
 	  -rd gds="$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/gds/sg13g2_stdcell.gds \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
-	    $(call flow_results,voxel_bank)/6_final.gds"
+	    $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds) \
+	    $(call flow_results,$(PARTITION))/6_final.gds"
 
 # Top's views: netlist, parasitics at both corners and the constraints of
 # every mode, written against the final layout. OpenROAD scales the
 # parasitics to each corner, from the DEF, because the router cannot.
-SNOOK_CP_VIEWS_DIR = $(FLOW_BUILD)/snook_cp/views
-.PHONY: snook_cp.views
-snook_cp.views: snook_cp.final
-	@rm -rf $(SNOOK_CP_VIEWS_DIR) && mkdir -p $(SNOOK_CP_VIEWS_DIR)
+TOP_VIEWS_DIR = $(FLOW_BUILD)/$(TOP)/views
+.PHONY: $(TOP).views
+$(TOP).views: $(TOP).final
+	@rm -rf $(TOP_VIEWS_DIR) && mkdir -p $(TOP_VIEWS_DIR)
 	$(flow_check_tools)
-	$(foreach mode,func shift capture,VIEWS_MODE=$(mode) VIEWS_ODB=$(SNOOK_CP_FINAL).odb \
-	  VIEWS_DIR=$(SNOOK_CP_VIEWS_DIR) VIEWS_LIBS="$(CORNER_slow) $(ABSTRACT_DIR)/voxel_bank_slow.lib" \
+	$(foreach mode,func shift capture,VIEWS_MODE=$(mode) VIEWS_ODB=$(TOP_FINAL).odb \
+	  VIEWS_DIR=$(TOP_VIEWS_DIR) VIEWS_LIBS="$(CORNER_slow) $(ABSTRACT_DIR)/$(PARTITION)_slow.lib" \
 	  PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
-	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/snook_cp/write_views.tcl > $(SNOOK_CP_VIEWS_DIR)/$(mode).log 2>&1 \
-	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(mode).log; exit 1; };)
-	$(foreach corner,slow fast,EXTRACT_CORNER=$(corner) EXTRACT_DEF=$(SNOOK_CP_FINAL).def \
-	  EXTRACT_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" EXTRACT_SPEF=$(SNOOK_CP_VIEWS_DIR)/snook_cp_$(corner).spef \
+	  VIEWS_NAME=$(TOP) VIEWS_SDC_DIR=$(abspath $(TOP_SDC_DIR)) \
+	  $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/write_views.tcl > $(TOP_VIEWS_DIR)/$(mode).log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS_DIR)/$(mode).log; exit 1; };)
+	$(foreach corner,slow fast,EXTRACT_CORNER=$(corner) EXTRACT_DEF=$(TOP_FINAL).def \
+	  EXTRACT_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/$(PARTITION).lef" EXTRACT_SPEF=$(TOP_VIEWS_DIR)/$(TOP)_$(corner).spef \
 	  EXTRACT_RULES=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules \
-	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log 2>&1 \
-	  || { tail -20 $(SNOOK_CP_VIEWS_DIR)/$(corner)_spef.log; exit 1; };)
-	@ls $(SNOOK_CP_VIEWS_DIR)
+	  $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/common/extract.tcl > $(TOP_VIEWS_DIR)/$(corner)_spef.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS_DIR)/$(corner)_spef.log; exit 1; };)
+	@ls $(TOP_VIEWS_DIR)
 
 # Stagger of the shift clock's groups at both corners, on the latest top
 # layout that has a clock tree, with the final layout's extracted parasitics
-STAGGER_DB ?= $(firstword $(wildcard $(SNOOK_CP_FINAL).odb $(call flow_results,snook_cp)/5_route.odb \
-  $(call flow_results,snook_cp)/5_1_grt.odb $(call flow_results,snook_cp)/4_cts.odb))
-stagger_spef = $(or $(STAGGER_SPEF_$(1)),$(if $(filter $(SNOOK_CP_FINAL).odb,$(STAGGER_DB)),$(wildcard $(SNOOK_CP_VIEWS_DIR)/snook_cp_$(1).spef)))
+STAGGER_DB ?= $(firstword $(wildcard $(TOP_FINAL).odb $(call flow_results,$(TOP))/5_route.odb \
+  $(call flow_results,$(TOP))/5_1_grt.odb $(call flow_results,$(TOP))/4_cts.odb))
+stagger_spef = $(or $(STAGGER_SPEF_$(1)),$(if $(filter $(TOP_FINAL).odb,$(STAGGER_DB)),$(wildcard $(TOP_VIEWS_DIR)/$(TOP)_$(1).spef)))
 stagger_check = STAGGER_CORNER=$(1) STAGGER_DB=$(STAGGER_DB) STAGGER_SPEF=$(call stagger_spef,$(1)) \
-  STAGGER_LIBS="$(CORNER_$(1)) $(ABSTRACT_DIR)/voxel_bank_$(1).lib" \
-  STAGGER_SDC=$(PROJECT_DIR)/constraints/snook_cp/shift.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+  STAGGER_LIBS="$(CORNER_$(1)) $(ABSTRACT_DIR)/$(PARTITION)_$(1).lib" \
+  STAGGER_SDC=$(abspath $(TOP_SDC_DIR))/shift.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
   $(PNR) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/stagger_spacing.tcl
 
-.PHONY: snook_cp.stagger
-snook_cp.stagger:
+.PHONY: $(TOP).stagger
+$(TOP).stagger:
 	@test -n "$(STAGGER_DB)" || { echo "no top layout with a clock tree"; exit 1; }
 	$(flow_check_tools)
 	$(call stagger_check,fast)
@@ -277,72 +286,72 @@ snook_cp.stagger:
 OPENROAD ?= openroad
 PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/lef/sg13g2_stdcell.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 flow_picture = PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(4) \
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/layout_picture.tcl
 
-.PHONY: voxel_bank.picture voxel_bank.routed_picture
-voxel_bank.picture: voxel_bank.place
-	$(call flow_picture,$(call flow_results,voxel_bank)/3_5_place_dp.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_placed.png,,1200)
+.PHONY: $(PARTITION).picture $(PARTITION).routed_picture
+$(PARTITION).picture: $(PARTITION).place
+	$(call flow_picture,$(call flow_results,$(PARTITION))/3_5_place_dp.def,$(FLOW_BUILD)/$(PARTITION)/$(PARTITION)_placed.png,,1200)
 
-voxel_bank.routed_picture: voxel_bank.final
-	$(call flow_picture,$(call flow_results,voxel_bank)/6_final.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_routed.png,,1200)
+$(PARTITION).routed_picture: $(PARTITION).final
+	$(call flow_picture,$(call flow_results,$(PARTITION))/6_final.def,$(FLOW_BUILD)/$(PARTITION)/$(PARTITION)_routed.png,,1200)
 
 # The final layouts with the spare clusters marked
 .PHONY: spare-pictures
 spare-pictures:
-	PICTURE_MARK='$(SPARE_PREFIX)_*' $(call flow_picture,$(call flow_results,voxel_bank)/6_final.def,$(FLOW_BUILD)/voxel_bank/voxel_bank_spares.png,,1200)
-	PICTURE_MARK='$(SPARE_PREFIX)_*' $(call flow_picture,$(SNOOK_CP_FINAL).def,$(FLOW_BUILD)/snook_cp/snook_cp_spares.png,$(ABSTRACT_DIR)/voxel_bank.lef,1200)
+	PICTURE_MARK='$(SPARE_PREFIX)_*' $(call flow_picture,$(call flow_results,$(PARTITION))/6_final.def,$(FLOW_BUILD)/$(PARTITION)/$(PARTITION)_spares.png,,1200)
+	PICTURE_MARK='$(SPARE_PREFIX)_*' $(call flow_picture,$(TOP_FINAL).def,$(FLOW_BUILD)/$(TOP)/$(TOP)_spares.png,$(ABSTRACT_DIR)/$(PARTITION).lef,1200)
 
-.PHONY: snook_cp.picture snook_cp.routed_picture pictures
-snook_cp.picture: snook_cp.place
-	$(call flow_picture,$(call flow_results,snook_cp)/3_5_place_dp.def,$(FLOW_BUILD)/snook_cp/snook_cp_placed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
+.PHONY: $(TOP).picture $(TOP).routed_picture pictures
+$(TOP).picture: $(TOP).place
+	$(call flow_picture,$(call flow_results,$(TOP))/3_5_place_dp.def,$(FLOW_BUILD)/$(TOP)/$(TOP)_placed.png,$(ABSTRACT_DIR)/$(PARTITION).lef,600)
 
-snook_cp.routed_picture: snook_cp.final
-	$(call flow_picture,$(SNOOK_CP_FINAL).def,$(FLOW_BUILD)/snook_cp/snook_cp_routed.png,$(ABSTRACT_DIR)/voxel_bank.lef,600)
+$(TOP).routed_picture: $(TOP).final
+	$(call flow_picture,$(TOP_FINAL).def,$(FLOW_BUILD)/$(TOP)/$(TOP)_routed.png,$(ABSTRACT_DIR)/$(PARTITION).lef,600)
 
 # Routing congestion of the top's global route, to judge before detailed routing
-SNOOK_CP_GRT = $(call flow_results,snook_cp)/5_1_grt
-.PHONY: snook_cp.congestion_picture
-snook_cp.congestion_picture:
+TOP_GRT = $(call flow_results,$(TOP))/5_1_grt
+.PHONY: $(TOP).congestion_picture
+$(TOP).congestion_picture:
 	$(flow_check_tools)
-	printf 'read_db %s\nwrite_def %s\n' $(SNOOK_CP_GRT).odb $(SNOOK_CP_GRT).def > $(FLOW_BUILD)/snook_cp/grt_def.tcl
-	$(PNR) -exit $(FLOW_BUILD)/snook_cp/grt_def.tcl > $(FLOW_BUILD)/snook_cp/grt_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/snook_cp/grt_def.log; exit 1; }
-	PICTURE_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/voxel_bank.lef" PICTURE_DEF=$(SNOOK_CP_GRT).def \
-	  PICTURE_FILE=$(FLOW_BUILD)/snook_cp/snook_cp_congestion.png PICTURE_WIDTH=900 \
-	  PICTURE_LAYERS=$(FLOW_DIR)/snook_cp/routing_layers.tcl FLOW_COMMON_DIR=$(FLOW_DIR)/common \
+	printf 'read_db %s\nwrite_def %s\n' $(TOP_GRT).odb $(TOP_GRT).def > $(FLOW_BUILD)/$(TOP)/grt_def.tcl
+	$(PNR) -exit $(FLOW_BUILD)/$(TOP)/grt_def.tcl > $(FLOW_BUILD)/$(TOP)/grt_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(TOP)/grt_def.log; exit 1; }
+	PICTURE_LEFS="$(PICTURE_LEFS) $(ABSTRACT_DIR)/$(PARTITION).lef" PICTURE_DEF=$(TOP_GRT).def \
+	  PICTURE_FILE=$(FLOW_BUILD)/$(TOP)/$(TOP)_congestion.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS=$(FLOW_DIR)/$(TOP)/routing_layers.tcl FLOW_COMMON_DIR=$(FLOW_DIR)/common \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  $(shell awk '$$2 ~ /^CHANNEL_(ADJUSTMENT|LINE_MARGIN)$$/ {print $$2 "=" $$4}' $(FLOW_DIR)/snook_cp/config.mk) \
+	  $(shell awk '$$2 ~ /^CHANNEL_(ADJUSTMENT|LINE_MARGIN)$$/ {print $$2 "=" $$4}' $(FLOW_DIR)/$(TOP)/config.mk) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/congestion_picture.tcl
 
-pictures: voxel_bank.picture snook_cp.picture
+pictures: $(PARTITION).picture $(TOP).picture
 
 # Floorplan and scan targets on the placed layouts
 CHECK_LEFS = $(PICTURE_LEFS)
-flow_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
-  CHECK_LEFS="$(CHECK_LEFS) $(3)" CHECK_PARTITION_CHAINS=$(FLOW_BUILD)/voxel_bank/scan/voxel_bank.chains \
+flow_check = CHECK_LEVEL=$(1) CHECK_CORE_PATH=$(CORE_PATH) CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
+  CHECK_LEFS="$(CHECK_LEFS) $(3)" CHECK_PARTITION_CHAINS=$(FLOW_BUILD)/$(PARTITION)/scan/$(PARTITION).chains \
   $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: flow-check flow-check-top flow-own-checks spare-check
 
 # The partition, placed on from where the CI flow left it
-flow-check: voxel_bank.place
-	$(call flow_check,voxel_bank,$(call flow_results,voxel_bank)/3_5_place_dp.def)
+flow-check: $(PARTITION).place
+	$(call flow_check,$(PARTITION),$(call flow_results,$(PARTITION))/3_5_place_dp.def)
 
 flow-check-top:
-	$(call flow_check,snook_cp,$(call flow_results,snook_cp)/3_5_place_dp.def,$(ABSTRACT_DIR)/voxel_bank.lef)
+	$(call flow_check,$(TOP),$(call flow_results,$(TOP))/3_5_place_dp.def,$(ABSTRACT_DIR)/$(PARTITION).lef)
 
 flow-own-checks:
-	$(call flow_check,voxel_bank,$(call flow_results,voxel_bank)/3_5_place_dp.def)
-	$(call flow_check,snook_cp,$(call flow_results,snook_cp)/3_5_place_dp.def,$(ABSTRACT_DIR)/voxel_bank.lef)
+	$(call flow_check,$(PARTITION),$(call flow_results,$(PARTITION))/3_5_place_dp.def)
+	$(call flow_check,$(TOP),$(call flow_results,$(TOP))/3_5_place_dp.def,$(ABSTRACT_DIR)/$(PARTITION).lef)
 
 # Spare targets on the final layouts of both levels
 spare_check = CHECK_DEF=$(1) CHECK_LEFS="$(CHECK_LEFS) $(2)" CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
   $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/spare_check.tcl
 
 spare-check:
-	$(call spare_check,$(call flow_results,voxel_bank)/6_final.def)
-	$(call spare_check,$(SNOOK_CP_FINAL).def,$(ABSTRACT_DIR)/voxel_bank.lef)
+	$(call spare_check,$(call flow_results,$(PARTITION))/6_final.def)
+	$(call spare_check,$(TOP_FINAL).def,$(ABSTRACT_DIR)/$(PARTITION).lef)
 
 # The spare check on faulty copies of the partition's final layout, each of
 # which must fail the check named beside it
@@ -352,7 +361,7 @@ SPARE_FAULTS = cluster_removed:spare_coverage cell_removed:spare_clusters input_
   spares_doubled:spare_area
 .PHONY: spare-check-faults
 spare-check-faults:
-	python3 $(PROJECT_DIR)/scripts/spare_faults.py $(call flow_results,voxel_bank)/6_final.def \
+	python3 $(PROJECT_DIR)/scripts/spare_faults.py $(call flow_results,$(PARTITION))/6_final.def \
 	  --prefix $(SPARE_PREFIX) --out $(SPARE_FAULTS_DIR)
 	@for entry in $(SPARE_FAULTS); do \
 	  fault=$${entry%%:*}; check=$${entry##*:}; \

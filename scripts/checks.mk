@@ -1,6 +1,6 @@
 # Own checks: scan shift and four-state reset
 
-CHECKS_BUILD    := $(or $(BUILD),$(CURDIR)/build)/checks
+CHECKS_BUILD    := $(or $(BUILD),$(CURDIR)/build)/checks$(SUFFIX)
 CHECKS_NETLISTS := $(CHECKS_BUILD)/netlists
 CHECKS_STAGES   := 6_final 5_route 4_cts 3_place 3_3_place_gp
 CHECKS_PHYSICAL := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
@@ -11,7 +11,7 @@ CHECKS_PHYSICAL := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g
 # without the cells that have no logic
 checks-netlists:
 	@mkdir -p $(CHECKS_NETLISTS)
-	@for level in voxel_bank snook_cp; do \
+	@for level in $(PARTITION) $(TOP); do \
 	  results=$(FLOW_BUILD)/$$level/results/$(PLATFORM_NAME)/$$level/base; \
 	  database=$$(cd $$results 2>/dev/null && ls -t $(addsuffix .odb,$(CHECKS_STAGES)) 2>/dev/null | head -n 1); \
 	  if [ -z "$$database" ]; then echo "checks: no placed database of $$level in $$results"; exit 1; fi; \
@@ -28,12 +28,12 @@ checks-netlists:
 # Flush every chain and run shift, capture and shift on both levels' netlists
 shift-sim: checks-netlists
 	SIM="$(SIM)" SPARE_PREFIX=$(SPARE_PREFIX) bash scripts/scan_shift.sh $(CHECKS_BUILD)/shift \
-	  $(CHECKS_NETLISTS)/snook_cp.v $(CHECKS_NETLISTS)/voxel_bank.v $(FLOW_BUILD)
+	  $(CHECKS_NETLISTS)/$(TOP).v $(CHECKS_NETLISTS)/$(PARTITION).v $(FLOW_BUILD)
 
 # Check the control outputs for unknowns after reset, on the RTL and the netlists
 reset-xcheck: checks-netlists
 	SIM="$(SIM)" bash scripts/reset_xcheck.sh $(CHECKS_BUILD)/xcheck \
-	  $(CHECKS_NETLISTS)/snook_cp.v $(CHECKS_NETLISTS)/voxel_bank.v
+	  $(CHECKS_NETLISTS)/$(TOP).v $(CHECKS_NETLISTS)/$(PARTITION).v
 
 # SRAM read clock: for every SRAM read port of a final layout, the clock
 # arrival of its read-data registers against its read clock pin at both
@@ -50,12 +50,12 @@ read_clock_check = READ_CHECK_DB=$(1) READ_CHECK_SDC=$(2) \
 .PHONY: read-clock-check read-clock-check-top
 
 # The partition's final layout with its extracted parasitics
-read-clock-check: $(ABSTRACT_DIR)/voxel_bank_slow.spef $(ABSTRACT_DIR)/voxel_bank_fast.spef
+read-clock-check: $(ABSTRACT_DIR)/$(PARTITION)_slow.spef $(ABSTRACT_DIR)/$(PARTITION)_fast.spef
 	@mkdir -p $(READ_CLOCK_DIR)
-	$(call read_clock_check,$(VOXEL_BANK_FINAL),$(PROJECT_DIR)/constraints/voxel_bank/func.sdc,,,$(word 1,$^),$(word 2,$^),voxel_bank)
+	$(call read_clock_check,$(PARTITION_FINAL),$(abspath $(PARTITION_SDC_DIR))/func.sdc,,,$(word 1,$^),$(word 2,$^),$(PARTITION))
 
 # The top's final layout, on the partition's views, with the top's parasitics, in
 # the functional mode, where only the core clock reaches the SRAMs
 read-clock-check-top:
 	@mkdir -p $(READ_CLOCK_DIR)
-	$(call read_clock_check,$(SNOOK_CP_FINAL).odb,$(PROJECT_DIR)/constraints/snook_cp/func.sdc,$(ABSTRACT_DIR)/voxel_bank_slow.lib,$(ABSTRACT_DIR)/voxel_bank_fast.lib,$(SNOOK_CP_VIEWS_DIR)/snook_cp_slow.spef,$(SNOOK_CP_VIEWS_DIR)/snook_cp_fast.spef,snook_cp)
+	$(call read_clock_check,$(TOP_FINAL).odb,$(abspath $(TOP_SDC_DIR))/func.sdc,$(ABSTRACT_DIR)/$(PARTITION)_slow.lib,$(ABSTRACT_DIR)/$(PARTITION)_fast.lib,$(TOP_VIEWS_DIR)/$(TOP)_slow.spef,$(TOP_VIEWS_DIR)/$(TOP)_fast.spef,$(TOP))

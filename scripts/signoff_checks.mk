@@ -1,14 +1,14 @@
 # Own sign-off checks
 
-CHECKS_DIR ?= $(BUILD)/checks2
+CHECKS_DIR ?= $(BUILD)/checks2$(SUFFIX)
 CHECKS_THREADS ?= 2
-CHECK_PARTITIONS = u_bank0 u_bank1 u_bank2 u_bank3
+CHECK_PARTITIONS = $(BANK_INSTANCES)
 CHECK_MODES = func shift capture
-TOP_RESULTS = $(call flow_results,snook_cp)
-BANK_RESULTS = $(call flow_results,voxel_bank)
+TOP_RESULTS = $(call flow_results,$(TOP))
+BANK_RESULTS = $(call flow_results,$(PARTITION))
 FINAL_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FINAL_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
-FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/voxel_bank.v
+FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/$(PARTITION).v
 
 .PHONY: flat-timing stagger-spacing ir-windows hold-buffers power-groups
 
@@ -16,8 +16,8 @@ FINAL_PARTITION_NETLIST ?= $(ABSTRACT_DIR)/voxel_bank.v
 # on the parasitics that the sign-off runs of both levels extracted
 SIGNOFF_DIR ?= $(BUILD)/signoff
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
-FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/snook_cp/parasitics
-FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_DIR)/voxel_bank/parasitics
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/$(TOP)/parasitics
+FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_DIR)/$(PARTITION)/parasitics
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_PARASITICS)/$(SIGNOFF_CORNER_slow).spef
@@ -28,13 +28,12 @@ FLAT_SPEFS = $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) $(FLAT_PARTITION_SPEF_s
 
 # Read the netlists that the sign-off runs wrote beside their parasitics,
 # which keep the antenna cells that the flow's final netlists leave out
-FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/snook_cp/layout/final.v
-FLAT_PARTITION_NETLIST ?= $(SIGNOFF_DIR)/voxel_bank/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/$(TOP)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_DIR)/$(PARTITION)/layout/final.v
 
 # Run one session a period, mode and corner, so that each corner's clock
 # latencies stay apart, and collect a row of each into the summary. The core
 # clock is timed at the mission's period and at the grade's.
-FLAT_PERIODS ?= 8.70 7.69
 
 flat-timing:
 	$(flow_check_tools)
@@ -61,7 +60,7 @@ flat-timing:
 	    mkdir -p $$out; \
 	    echo "flat-timing: $$mode at $$corner, $$period ns"; \
 	    if FLAT_PERIOD=$$period FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT_DIR=$$out FLAT_LIBS="$$libs" \
-	      FLAT_SDC=$(PROJECT_DIR)/constraints/snook_cp/$$mode.sdc \
+	      FLAT_SDC=$(abspath $(TOP_SDC_DIR))/$$mode.sdc \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	      FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$$bank_spef \
 	      FLAT_PARTITIONS="$(CHECK_PARTITIONS)" \
@@ -92,7 +91,7 @@ stagger-spacing:
 	  test -f $$spef || { echo "stagger-spacing: FAIL missing sign-off parasitics $$spef"; exit 1; }; \
 	done
 	@rm -rf $(STAGGER_CHECK_DIR) && mkdir -p $(STAGGER_CHECK_DIR)
-	@$(MAKE) --no-print-directory snook_cp.stagger STAGGER_DB=$(SNOOK_CP_FINAL).odb \
+	@$(MAKE) --no-print-directory $(TOP).stagger STAGGER_DB=$(TOP_FINAL).odb \
 	  STAGGER_SPEF_fast=$(FLAT_TOP_SPEF_fast) STAGGER_SPEF_slow=$(FLAT_TOP_SPEF_slow) > $(STAGGER_CHECK_DIR)/session.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(Stagger spacing|Wires from|scan_clk|Step|Window|PASS|FAIL)' $(STAGGER_CHECK_DIR)/session.log | tee $(STAGGER_CHECK_DIR)/summary.txt; \
@@ -108,10 +107,10 @@ IR_DIR = $(CHECKS_DIR)/ir_windows
 IR_TOP_DEF ?= $(FINAL_TOP_DEF)
 IR_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 IR_PARTITION_DEF ?= $(BANK_RESULTS)/6_final.def
-IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/voxel_bank_typ.spef
-IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/voxel_bank.lef
-IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/voxel_bank_typ.lib
-SHIFT_ACTIVITY ?= $(BUILD)/checks/shift/snook_cp_shift.vcd
+IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/$(PARTITION)_typ.spef
+IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/$(PARTITION).lef
+IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/$(PARTITION)_typ.lib
+SHIFT_ACTIVITY ?= $(BUILD)/checks/shift/$(TOP)_shift.vcd
 SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
 IR_LEAST_ACTIVITY_PCT ?= 95
 IR_WORST_POINTS ?= 5
@@ -126,14 +125,13 @@ IR_DECAP_CELLS ?= sg13g2_decap_8:35.5 sg13g2_decap_4:17.9
 IR_FEED_CURRENT_TOLERANCE_PCT ?= 2.0
 
 # Run the workload at the grade's period, the block's highest functional power
-IR_PERIOD_NS ?= 7.69
-IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +cases=$(PROJECT_DIR)/tests/cases +period_ns=$(IR_PERIOD_NS)
+IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +cases=$(PROJECT_DIR)/$(CASES_DIR) +period_ns=$(IR_PERIOD_NS)
 
 # Feed points of the chip grid on TopMetal2, x in um. Their y is that of each
 # rail's bar in the layout.
 # Take the feed points from the top's sign-off configuration, so that both
 # analyses feed the grid at the same places
-feed_points = $(shell python3 -c "import tomllib; print(' '.join(str(point[1]) for point in tomllib.load(open('signoff/snook_cp.base.toml', 'rb'))['power']['sources']['$(1)']))")
+feed_points = $(shell python3 -c "import tomllib; print(' '.join(str(point[1]) for point in tomllib.load(open('signoff/$(TOP)$(if $(VARIANT),,.base).toml', 'rb'))['power']['sources']['$(1)']))")
 IR_FEED_X_VDD ?= $(call feed_points,VDD)
 IR_FEED_X_VSS ?= $(call feed_points,VSS)
 
@@ -146,14 +144,14 @@ ir-windows:
 	done
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	@echo "ir-windows: finding the windows in the workload run"
-	@cd $(PROJECT_DIR) && $(record_activity) --top snook_cp_tb --top sweep_window_probe --log $(IR_DIR)/workload_rtl.log \
-	  $(foreach file,$(RTL_snook_cp),$(PROJECT_DIR)/$(file)) $(PROJECT_DIR)/tb/sweep_window_probe.sv $(IR_BENCH)
+	@cd $(PROJECT_DIR) && $(record_activity) --top $(TOP_BENCH) --top sweep_window_probe --log $(IR_DIR)/workload_rtl.log \
+	  $(foreach file,$(RTL_$(TOP)),$(PROJECT_DIR)/$(file)) $(PROJECT_DIR)/tb/sweep_window_probe.sv $(IR_BENCH)
 	@python3 $(PROJECT_DIR)/scripts/ir_windows.py windows $(IR_DIR)/workload_rtl.log $(IR_DIR)/windows.txt
 	@cd $(PROJECT_DIR) && jobs=""; \
 	for window in func sweep; do \
 	  set -- $$(awk -v name=$$window '$$1 == name {print $$2, $$3}' $(IR_DIR)/windows.txt); \
-	  $(record_activity) --top snook_cp_tb --log $(IR_DIR)/$$window.log --saif $(IR_DIR)/$$window.saif \
-	    --scope snook_cp_tb.dut --from-ns $$1 --to-ns $$2 \
+	  $(record_activity) --top $(TOP_BENCH) --log $(IR_DIR)/$$window.log --saif $(IR_DIR)/$$window.saif \
+	    --scope $(TOP_BENCH).dut --from-ns $$1 --to-ns $$2 \
 	    $(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(IR_BENCH) & \
 	  jobs="$$jobs $$!"; \
 	done; \
@@ -162,18 +160,18 @@ ir-windows:
 	test $$failed -eq 0
 	IR_DECAP_CELLS="$(IR_DECAP_CELLS)" \
 	  python3 $(PROJECT_DIR)/scripts/ir_windows.py analyze --pnr "$(PNR)" --threads $(CHECKS_THREADS) --out $(IR_DIR) \
-	  --window func:$(IR_DIR)/func.saif:snook_cp_tb/dut:func \
-	  --window sweep:$(IR_DIR)/sweep.saif:snook_cp_tb/dut:func \
+	  --window func:$(IR_DIR)/func.saif:$(TOP_BENCH)/dut:func \
+	  --window sweep:$(IR_DIR)/sweep.saif:$(TOP_BENCH)/dut:func \
 	  --window shift:$(SHIFT_ACTIVITY):$(SHIFT_SCOPE):shift \
 	  --copies "$(CHECK_PARTITIONS)" \
 	  --lefs "$(PICTURE_LEFS)" --libs "$(CORNER_typ)" \
 	  --bank-lef $(IR_PARTITION_LEF) --bank-lib $(IR_PARTITION_LIB) \
 	  --bank-def $(IR_PARTITION_DEF) --bank-spef $(IR_PARTITION_SPEF) \
 	  --top-def $(IR_TOP_DEF) --top-spef $(IR_TOP_SPEF) \
-	  --top-sdc-func $(PROJECT_DIR)/constraints/snook_cp/func.sdc \
-	  --top-sdc-shift $(PROJECT_DIR)/constraints/snook_cp/shift.sdc \
-	  --bank-sdc-func $(PROJECT_DIR)/constraints/voxel_bank/func.sdc \
-	  --bank-sdc-shift $(PROJECT_DIR)/constraints/voxel_bank/shift.sdc \
+	  --top-sdc-func $(abspath $(TOP_SDC_DIR))/func.sdc \
+	  --top-sdc-shift $(abspath $(TOP_SDC_DIR))/shift.sdc \
+	  --bank-sdc-func $(abspath $(PARTITION_SDC_DIR))/func.sdc \
+	  --bank-sdc-shift $(abspath $(PARTITION_SDC_DIR))/shift.sdc \
 	  --feed-vdd "$(IR_FEED_X_VDD)" --feed-vss "$(IR_FEED_X_VSS)" --least-activity $(IR_LEAST_ACTIVITY_PCT) \
 	  --top-limit $(IR_TOP_LIMIT_PCT) --bank-limit $(IR_PARTITION_LIMIT_PCT) \
 	  --total-limit $(IR_TOTAL_LIMIT_PCT) --margin $(IR_MARGIN) --worst-points $(IR_WORST_POINTS) \
@@ -183,10 +181,10 @@ ir-windows:
 # stage can add hold cells, from the floorplan on, so the synthesized layout
 # is the one before repair.
 HOLD_DIR = $(CHECKS_DIR)/hold_buffers
-HOLD_DB_voxel_bank ?= $(BANK_RESULTS)/6_final.odb
-HOLD_DB_snook_cp ?= $(TOP_RESULTS)/6_final.odb
-HOLD_BEFORE_voxel_bank ?= $(BANK_RESULTS)/1_synth.odb
-HOLD_BEFORE_snook_cp ?= $(TOP_RESULTS)/1_synth.odb
+HOLD_DB_$(PARTITION) ?= $(BANK_RESULTS)/6_final.odb
+HOLD_DB_$(TOP) ?= $(TOP_RESULTS)/6_final.odb
+HOLD_BEFORE_$(PARTITION) ?= $(BANK_RESULTS)/1_synth.odb
+HOLD_BEFORE_$(TOP) ?= $(TOP_RESULTS)/1_synth.odb
 HOLD_PATTERN ?= hold*
 HOLD_DELAY_CELLS ?= sg13g2_dlygate*
 HOLD_FLOW_CELLS ?= stagger_trim_*
@@ -196,10 +194,10 @@ hold-buffers:
 	$(flow_check_tools)
 	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
 	@failed=0; \
-	for level in voxel_bank snook_cp; do \
+	for level in $(PARTITION) $(TOP); do \
 	  case $$level in \
-	    voxel_bank) final=$(HOLD_DB_voxel_bank); before=$(HOLD_BEFORE_voxel_bank) ;; \
-	    snook_cp) final=$(HOLD_DB_snook_cp); before=$(HOLD_BEFORE_snook_cp) ;; \
+	    $(PARTITION)) final=$(HOLD_DB_$(PARTITION)); before=$(HOLD_BEFORE_$(PARTITION)) ;; \
+	    $(TOP)) final=$(HOLD_DB_$(TOP)); before=$(HOLD_BEFORE_$(TOP)) ;; \
 	  esac; \
 	  echo "hold-buffers: $$level"; \
 	  if ! HOLD_LEVEL=$$level HOLD_DB=$$before HOLD_NAMES_OUT=$(HOLD_DIR)/$$level.before \

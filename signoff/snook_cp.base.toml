@@ -67,7 +67,7 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 1.0]
 
 [[inserted]]
-hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+hold = { scan_en = 0, "g_bank.u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement; the partitions' scan inputs, which the RTL ties to the ports and the layout feeds from the chains' head registers through lockup latches, are read only in shift"
@@ -81,7 +81,7 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives b
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_bank*.rst_n"]
+to = ["g_bank.u_bank*.rst_n"]
 modes = ["func"]
 reason = "each partition takes the raw core reset into its own synchronizer, which the partition's sign-off checks as a reset scheme"
 

@@ -1,0 +1,157 @@
+# Snook-CP top level with 1024-word memories at 115 MHz
+include = ["signoff/snook_cp_1k.limits.toml"]
+design = "designs/snook_cp_1k.json"
+
+# The top's layout is flat with four partitions and three SRAMs, and its tools
+# take several times the default time-outs
+patience = 3
+
+[vars]
+flow = "build/flow/snook_cp_1k/results/ihp-sg13g2/snook_cp_1k/base"
+bank = "build/flow/voxel_bank_1k/results/ihp-sg13g2/voxel_bank_1k/base"
+views = "build/flow/voxel_bank_1k/abstract"
+
+[files]
+synth = "build/synth/snook_cp_1k/snook_cp_1k.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "voxel_bank_1k"
+lef = "$views/voxel_bank_1k.lef"
+gds = "$bank/6_final.gds"
+report = "build/signoff/voxel_bank_1k/report.json"
+lib = { slow = "$views/voxel_bank_1k_slow.lib", typical = "$views/voxel_bank_1k_typ.lib", fast = "$views/voxel_bank_1k_fast.lib" }
+
+# The constraints are the top's, with the core clock at 8.70 ns and the logic
+# under the wrapper's instance u_core
+[[mode]]
+name = "func"
+sdc = ["constraints/snook_cp/func.sdc"]
+vars = { clk_period = "8.70", core_path = "u_core." }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snook_cp/shift.sdc"]
+vars = { clk_period = "8.70", core_path = "u_core." }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/snook_cp/capture.sdc"]
+vars = { clk_period = "8.70", core_path = "u_core." }
+
+# Over 10,000 cells the kit's extra rules run as at a release
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the flow puts a lockup latch between chain segments on different clocks: after every partition chain's head register and around the ring registers"
+
+[[allow]]
+what = "unread_input"
+names = ["det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "det_tdata[15]", "det_tdata[16]", "det_tdata[17]", "det_tdata[18]"]
+reason = "bits 18 to 12 of the detection word are ignored, as the interface description's detection word states"
+
+# In shift the top group's registers still see the functional ports, which
+# keep their functional budgets
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "pnt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# The scan ports carry nothing in functional operation: the test controller
+# holds scan_in and ignores scan_out, so they get a nominal budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0, "u_core.g_bank.u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the twenty chains after global placement; the partitions' scan inputs, which the RTL ties to the ports and the layout feeds from the chains' head registers through lockup latches, are read only in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.g_bank.u_bank*.rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset into its own synchronizer, which the partition's sign-off checks as a reset scheme"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_control_ring.offer"]
+reason = "the commit offer enters the core through u_core.u_control_ring.u_offer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_control_ring.accept", "u_core.u_control_ring.core_loaded", "u_core.u_control_ring.geometry_pending", "u_core.u_bank_xbar.ready"]
+reason = "the accept, reload and status bits enter the ring through u_core.u_control_ring.u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_control_ring.committed_set"]
+reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
+
+# The chip grid feeds each rail at five points on TopMetal2, where a strap of
+# that rail crosses its bar in the north moat. The points follow the top's
+# floorplan, and the power grid script prints them.
+[power]
+workload = "test=workload,figure,cases=cases/1k"
+sources.VDD = [["TopMetal2", 300.0, 3500.0], ["TopMetal2", 1000.0, 3500.0], ["TopMetal2", 1700.0, 3500.0],
+               ["TopMetal2", 2400.0, 3500.0], ["TopMetal2", 3100.0, 3500.0]]
+sources.VSS = [["TopMetal2", 340.0, 3490.0], ["TopMetal2", 1040.0, 3490.0], ["TopMetal2", 1740.0, 3490.0],
+               ["TopMetal2", 2440.0, 3490.0], ["TopMetal2", 3140.0, 3490.0]]
+
+[[mutants.keep]]
+module = "delay_line"
+reason = "its delays are its function, and the shift simulation measures them"
+
+[[mutants.keep]]
+module = "sram_2p_512x32"
+reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+[[mutants.keep]]
+module = "sram_2p_1024x32"
+reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"

@@ -1,0 +1,75 @@
+# Voxel bank partition with 1024-word memories at 115 MHz
+include = ["signoff/voxel_bank_1k.limits.toml"]
+design = "designs/voxel_bank_1k.json"
+
+[vars]
+flow = "build/flow/voxel_bank_1k/results/ihp-sg13g2/voxel_bank_1k/base"
+
+[files]
+synth = "build/synth/voxel_bank_1k/voxel_bank_1k.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The constraints are the partition's, with the core clock at 8.70 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/voxel_bank/func.sdc"]
+vars = { clk_period = "8.70" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voxel_bank/shift.sdc"]
+vars = { clk_period = "8.70" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/voxel_bank/capture.sdc"]
+vars = { clk_period = "8.70" }
+
+# Port budgets from the top floorplan, as the partition's constraints derive them
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 11.5]
+output_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the four chains after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizer so that the tester drives the reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the partition's own synchronizer"
+
+[power]
+workload = "test=workload"
+
+[[mutants.keep]]
+module = "sram_2p_1024x32"
+reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
