@@ -1,0 +1,1 @@
+../voxel_bank/pre_global_route.tcl

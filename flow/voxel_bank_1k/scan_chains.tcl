@@ -1,0 +1,1 @@
+../voxel_bank/scan_chains.tcl
