@@ -138,7 +138,7 @@ reason = "the core copies the committed set through a clock gate that the synchr
 # that rail crosses its bar in the north moat. The points follow the top's
 # floorplan, and the power grid script prints them.
 [power]
-workload = "test=workload,figure,cases=cases/1k"
+workload = "test=workload,figure,cases=1k"
 sources.VDD = [["TopMetal2", 300.0, 3500.0], ["TopMetal2", 1000.0, 3500.0], ["TopMetal2", 1700.0, 3500.0],
                ["TopMetal2", 2400.0, 3500.0], ["TopMetal2", 3100.0, 3500.0]]
 sources.VSS = [["TopMetal2", 340.0, 3490.0], ["TopMetal2", 1040.0, 3490.0], ["TopMetal2", 1740.0, 3490.0],
@@ -155,3 +155,13 @@ reason = "its tie-offs are the macro's datasheet settings, and the model ignores
 [[mutants.keep]]
 module = "sram_2p_1024x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+# Walk bench of one ray engine with 32 rows in y, which checks each update of
+# random rays against the walk rule under backpressure, the faces at iy 0 and
+# 31 included. It builds the engine from the RTL sources, so no mutant of the
+# flattened top reaches it.
+[[extra_bench]]
+top = "ray_engine_1k_walk_tb"
+files = ["tb/ray_engine_walk_tb.sv"]
+defines = ["GRID_1K"]
+plusargs = ["+seed=1", "+seed=2"]

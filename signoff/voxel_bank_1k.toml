@@ -70,6 +70,27 @@ reason = "the core reset is asserted asynchronously and released through the par
 [power]
 workload = "test=workload"
 
+# Outline at 1.3:1 and 52% utilization of cells and SRAMs, derived in the
+# specification at the derivative's RTL freeze: 1732.80 x 1334.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 2313000
+
 [[mutants.keep]]
 module = "sram_2p_1024x32"
 reason = "its tie-offs are the macro's datasheet settings, and the model ignores the delay inputs"
+
+# Forwarding and reset bypass benches of release 3.0, run on the derivative's
+# partition: same-word operations one, two and three cycles apart past 32768
+# exposures, and a release in test mode two edges ahead of one in functional mode
+[[extra_bench]]
+top = "voxel_bank_1k_forward_tb"
+files = ["tb/voxel_bank_forward_tb.sv"]
+defines = ["GRID_1K"]
+plusargs = ["+test=forward_high"]
+
+[[extra_bench]]
+top = "voxel_bank_1k_test_reset_tb"
+files = ["tb/voxel_bank_test_reset_tb.sv"]
+defines = ["GRID_1K"]
+plusargs = ["+test=bypass"]

@@ -1,11 +1,22 @@
 // Ray engine walk testbench
 `timescale 1ns/1ps
 
-module ray_engine_walk_tb;
+// Bench the derivative's engine, with 32 rows in y, under its own top when GRID_1K is defined
+`ifdef GRID_1K
+`define WALK_BENCH ray_engine_1k_walk_tb
+`define WALK_GRID_Y_BITS 5
+`else
+`define WALK_BENCH ray_engine_walk_tb
+`define WALK_GRID_Y_BITS 4
+`endif
+
+module `WALK_BENCH;
 
   // Grid and walk limits
+  localparam integer GRID_Y_BITS = `WALK_GRID_Y_BITS;
+  localparam integer ADDRESS_BITS = GRID_Y_BITS + 9;
   localparam integer GRID_X = 32;
-  localparam integer GRID_Y = 16;
+  localparam integer GRID_Y = 1 << GRID_Y_BITS;
   localparam integer GRID_Z = 16;
   localparam integer PASS_LIMIT = 32;
   localparam integer STEP_CAP = 33;
@@ -48,7 +59,7 @@ module ray_engine_walk_tb;
   // Ray offer
   logic        ray_offer;
   wire         ray_take;
-  logic [12:0] ray_voxel;
+  logic [ADDRESS_BITS-1:0] ray_voxel;
   logic [2:0]  ray_up;
   logic [17:0] ray_steps;
   logic [5:0]  ray_budget;
@@ -58,10 +69,12 @@ module ray_engine_walk_tb;
   // Update channel
   wire         upd_valid;
   wire         upd_hit;
-  wire  [12:0] upd_addr;
+  wire  [ADDRESS_BITS-1:0] upd_addr;
   logic        upd_accept;
 
-  ray_engine dut (
+  ray_engine #(
+    .GRID_Y_BITS (GRID_Y_BITS)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
@@ -91,16 +104,16 @@ module ray_engine_walk_tb;
   logic        offer_pending;
   integer      rays_made;
   integer      offer_number;
-  logic [13:0] planned [$];
+  logic [ADDRESS_BITS:0] planned [$];
 
   // Updates owed by the engine, oldest first
-  logic [13:0] owed [$];
+  logic [ADDRESS_BITS:0] owed [$];
   integer      owed_ray [$];
   integer      owed_index [$];
 
   // Handshake state
   logic        held;
-  logic [13:0] held_update;
+  logic [ADDRESS_BITS:0] held_update;
   integer      last_progress;
 
   // Stimulus settings of the current phase
@@ -148,19 +161,20 @@ module ray_engine_walk_tb;
   endfunction
 
   // Map a voxel to its bank, lane and word address
-  function automatic logic [12:0] address_of(input integer ix, input integer iy, input integer iz);
+  function automatic logic [ADDRESS_BITS-1:0] address_of(input integer ix, input integer iy, input integer iz);
     logic [1:0] bank;
     bank = 2'((ix + iy + iz) % 4);
-    return {bank, iz[1:0], ix[4:2], iy[3:0], iz[3:2]};
+    return {bank, iz[1:0], ix[4:2], iy[GRID_Y_BITS-1:0], iz[3:2]};
   endfunction
 
   function automatic logic inside_grid(input integer ix, input integer iy, input integer iz);
     return ix >= 0 && ix < GRID_X && iy >= 0 && iy < GRID_Y && iz >= 0 && iz < GRID_Z;
   endfunction
 
-  function automatic string describe(input logic [13:0] update);
-    return $sformatf("%s %04h (bank %0d lane %0d word %0d)", update[13] ? "hit" : "pass", update[12:0],
-                     update[12:11], update[10:9], update[8:0]);
+  function automatic string describe(input logic [ADDRESS_BITS:0] update);
+    return $sformatf("%s %04h (bank %0d lane %0d word %0d)", update[ADDRESS_BITS] ? "hit" : "pass",
+                     update[ADDRESS_BITS-1:0], update[ADDRESS_BITS-1 -: 2], update[ADDRESS_BITS-3 -: 2],
+                     update[ADDRESS_BITS-5:0]);
   endfunction
 
   // Report a failed check
@@ -258,7 +272,7 @@ module ray_engine_walk_tb;
       steps[axis] = (distance[axis] > STEP_CAP) ? STEP_CAP : distance[axis];
       total += steps[axis];
     end
-    ray_voxel <= {4'(hit[2]), 4'(hit[1]), 5'(hit[0])};
+    ray_voxel <= {4'(hit[2]), GRID_Y_BITS'(hit[1]), 5'(hit[0])};
     ray_up <= up;
     ray_steps <= {6'(steps[2]), 6'(steps[1]), 6'(steps[0])};
     ray_budget <= (total == 0) ? 6'd0 : ((total > PASS_LIMIT) ? 6'd32 : 6'(total - 1));
@@ -475,7 +489,7 @@ module ray_engine_walk_tb;
         if (gap_left > 0 || rays_left == 0) begin
           gap_left = (gap_left > 0) ? gap_left - 1 : 0;
           ray_offer <= 1'b0;
-          ray_voxel <= 13'(next_random());
+          ray_voxel <= ADDRESS_BITS'(next_random());
           ray_up <= 3'(next_random());
           ray_steps <= 18'(next_random());
           ray_budget <= 6'(next_random());
@@ -496,7 +510,7 @@ module ray_engine_walk_tb;
   // Check the engine at the rising edge, on the values the edge acts on
   always @(posedge clk) begin : check
     integer index;
-    logic [13:0] seen;
+    logic [ADDRESS_BITS:0] seen;
 
     cycle++;
     if (cycle >= CYCLE_LIMIT)
@@ -684,13 +698,14 @@ module ray_engine_walk_tb;
       tie_count[index] = 0;
 
     ray_offer = 1'b0;
-    ray_voxel = 13'd0;
+    ray_voxel = {ADDRESS_BITS{1'b0}};
     ray_up = 3'd0;
     ray_steps = 18'd0;
     ray_budget = 6'd0;
     ray_product = 93'd0;
     upd_accept = 1'b0;
-    $display("ray_engine walk run, seed %0d, %0d rays per phase, clock %0.3f ns", seed, rays_per_phase, period_ns);
+    $display("ray_engine walk run, grid 32 x %0d x 16, seed %0d, %0d rays per phase, clock %0.3f ns", GRID_Y, seed,
+             rays_per_phase, period_ns);
 
     // Reset
     rst_n = 1'b0;

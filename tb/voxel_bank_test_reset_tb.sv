@@ -1,26 +1,43 @@
 // Voxel bank reset bypass testbench
 `timescale 1ns/1ps
 
-module voxel_bank_test_reset_tb;
+// Bench the derivative's partition under its own top when GRID_1K is defined
+`ifdef GRID_1K
+`define RESET_BENCH voxel_bank_1k_test_reset_tb
+`define RESET_DESIGN voxel_bank_1k
+`define RESET_GRID_Y_BITS 5
+`else
+`define RESET_BENCH voxel_bank_test_reset_tb
+`define RESET_DESIGN voxel_bank
+`define RESET_GRID_Y_BITS 4
+`endif
+
+module `RESET_BENCH;
 
   localparam [1:0] OP_HIT = 2'd1;
   localparam [1:0] OP_TOKEN = 2'd2;
 
+  // Grid: 16 rows in y for release 3.0, 32 for the derivative
+  localparam integer GRID_Y_BITS = `RESET_GRID_Y_BITS;
+  localparam integer WORD_BITS = GRID_Y_BITS + 5;
+  localparam integer ADDRESS_BITS = WORD_BITS + 2;
+  localparam integer RECORD_BITS = ADDRESS_BITS + 17;
+
   localparam integer UPDATE_CREDITS = 8;
   localparam integer OUTPUT_CREDITS = 4;
-  localparam integer CLEAR_CYCLES = 2048;
+  localparam integer CLEAR_CYCLES = 4 << WORD_BITS;
   localparam integer SYNC_EDGES = 2;
   localparam integer SWEEP_LIMIT = 4 * CLEAR_CYCLES;
-  localparam integer CYCLE_LIMIT = 40000;
+  localparam integer CYCLE_LIMIT = 20 * CLEAR_CYCLES;
   localparam integer MAX_ERRORS = 10;
   localparam integer ROUNDS = 4;
   localparam real    RESET_SETUP_NS = 20.0;
 
   // Voxel and records of the short frame
   localparam [1:0]  POINT_LANE = 2'd2;
-  localparam [8:0]  POINT_WORD = 9'd7;
-  localparam [27:0] POINT_RECORD = {1'b0, POINT_LANE, POINT_WORD, 16'd2};
-  localparam [27:0] END_RECORD = {1'b1, 27'd0};
+  localparam [WORD_BITS-1:0]   POINT_WORD = 7;
+  localparam [RECORD_BITS-1:0] POINT_RECORD = {1'b0, POINT_LANE, POINT_WORD, 16'd2};
+  localparam [RECORD_BITS-1:0] END_RECORD = {1'b1, {(RECORD_BITS-1){1'b0}}};
 
   // Clock and reset
   real period_ns = 0.0;
@@ -31,12 +48,12 @@ module voxel_bank_test_reset_tb;
   // Update channel
   reg        upd_valid;
   reg [1:0]  upd_op;
-  reg [10:0] upd_addr;
+  reg [ADDRESS_BITS-1:0] upd_addr;
   wire       upd_credit;
 
   // Record channel
   wire        out_valid;
-  wire [27:0] out_data;
+  wire [RECORD_BITS-1:0] out_data;
   reg         out_credit;
   wire        frame_sweeping;
 
@@ -49,7 +66,7 @@ module voxel_bank_test_reset_tb;
   reg [3:0]  scan_in;
   wire [3:0] scan_out;
 
-  voxel_bank dut (
+  `RESET_DESIGN dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .upd_valid      (upd_valid),
@@ -79,7 +96,7 @@ module voxel_bank_test_reset_tb;
   integer pending_credits;
   integer records_received;
   reg [1:0]  send_op [0:2];
-  reg [10:0] send_address [0:2];
+  reg [ADDRESS_BITS-1:0] send_address [0:2];
   integer    send_head;
   integer    send_tail;
 
@@ -91,12 +108,12 @@ module voxel_bank_test_reset_tb;
     mode_name = test_mode ? "test" : "functional";
   endfunction
 
-  function string describe(input [27:0] record);
+  function string describe(input [RECORD_BITS-1:0] record);
     begin
-      if (record[27])
+      if (record[RECORD_BITS-1])
         describe = "end of sweep";
       else
-        describe = $sformatf("lane %0d word %0d hits %0d", record[26:25], record[24:16], record[15:0]);
+        describe = $sformatf("lane %0d word %0d hits %0d", record[RECORD_BITS-2 -: 2], record[WORD_BITS+15:16], record[15:0]);
     end
   endfunction
 
@@ -156,7 +173,7 @@ module voxel_bank_test_reset_tb;
       send_tail = 0;
       upd_valid = 1'b0;
       upd_op = 2'd0;
-      upd_addr = 11'd0;
+      upd_addr = {ADDRESS_BITS{1'b0}};
       out_credit = 1'b0;
     end
   endtask
@@ -326,7 +343,7 @@ module voxel_bank_test_reset_tb;
       send_op[1] = OP_HIT;
       send_address[1] = {POINT_LANE, POINT_WORD};
       send_op[2] = OP_TOKEN;
-      send_address[2] = 11'd0;
+      send_address[2] = {ADDRESS_BITS{1'b0}};
       send_head = 0;
       send_tail = 3;
       pending_credits = OUTPUT_CREDITS;
@@ -380,7 +397,8 @@ module voxel_bank_test_reset_tb;
       test_name = "bypass";
     if (test_name != "bypass")
       abort($sformatf("unknown run %0s", test_name));
-    $display("voxel_bank reset bypass run, clock %0.3f ns", period_ns);
+    $display("%0s reset bypass run, clock %0.3f ns, clear %0d cycles", (GRID_Y_BITS == 5) ? "voxel_bank_1k" : "voxel_bank",
+             period_ns, CLEAR_CYCLES);
 
     // Release in each mode, asserting again on a credit and then on a record
     steps(4);
