@@ -1,6 +1,9 @@
 # Floorplan and scan targets
 
 set level $::env(CHECK_LEVEL)
+set kind [expr {[string match voxel_bank* $level] ? "partition" : "top"}]
+set core_path [expr {[info exists ::env(CHECK_CORE_PATH)] ? $::env(CHECK_CORE_PATH) : ""}]
+regsub {^snook_cp} $level voxel_bank partition_master
 set failures 0
 
 proc report {passed name detail} {
@@ -42,12 +45,12 @@ close $source
 
 # Targets of each level
 switch $level {
-  voxel_bank {
+  voxel_bank - voxel_bank_1k {
     set targets [dict create utilization 52.0 tolerance 3.0 aspect 1.30 aspect_tolerance 2.0 \
       sram_halo 10.0 pin_channel 75.0 pin_gap 100.0 corner_reach 200.0 \
       chains 4 top_layer Metal5 supply_layer TopMetal1 channel 29.76]
   }
-  snook_cp {
+  snook_cp - snook_cp_1k {
     set targets [dict create sram_halo 10.0 moat 29.76 moat_south 30.24 channel 29.76 corridor 1000.0 \
       chains 20 top_layer TopMetal1 supply_layer TopMetal2 centre_pins 20.0 end_distance 350.0]
   }
@@ -68,7 +71,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-    if {[$master getName] eq "voxel_bank"} {
+    if {[$master getName] eq $partition_master} {
       lappend partitions $inst
     } else {
       lappend srams $inst
@@ -104,8 +107,8 @@ report [expr {$outside == 0}] core "$outside cells outside the core"
 
 # Outline from the settings, or at the top from the partition's outline: a
 # square of two partitions, the channel and two moats
-if {$level eq "snook_cp"} {
-  set side [expr {2 * [um [[[ord::get_db] findMaster voxel_bank] getWidth]] + [dict get $targets channel] + 2 * [dict get $targets moat]}]
+if {$kind eq "top"} {
+  set side [expr {2 * [um [[[ord::get_db] findMaster $partition_master] getWidth]] + [dict get $targets channel] + 2 * [dict get $targets moat]}]
   set expected [list 0 0 $side $side]
 } else {
   set expected [dict get $settings DIE_AREA]
@@ -184,33 +187,75 @@ proc pin_side {name} {
   return $best
 }
 
-if {$level eq "voxel_bank"} {
-  # Check the SRAM column at the west edge, from the north R0, MX, R0, MX
-  set column [lsort -real -decreasing -index 1 [lmap sram $srams {
-    list [$sram getName] [um [[$sram getBBox] yMin]] [$sram getOrient] [um [[$sram getBBox] xMin]]
-  }]]
-  set column_ok [expr {[llength $column] == 4}]
-  set column_west [um [$core xMin]]
-  foreach entry $column orient {R0 MX R0 MX} {
-    if {[lindex $entry 2] ne $orient || ![near [lindex $entry 3] $column_west]} {
-      set column_ok 0
+if {$kind eq "partition"} {
+  if {$level eq "voxel_bank_1k"} {
+    # Check the two rows of two SRAMs at the north-west corner, each in R0
+    # with its pins down: the west column on the core's west edge and the
+    # north row within a row of the core's top
+    set square [lsort -real -decreasing -index 1 [lsort -real -index 3 [lmap sram $srams {
+      list [$sram getName] [um [[$sram getBBox] yMin]] [$sram getOrient] [um [[$sram getBBox] xMin]] \
+        [um [[$sram getBBox] yMax]]
+    }]]]
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set rows_y [lsort -real -unique [lmap entry $square {lindex $entry 1}]]
+    set columns_x [lsort -real -unique [lmap entry $square {lindex $entry 3}]]
+    set square_ok [expr {[llength $square] == 4 && [llength $rows_y] == 2 && [llength $columns_x] == 2}]
+    foreach entry $square {
+      if {[lindex $entry 2] ne "R0"} {
+        set square_ok 0
+      }
     }
-  }
-  report $column_ok macro_orientation [join [lmap entry $column {format "%s:%s" [lindex $entry 0] [lindex $entry 2]}]]
+    if {$square_ok} {
+      set north_top [tcl::mathfunc::max {*}[lmap entry $square {lindex $entry 4}]]
+      if {![near [lindex $columns_x 0] [um [$core xMin]]] || [um [$core yMax]] - $north_top >= $row_height} {
+        set square_ok 0
+      }
+    }
+    report $square_ok macro_orientation [join [lmap entry $square {format "%s:%s" [lindex $entry 0] [lindex $entry 2]}]]
 
-  # Pin channels between each facing pair
-  set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
-  set channels {}
-  foreach {upper lower} $column {
-    lappend channels [format %.2f [expr {[lindex $upper 1] - [lindex $lower 1] - $sram_height}]]
-  }
-  set channels_ok [expr {[llength $channels] == 2}]
-  foreach channel $channels {
-    if {$channel < [dict get $targets pin_channel]} {
-      set channels_ok 0
+    # One pin channel under the north row, in each column
+    set channels {}
+    foreach x $columns_x {
+      set column [lsort -real -decreasing -index 1 [lsearch -all -inline -real -index 3 $square $x]]
+      if {[llength $column] == 2} {
+        lappend channels [format %.2f [expr {[lindex $column 0 1] - [lindex $column 1 4]}]]
+      }
     }
+    set channels_ok [expr {[llength $channels] == 2}]
+    foreach channel $channels {
+      if {$channel < [dict get $targets pin_channel]} {
+        set channels_ok 0
+      }
+    }
+    report $channels_ok pin_channels "$channels um under the north row"
+  } else {
+    # Check the SRAM column at the west edge, from the north R0, MX, R0, MX
+    set column [lsort -real -decreasing -index 1 [lmap sram $srams {
+      list [$sram getName] [um [[$sram getBBox] yMin]] [$sram getOrient] [um [[$sram getBBox] xMin]]
+    }]]
+    set column_ok [expr {[llength $column] == 4}]
+    set column_west [um [$core xMin]]
+    foreach entry $column orient {R0 MX R0 MX} {
+      if {[lindex $entry 2] ne $orient || ![near [lindex $entry 3] $column_west]} {
+        set column_ok 0
+      }
+    }
+    report $column_ok macro_orientation [join [lmap entry $column {format "%s:%s" [lindex $entry 0] [lindex $entry 2]}]]
+
+    # Pin channels between each facing pair
+    set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
+    set channels {}
+    foreach {upper lower} $column {
+      lappend channels [format %.2f [expr {[lindex $upper 1] - [lindex $lower 1] - $sram_height}]]
+    }
+    set channels_ok [expr {[llength $channels] == 2}]
+    foreach channel $channels {
+      if {$channel < [dict get $targets pin_channel]} {
+        set channels_ok 0
+      }
+    }
+    report $channels_ok pin_channels "$channels um between the facing pairs"
   }
-  report $channels_ok pin_channels "$channels um between the facing pairs"
 
   # Pins on the south edge, east of the SRAM column
   set column_east 0
@@ -267,8 +312,19 @@ if {$level eq "voxel_bank"} {
   }
 } else {
   # Partitions in the corners, turned so that their pin groups meet at the centre
-  set expected {u_bank0 {west north R0} u_bank1 {east north MY} u_bank2 {west south MX} u_bank3 {east south R180}}
+  set expected [list ${core_path}g_bank.u_bank0 {west north R0} ${core_path}g_bank.u_bank1 {east north MY} \
+    ${core_path}g_bank.u_bank2 {west south MX} ${core_path}g_bank.u_bank3 {east south R180}]
   set moat [dict get $targets moat]
+
+  # Stop where a partition is missing under the level's core path, since the
+  # top's other checks measure from the partitions
+  foreach {name place} $expected {
+    if {[$block findInst $name] eq "NULL"} {
+      report 0 partition_$name "no partition instance $name"
+      puts "$level: $failures checks failed"
+      exit 1
+    }
+  }
 
   # Find the top of the row grid, which the north partitions meet, since the
   # core holds whole rows and the north moat takes what is left over
@@ -288,8 +344,8 @@ if {$level eq "voxel_bank"} {
   }
 
   # Channel between the west and east partitions
-  set channel_south [expr {[um [[[$block findInst u_bank3] getBBox] xMin]] - [um [[[$block findInst u_bank2] getBBox] xMax]]}]
-  set channel_north [expr {[um [[[$block findInst u_bank1] getBBox] xMin]] - [um [[[$block findInst u_bank0] getBBox] xMax]]}]
+  set channel_south [expr {[um [[[$block findInst ${core_path}g_bank.u_bank3] getBBox] xMin]] - [um [[[$block findInst ${core_path}g_bank.u_bank2] getBBox] xMax]]}]
+  set channel_north [expr {[um [[[$block findInst ${core_path}g_bank.u_bank1] getBBox] xMin]] - [um [[[$block findInst ${core_path}g_bank.u_bank0] getBBox] xMax]]}]
   # Hold the channel to the flow's setting and to the plain channels' limit
   set channel_limit 30.0
   set channel_ok [expr {[near $channel_south [dict get $targets channel]] && [near $channel_north [dict get $targets channel]]}]
@@ -311,8 +367,8 @@ if {$level eq "voxel_bank"} {
   report [expr {$in_moat == 0}] moat "$in_moat cells within $moat um of the west and east edges or [dict get $targets moat_south] um of the south and north"
 
   # SRAMs on the band's edges facing its centre line, clear of the corridor
-  set band_south [um [[[$block findInst u_bank2] getBBox] yMax]]
-  set band_north [um [[[$block findInst u_bank0] getBBox] yMin]]
+  set band_south [um [[[$block findInst ${core_path}g_bank.u_bank2] getBBox] yMax]]
+  set band_north [um [[[$block findInst ${core_path}g_bank.u_bank0] getBBox] yMin]]
   set middle [expr {$width / 2}]
   foreach sram $srams {
     set box [$sram getBBox]
@@ -443,7 +499,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_dllrq_1"} {
       incr latches
-    } elseif {$master eq "voxel_bank"} {
+    } elseif {$master eq $partition_master} {
       lappend blocks [$inst getName]
     } else {
       incr flops
@@ -465,7 +521,7 @@ report [expr {$bad_ends eq ""}] chain_ends "[llength $bad_ends] chains end on a 
 
 # At the top the first and last register of every chain lie by the scan
 # ports, on the top group's clock
-if {$level eq "snook_cp"} {
+if {$kind eq "top"} {
   set port_x {}
   set port_y {}
   foreach term [$block getBTerms] {
@@ -514,7 +570,7 @@ if {$level eq "snook_cp"} {
       if {$distance > [dict get $targets end_distance]} {
         lappend far_ends [format "%d:%.0f um" $chain $distance]
       }
-      if {[clock_source [[$inst findITerm CLK] getNet]] ne "u_test_clocking.u_mux_top.u_cell"} {
+      if {[clock_source [[$inst findITerm CLK] getNet]] ne "${core_path}u_test_clocking.u_mux_top.u_cell"} {
         lappend far_ends "$chain:[$inst getName] not on the top group's clock"
       }
     }
@@ -523,7 +579,7 @@ if {$level eq "snook_cp"} {
     "[llength $far_ends] chain ends away from the scan ports or off the top group's clock [lrange $far_ends 0 3]"
 }
 
-if {$level eq "voxel_bank"} {
+if {$kind eq "partition"} {
   set lengths [lmap entry $flop_counts {lindex $entry 1}]
   report [expr {[spread $lengths] <= 5.0}] chain_balance [format "lengths %s, spread %.1f%%" $lengths [spread $lengths]]
 } else {
@@ -540,7 +596,7 @@ if {$level eq "voxel_bank"} {
   foreach entry [lrange $flop_counts 4 end] {
     lassign $entry chain flops latches blocks
     set bank [expr {($chain - 4) / 4}]
-    if {$flops != 2 || $latches != 1 || $blocks ne "u_bank$bank"} {
+    if {$flops != 2 || $latches != 1 || $blocks ne "${core_path}g_bank.u_bank$bank"} {
       set shape_ok 0
       puts "Chain $chain: $flops top registers, $latches latches, through $blocks"
     }

@@ -97,7 +97,7 @@ foreach group $groups {
     set cell [$pin instance]
     set arrival [rise_arrival $pin $group]
     if {[get_property $cell is_macro]} {
-      if {[get_property [get_property $cell liberty_cell] name] ne "voxel_bank"} {
+      if {![string match voxel_bank* [get_property [get_property $cell liberty_cell] name]]} {
         continue
       }
       set slew [get_property $pin slew_max_rise]

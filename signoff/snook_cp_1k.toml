@@ -134,15 +134,21 @@ scheme = "qualified"
 from = ["u_core.u_control_ring.committed_set"]
 reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
 
+# Square die of two partitions and three channels of 29.76 um a side,
+# 3554.88 um, derived in the specification at the derivative's RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12638000
+
 # The chip grid feeds each rail at five points on TopMetal2, where a strap of
 # that rail crosses its bar in the north moat. The points follow the top's
 # floorplan, and the power grid script prints them.
 [power]
 workload = "test=workload,figure,cases=1k"
-sources.VDD = [["TopMetal2", 300.0, 3500.0], ["TopMetal2", 1000.0, 3500.0], ["TopMetal2", 1700.0, 3500.0],
-               ["TopMetal2", 2400.0, 3500.0], ["TopMetal2", 3100.0, 3500.0]]
-sources.VSS = [["TopMetal2", 340.0, 3490.0], ["TopMetal2", 1040.0, 3490.0], ["TopMetal2", 1740.0, 3490.0],
-               ["TopMetal2", 2440.0, 3490.0], ["TopMetal2", 3140.0, 3490.0]]
+sources.VDD = [["TopMetal2", 345.36, 3546.88], ["TopMetal2", 1079.76, 3546.88], ["TopMetal2", 1740.72, 3546.88],
+               ["TopMetal2", 2475.12, 3546.88], ["TopMetal2", 3209.52, 3546.88]]
+sources.VSS = [["TopMetal2", 382.08, 3532.88], ["TopMetal2", 1116.48, 3532.88], ["TopMetal2", 1788.94, 3532.88],
+               ["TopMetal2", 2438.40, 3532.88], ["TopMetal2", 3172.80, 3532.88]]
 
 [[mutants.keep]]
 module = "delay_line"
@@ -165,3 +171,11 @@ top = "ray_engine_1k_walk_tb"
 files = ["tb/ray_engine_walk_tb.sv"]
 defines = ["GRID_1K"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Core resets just after the post-reset clear, as release 3.0's top runs them, on
+# the derivative's grid
+[[extra_bench]]
+top = "snook_cp_1k_tb"
+files = ["tb/snook_cp_tb.sv"]
+defines = ["GRID_1K"]
+plusargs = ["+test=reset_credits +cases=tests/cases/1k"]

@@ -3,6 +3,9 @@
 export DESIGN_NAME = snook_cp
 export PLATFORM    = ihp-sg13g2
 
+# Instances are named from the layout's root
+export CORE_PATH =
+
 export FLOW_LEVEL_DIR  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 export FLOW_COMMON_DIR := $(abspath $(FLOW_LEVEL_DIR)/../common)
 export FLOW_SDC_FILE   = $(SDC_FILE)

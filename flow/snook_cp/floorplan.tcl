@@ -3,7 +3,11 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set partition [[ord::get_db] findMaster voxel_bank]
+set bank [$block findInst "$::env(CORE_PATH)g_bank.u_bank0"]
+if {$bank eq "NULL"} {
+  flow_fail "no partition $::env(CORE_PATH)g_bank.u_bank0"
+}
+set partition [$bank getMaster]
 set band_south [expr {[dbu_to_um [$core yMin]] + [dbu_to_um [$partition getHeight]]}]
 set band_north [expr {[dbu_to_um [$core yMax]] - [dbu_to_um [$partition getHeight]]}]
 set band_middle [expr {($band_south + $band_north) / 2}]

@@ -20,38 +20,57 @@ proc place_at {name x y orient} {
   return $inst
 }
 
+# Find a macro and its outline
+proc macro_size {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    flow_fail "no instance $name"
+  }
+  set master [$inst getMaster]
+  return [list [dbu_to_um [$master getWidth]] [dbu_to_um [$master getHeight]]]
+}
+
 # Partitions in the corners, turned so that each pin group faces the centre
-set partition [[ord::get_db] findMaster voxel_bank]
-set width [dbu_to_um [$partition getWidth]]
-set height [dbu_to_um [$partition getHeight]]
+set core_path $::env(CORE_PATH)
+lassign [macro_size ${core_path}g_bank.u_bank0] width height
 set east_x [expr {$east - $width}]
 set north_y [expr {$north - $height}]
-place_at u_bank0 $west $north_y R0
-place_at u_bank1 $east_x $north_y MY
-place_at u_bank2 $west $south MX
-place_at u_bank3 $east_x $south R180
+place_at ${core_path}g_bank.u_bank0 $west $north_y R0
+place_at ${core_path}g_bank.u_bank1 $east_x $north_y MY
+place_at ${core_path}g_bank.u_bank2 $west $south MX
+place_at ${core_path}g_bank.u_bank3 $east_x $south R180
 
 # SRAMs sit on the band's edges with their pins toward its centre line. The
 # ingress SRAM takes the west end of the north edge and the output merge's
 # pair the east end, which keeps the middle of the band clear for the crossbar.
-set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set sram_width [dbu_to_um [$sram getWidth]]
-set sram_height [dbu_to_um [$sram getHeight]]
+# The north SRAMs line up on their pin edges below the taller one, because
+# their read registers are fixed in the row below the pins before the rows
+# are cut, and a row that holds cells is not cut where it crosses an SRAM.
+set ingress ${core_path}u_ingress.u_buffer.g_sram.u_sram.u_macro
+set merge_high ${core_path}u_output_merge.u_buffer_high.u_macro
+set merge_low ${core_path}u_output_merge.u_buffer_low.u_macro
 set halo $::env(SRAM_HALO)
 set band_south [expr {$south + $height}]
 set band_north [expr {$north - $height}]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [dbu_to_um [$site getHeight]]
 set site_width [dbu_to_um [$site getWidth]]
-set top_y [expr {$south + floor(($band_north - $halo - $sram_height - $south) / $row_height) * $row_height}]
-set bottom_y [expr {$south + ceil(($band_south + $halo - $south) / $row_height) * $row_height}]
-set west_x [expr {$west + ceil($::env(SRAM_END_MARGIN) / $site_width) * $site_width}]
-set east_sram_x [expr {$west + floor(($east - $::env(SRAM_END_MARGIN) - $sram_width - $west) / $site_width) * $site_width}]
+lassign [macro_size $ingress] ingress_width ingress_height
+lassign [macro_size $merge_high] high_width high_height
+lassign [macro_size $merge_low] low_width low_height
 
+proc grid_below {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step) * $step}]
+}
+
+set west_x [expr {$west + ceil($::env(SRAM_END_MARGIN) / $site_width) * $site_width}]
+set top_y [grid_below [expr {$band_north - $halo - max($ingress_height, $high_height)}] $south $row_height]
+set bottom_y [expr {$south + ceil(($band_south + $halo - $south) / $row_height) * $row_height}]
 set srams [list \
-  [place_at u_ingress.u_buffer.u_sram.u_macro $west_x $top_y R0] \
-  [place_at u_output_merge.u_buffer_high.u_macro $east_sram_x $top_y R0] \
-  [place_at u_output_merge.u_buffer_low.u_macro $east_sram_x $bottom_y MX]]
+  [place_at $ingress $west_x $top_y R0] \
+  [place_at $merge_high [grid_below [expr {$east - $::env(SRAM_END_MARGIN) - $high_width}] $west $site_width] $top_y R0] \
+  [place_at $merge_low [grid_below [expr {$east - $::env(SRAM_END_MARGIN) - $low_width}] $west $site_width] \
+    $bottom_y MX]]
 
 # Keep cells a halo away from the SRAMs' edges
 foreach inst $srams {

@@ -27,8 +27,8 @@ proc pin_mean {pattern} {
 
 proc crossing_hold {} {
   set paths [find_timing_paths -path_delay min -corner fast \
-    -from [get_pins -hierarchical u_control_ring.committed_set*/CLK] \
-    -to [get_pins -hierarchical u_control_ring.core_set*/D]]
+    -from [get_pins -hierarchical $::env(CORE_PATH)u_control_ring.committed_set*/CLK] \
+    -to [get_pins -hierarchical $::env(CORE_PATH)u_control_ring.core_set*/D]]
   return [get_property [lindex $paths 0] slack]
 }
 
@@ -42,11 +42,12 @@ proc crossing_hold {} {
 # and its ports count from its own mean arrival, so the delay costs no budget.
 set bound $::env(SHIFT_TREE_SKEW)
 set margin $::env(HOLD_SLACK_MARGIN)
-set ring_mux [[ord::get_db_block] findInst u_test_clocking.u_mux_ring.u_cell]
+set core_path $::env(CORE_PATH)
+set ring_mux [[ord::get_db_block] findInst ${core_path}u_test_clocking.u_mux_ring.u_cell]
 set added 0
 while 1 {
-  set launch [pin_mean u_control_ring.committed_set*/CLK]
-  set capture [pin_mean u_control_ring.core_set*/CLK]
+  set launch [pin_mean ${core_path}u_control_ring.committed_set*/CLK]
+  set capture [pin_mean ${core_path}u_control_ring.core_set*/CLK]
   set skew [expr {$capture - $launch}]
   set hold [crossing_hold]
   puts [format "Shift crossing: launch %.3f ns, capture %.3f ns, skew %.3f ns, worst hold %.3f ns, %d root buffers" \

@@ -111,7 +111,7 @@ proc trim_menu {room} {
 proc line_cells {bank} {
   set cells {}
   for {set stage 0} {$stage < 4} {incr stage} {
-    set inst [[ord::get_db_block] findInst "u_test_clocking.u_line_bank$bank.g_stage\[$stage\].u_cell"]
+    set inst [[ord::get_db_block] findInst "$::env(CORE_PATH)u_test_clocking.u_line_bank$bank.g_stage\[$stage\].u_cell"]
     if {$inst eq "NULL"} {
       flow_fail "no stage $stage in stagger line $bank"
     }

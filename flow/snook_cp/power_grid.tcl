@@ -43,7 +43,11 @@ set pitch $::env(PG_STRAP_PITCH)
 set die_width [dbu_to_um [$die dx]]
 set core_west [dbu_to_um [$core xMin]]
 set lattice_start [symmetric_strap_start $die_width $pitch $::env(PG_STRAP_EDGE)]
-set partition [[ord::get_db] findMaster voxel_bank]
+set bank [$block findInst "$::env(CORE_PATH)g_bank.u_bank0"]
+if {$bank eq "NULL"} {
+  flow_fail "no partition $::env(CORE_PATH)g_bank.u_bank0"
+}
+set partition [$bank getMaster]
 set channel_west [expr {$core_west + [dbu_to_um [$partition getWidth]]}]
 set channel_east [expr {$die_width - $channel_west}]
 set channel_middle [expr {($channel_west + $channel_east) / 2.0}]
@@ -84,11 +88,19 @@ define_pdn_grid -name bars -existing
 add_pdn_connect -grid bars -layers {TopMetal1 TopMetal2}
 
 # Partitions bring their own TopMetal1 straps as supply pins
-define_pdn_grid -name partitions -macro -cells {voxel_bank} -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells [list [$partition getName]] -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# Metal5 straps across the SRAMs' Metal4 supply pins
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist} -halo $::env(PG_SRAM_HALO) \
+# Metal5 straps across the SRAMs' Metal4 supply pins, on every kind of SRAM
+# that the top holds
+set srams {}
+foreach inst [block_macros] {
+  set master [$inst getMaster]
+  if {$master ne $partition && [$master getName] ni $srams} {
+    lappend srams [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort $srams] -halo $::env(PG_SRAM_HALO) \
   -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(PG_SRAM_STRAP_WIDTH) \
   -pitch $::env(PG_SRAM_STRAP_PITCH) -offset $::env(PG_SRAM_STRAP_OFFSET)

@@ -23,8 +23,12 @@ proc add_diode {master net x y} {
 }
 
 set ::diode_count 0
+set bank [$block findInst "$::env(CORE_PATH)g_bank.u_bank0"]
+if {$bank eq "NULL"} {
+  flow_fail "no partition $::env(CORE_PATH)g_bank.u_bank0"
+}
 foreach partition [block_macros] {
-  if {[[$partition getMaster] getName] ne "voxel_bank"} {
+  if {[$partition getMaster] ne [$bank getMaster]} {
     continue
   }
   foreach iterm [$partition getITerms] {

@@ -10,14 +10,15 @@ source $::env(FLOW_COMMON_DIR)/library.tcl
 # channel's mouth, which the later repairs buffer on from there.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set mux [$block findInst u_core_reset.u_bypass.u_cell]
+set core_path $::env(CORE_PATH)
+set mux [$block findInst ${core_path}u_core_reset.u_bypass.u_cell]
 if {$mux eq "NULL"} {
-  flow_fail "no core reset bypass mux u_core_reset.u_bypass.u_cell"
+  flow_fail "no core reset bypass mux ${core_path}u_core_reset.u_bypass.u_cell"
 }
 set root_net [[$mux findITerm X] getNet]
-set west_edge [[[$block findInst u_bank2] getBBox] xMax]
-set east_edge [[[$block findInst u_bank3] getBBox] xMin]
-set mouth [[[$block findInst u_bank2] getBBox] yMax]
+set west_edge [[[$block findInst ${core_path}g_bank.u_bank2] getBBox] xMax]
+set east_edge [[[$block findInst ${core_path}g_bank.u_bank3] getBBox] xMin]
+set mouth [[[$block findInst ${core_path}g_bank.u_bank2] getBBox] yMax]
 
 # Find the fixed registers in the channel whose reset comes from the mux
 set pins {}

@@ -11,10 +11,20 @@ source $::env(FLOW_COMMON_DIR)/layers.tcl
 # routing cell either side, or the cells on its edges read as overflowing.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set band_south [dbu_to_um [[[$block findInst u_bank2] getBBox] yMax]]
-set band_north [dbu_to_um [[[$block findInst u_bank0] getBBox] yMin]]
-set channel_west [dbu_to_um [[[$block findInst u_bank2] getBBox] xMax]]
-set channel_east [dbu_to_um [[[$block findInst u_bank3] getBBox] xMin]]
+
+# Find the band and the channel between the four partitions, the largest
+# macros, by their outlines alone, since the congestion picture reads this
+# file on a DEF without the flow's settings
+set sizes {}
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  lappend sizes [list [expr {double([$box getDX]) * [$box getDY]}] $box]
+}
+set boxes [lmap entry [lrange [lsort -real -decreasing -index 0 $sizes] 0 3] {lindex $entry 1}]
+set band_south [dbu_to_um [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]]
+set band_north [dbu_to_um [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]]
+set channel_west [dbu_to_um [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]]
+set channel_east [dbu_to_um [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]]
 set margin $::env(CHANNEL_LINE_MARGIN)
 set band_parts [list \
   [list [dbu_to_um [$core xMin]] $band_south [expr {$channel_west - $margin}] $band_north] \
@@ -27,3 +37,12 @@ foreach {layer band_adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 }
 puts "Channels open to [expr {round(100 * (1 - $::env(CHANNEL_ADJUSTMENT)))}]% of the routing layers,\
   the band either side of them as before"
+
+# Keep the clock trunks on the upper layers where the level asks for it. A
+# trunk that runs a millimetre or more between two tree cells otherwise takes
+# whatever layers congestion leaves it, and its delay changes from one global
+# route to the next by up to 0.3 ns at the fast corner.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+  set_routing_layers -clock [join $::env(CLOCK_ROUTING_LAYERS) -]
+  puts "Clock trunks on [join $::env(CLOCK_ROUTING_LAYERS) { to }]"
+}

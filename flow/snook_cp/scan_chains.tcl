@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+set core_path $::env(CORE_PATH)
 
 proc output_pin_net {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
@@ -37,9 +38,9 @@ proc clock_root {net roots} {
 }
 
 # Sort the top's flops by clock tree
-set ::top_clock [output_pin_net u_test_clocking.u_mux_top.u_cell X]
+set ::top_clock [output_pin_net ${core_path}u_test_clocking.u_mux_top.u_cell X]
 set top_clock $::top_clock
-set ring_clock [output_pin_net u_test_clocking.u_mux_ring.u_cell X]
+set ring_clock [output_pin_net ${core_path}u_test_clocking.u_mux_ring.u_cell X]
 set core_flops {}
 set ring_flops {}
 set resets {}
@@ -83,8 +84,8 @@ proc make_net {name} {
 # Find slots for the chains' own cells in every other row of the channel
 # between the south partitions, from its south end up. The rows between are
 # left to the nets that climb the channel from the south ports.
-set west_edge [[[$block findInst u_bank2] getBBox] xMax]
-set east_edge [[[$block findInst u_bank3] getBBox] xMin]
+set west_edge [[[$block findInst ${core_path}g_bank.u_bank2] getBBox] xMax]
+set east_edge [[[$block findInst ${core_path}g_bank.u_bank3] getBBox] xMin]
 set slots {}
 set channel_row 0
 foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
@@ -151,7 +152,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
 # bit while the later bank clock edge arrives.
 set partition_chains {}
 for {set bank 0} {$bank < 4} {incr bank} {
-  set partition [$block findInst u_bank$bank]
+  set partition [$block findInst ${core_path}g_bank.u_bank$bank]
   for {set lane 0} {$lane < 4} {incr lane} {
     set chain [expr {4 * $bank + 4 + $lane}]
     set head [lindex $heads $chain]
@@ -187,7 +188,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend partition_chains [list \
       [scan_element $head] \
       [scan_element $lockup] \
-      [list u_bank$bank voxel_bank "scan_in\[$lane\]" "scan_out\[$lane\]"] \
+      [list [$partition getName] [[$partition getMaster] getName] "scan_in\[$lane\]" "scan_out\[$lane\]"] \
       [scan_element $tail]]
   }
 }

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set core_path $::env(CORE_PATH)
 set trims $::env(STAGGER_TRIM)
 if {[llength $trims] != 4} {
   flow_fail "STAGGER_TRIM needs one entry for each of the four lines"
@@ -58,7 +59,7 @@ if {[llength $slots] < $first_row + 6 || 2 * ($first_row + 6) > $::env(CHANNEL_F
 for {set bank 0} {$bank < 4} {incr bank} {
   set line {}
   for {set stage 0} {$stage < 4} {incr stage} {
-    lappend line [find_inst "u_test_clocking.u_line_bank$bank.g_stage\[$stage\].u_cell"]
+    lappend line [find_inst "${core_path}u_test_clocking.u_line_bank$bank.g_stage\[$stage\].u_cell"]
   }
 
   # Add the line's trim cells behind its last cell, which is kept from edits
@@ -91,7 +92,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
 set muxes {}
 foreach group {top ring bank0 bank1 bank2 bank3} {
-  lappend muxes [find_inst "u_test_clocking.u_mux_$group.u_cell"]
+  lappend muxes [find_inst "${core_path}u_test_clocking.u_mux_$group.u_cell"]
 }
 fix_row [lrange $muxes 0 3] [lindex $slots [expr {$first_row + 4}]]
 fix_row [lrange $muxes 4 5] [lindex $slots [expr {$first_row + 5}]]

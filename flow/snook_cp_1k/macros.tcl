@@ -1,0 +1,1 @@
+../snook_cp/macros.tcl

@@ -1,0 +1,1 @@
+../snook_cp/post_cts_top.tcl

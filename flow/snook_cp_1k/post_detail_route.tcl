@@ -1,0 +1,1 @@
+../snook_cp/post_detail_route.tcl

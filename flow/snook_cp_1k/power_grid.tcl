@@ -1,0 +1,1 @@
+../snook_cp/power_grid.tcl

@@ -1,0 +1,1 @@
+../snook_cp/pre_global_route.tcl

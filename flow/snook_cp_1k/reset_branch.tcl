@@ -1,0 +1,1 @@
+../snook_cp/reset_branch.tcl

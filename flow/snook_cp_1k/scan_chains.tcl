@@ -1,0 +1,1 @@
+../snook_cp/scan_chains.tcl
