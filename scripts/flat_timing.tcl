@@ -37,7 +37,9 @@ if {[llength $partitions] == 0} {
   fail "no partition instances named"
 }
 
-# Check that each level's parasitics are the sign-off's of that level
+# Check that each level's parasitics are the sign-off's of that level: the
+# top's name the design that is linked, and the partition's the partitions'
+# own cell
 proc spef_design {path} {
   if {![file isfile $path]} {
     fail "missing sign-off parasitics $path"
@@ -50,12 +52,8 @@ proc spef_design {path} {
   }
   return $design
 }
-foreach {level variable} {snook_cp FLAT_TOP_SPEF voxel_bank FLAT_PARTITION_SPEF} {
-  set design [spef_design $::env($variable)]
-  if {$design ne $level} {
-    fail "$::env($variable) holds the parasitics of $design, not of $level"
-  }
-}
+set top_design [spef_design $::env(FLAT_TOP_SPEF)]
+set partition_design [spef_design $::env(FLAT_PARTITION_SPEF)]
 
 # Read the cells and macros of the corner
 foreach lib $::env(FLAT_LIBS) {
@@ -65,10 +63,14 @@ foreach lib $::env(FLAT_LIBS) {
 # Link the top with the partition's own netlist under every copy
 must "top netlist $::env(FLAT_TOP_NETLIST)" [list read_verilog $::env(FLAT_TOP_NETLIST)]
 must "partition netlist $::env(FLAT_PARTITION_NETLIST)" [list read_verilog $::env(FLAT_PARTITION_NETLIST)]
-must "design snook_cp, linked" {link_design -hier snook_cp}
+must "design $top_design, linked" [list link_design -hier $top_design]
 foreach instance $partitions {
-  if {[get_cells -quiet $instance] eq ""} {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq ""} {
     fail "no partition instance $instance in the top netlist"
+  }
+  if {[get_property $cell ref_name] ne $partition_design} {
+    fail "$::env(FLAT_PARTITION_SPEF) holds the parasitics of $partition_design, not of [get_property $cell ref_name]"
   }
 }
 
@@ -81,11 +83,66 @@ proc read_wires {} {
 }
 must "parasitics of the top and of [llength $partitions] partition copies" read_wires
 
-# Read the top's constraints with the tree built, so that the port delays
-# count from the mean arrival at the registers
+# Take the port delays from the clock pins that the top's own sign-off took
+# as reference in this mode and at this corner. The constraints' helper picks
+# the register nearest the mean clock arrival, and with the partitions' netlists
+# linked it counts their registers too, where sign-off reads the partitions as
+# macros. Release 3.0's flat hold at the fast corner read +0.001 ns at a
+# pass-through register against sign-off's +0.070 ns for that reason alone.
+set signoff_dir [file dirname [file dirname $::env(FLAT_TOP_SPEF)]]
+set corner_name [file rootname [file tail $::env(FLAT_TOP_SPEF)]]
+set reference_sdc [file join $signoff_dir timing $mode $corner_name effective.sdc]
+if {![file isfile $reference_sdc]} {
+  fail "missing the constraints that the top's sign-off read, $reference_sdc"
+}
+set ::flat_references [dict create]
+set channel [open $reference_sdc r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {[dict exists $::flat_references $clock] && [dict get $::flat_references $clock] ne $pin} {
+      close $channel
+      fail "sign-off took two reference pins for $clock in $reference_sdc"
+    }
+    dict set ::flat_references $clock $pin
+  }
+}
+close $channel
+if {[dict size $::flat_references] == 0} {
+  fail "no reference pin in $reference_sdc"
+}
+dict for {clock pin} $::flat_references {
+  puts "Port delays of $clock from $pin, as the top's sign-off took them"
+}
+
+# Answer the helper's call from the constraints with that pin. The helper is
+# sourced by the constraints, so its procedure is replaced once it is read.
+proc reference_of {clock} {
+  if {![dict exists $::flat_references $clock]} {
+    fail "the top's sign-off took no reference pin for $clock"
+  }
+  set pin [get_pins -quiet [dict get $::flat_references $clock]]
+  if {$pin eq ""} {
+    fail "no reference pin [dict get $::flat_references $clock] in the flat netlist"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+rename ::source ::flat_timing_source
+proc ::source {args} {
+  set code [catch {uplevel 1 [list ::flat_timing_source {*}$args]} result options]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} {
+      return [reference_of $clock]
+    }
+  }
+  return -options $options $result
+}
+
+# Read the top's constraints with the tree built
 set ::clock_tree_built 1
 set ::clk_period $period
 must "constraints $::env(FLAT_SDC)" [list read_sdc $::env(FLAT_SDC)]
+rename ::source {}
+rename ::flat_timing_source ::source
 set_propagated_clock [all_clocks]
 
 # Check that the core clock took the period asked for, in the modes that
