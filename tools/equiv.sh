@@ -12,7 +12,11 @@ sources=("$@")
 threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_libs=("$kit"/sg13g2_sram/lib/RM_IHPSG13_2P_{512,1024}x32_c2_bm_bist_slow_1p08V_125C.lib)
+sram_lib_options=()
+for lib in "${sram_libs[@]}"; do
+    sram_lib_options+=(--lib "$lib")
+done
 
 # Work in the real folder, with the inputs one folder below, as eqcheck asks
 work=$(realpath -m "$out_dir")
@@ -21,7 +25,7 @@ mkdir -p "$work/in"
 echo "equiv: $top, $netlist against the RTL in $work"
 
 # Write the reference without the scan outputs
-gatesyn ref --top "$top" --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
+gatesyn ref --top "$top" --lib "$cell_lib" "${sram_lib_options[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # Copy the netlist with scan_out turned into a wire
@@ -59,7 +63,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$cell_lib', '$sram_lib']
+liberty_files: ['$cell_lib', '${sram_libs[0]}', '${sram_libs[1]}']
 mode: replace
 golden_x: free
 coarse_cells: true
