@@ -233,8 +233,10 @@ CONFIGS_TOP := $(TOP) $(addprefix $(TOP)_,$(GRADES))
 CONFIGS := $(CONFIGS_PARTITION) $(CONFIGS_TOP)
 
 .PHONY: early-$(PARTITION) early-$(TOP) $(addprefix early-,$(CONFIGS))
+ifneq ($(GRADES),)
 early-$(PARTITION): $(addprefix early-,$(CONFIGS_PARTITION))
 early-$(TOP): $(addprefix early-,$(CONFIGS_TOP))
+endif
 
 $(addprefix early-,$(CONFIGS_PARTITION)): early-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early/$*
