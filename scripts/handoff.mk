@@ -1,8 +1,9 @@
 # Integration hand-off
 
-# The main line's release, both levels from this commit. Releases 1.0 to 2.2
-# build their own hand-offs from their commits (make release-1.0 and so on).
-HANDOFF_RELEASE ?= 3.0
+# The main line's release, both levels of the design that VARIANT names, from
+# this commit. Releases 1.0 to 3.0 build their own hand-offs from their commits
+# (make release-1.0 and so on).
+HANDOFF_RELEASE ?= 4.0
 HANDOFF_DIR ?= $(BUILD)/handoff$(SUFFIX)
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 HANDOFF_PARTIAL = $(HANDOFF_DIR).partial
@@ -58,7 +59,16 @@ handoff_commit = $(shell git -C $(PROJECT_DIR) describe --always --dirty --abbre
 handoff_top_spef = $(if $(filter typ,$(1)),$(HANDOFF_WORK)/$(TOP)_typ.spef,$(HANDOFF_TOP_VIEWS)/$(TOP)_$(1).spef)
 handoff_py = python3 $(HANDOFF_SCRIPTS)/handoff.py
 
-.PHONY: handoff handoff-inputs handoff-derived handoff-check
+.PHONY: handoff handoff-design handoff-inputs handoff-derived handoff-check handoff-check-design
+
+# Both designs' hand-offs, each in a folder of its own with its manifest
+handoff:
+	$(MAKE) --no-print-directory VARIANT= handoff-design
+	$(MAKE) --no-print-directory VARIANT=1k handoff-design
+
+handoff-check:
+	$(MAKE) --no-print-directory VARIANT= handoff-check-design
+	$(MAKE) --no-print-directory VARIANT=1k handoff-check-design
 
 # Refuse to start while any input is missing or stale, naming what writes it
 handoff-inputs:
@@ -163,7 +173,7 @@ $(HANDOFF_WORK)/gds_check.log: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_SCRIPTS)/gds
 # hand-off behind.
 # Write the top's views from its final layout first, unless they come from
 # elsewhere
-handoff:
+handoff-design:
 	$(if $(filter $(TOP_VIEWS_DIR),$(HANDOFF_TOP_VIEWS)),@$(MAKE) --no-print-directory $(TOP).views)
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory handoff-derived
@@ -183,13 +193,15 @@ handoff:
 	  cp $(abspath $(TOP_SDC_DIR))/$$mode.sdc $(HANDOFF_PARTIAL)/$(TOP)/$(TOP).$$mode.sdc; \
 	done
 
-	@echo "handoff: the constraints of the mission's 8.70 ns beside the grade's"
-	@for level in $(PARTITION) $(TOP); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    { echo "# $$level $$mode mode at the mission's core period"; echo "set clk_period $(HANDOFF_MISSION_PERIOD)"; echo; \
-	      cat $(PROJECT_DIR)/constraints/$$level/$$mode.sdc; } > $(HANDOFF_PARTIAL)/$$level/$$level.$$mode.mission.sdc; \
+	@if [ -n "$(GRADES)" ]; then \
+	  echo "handoff: the constraints of the mission's 8.70 ns beside the grade's"; \
+	  for level in $(PARTITION) $(TOP); do \
+	    for mode in $(HANDOFF_MODES); do \
+	      { echo "# $$level $$mode mode at the mission's core period"; echo "set clk_period $(HANDOFF_MISSION_PERIOD)"; echo; \
+	        cat $(PROJECT_DIR)/constraints/$$level/$$mode.sdc; } > $(HANDOFF_PARTIAL)/$$level/$$level.$$mode.mission.sdc; \
+	    done; \
 	  done; \
-	done
+	fi
 
 	@$(handoff_py) netlists --full $(HANDOFF_PARTIAL)/$(PARTITION)/$(PARTITION)_physical.v \
 	  --logic $(HANDOFF_PARTIAL)/$(PARTITION)/$(PARTITION).v --cells $(CHECKS_PHYSICAL)
@@ -224,5 +236,5 @@ handoff-derived: $(HANDOFF_DERIVED)
 	@:
 
 # Check a received copy against its manifest
-handoff-check:
+handoff-check-design:
 	@$(handoff_py) check $(HANDOFF_CHECK_DIR)
