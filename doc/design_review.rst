@@ -290,3 +290,34 @@ The rows below carry the plan's numbers G1 to G4.
      - Low
      - The IR windows take the peak per level, the workload runs at 7.69 ns for them, and the partition's share stays under the 17.0 mW peak from which it was scaled.
      - ``make ir-windows`` at the grade's power (``runs/release-3.0.rst``)
+
+Release 4.0 derivative review
+-----------------------------
+
+The plan for the 1024-word derivative was reviewed from the statement of work, the whole plan, the locked limits of the six configurations and the released repository.
+The rows below carry the plan's numbers D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan changed the model, the case generator and the benches without saying what became of the lock, which held release 2.2's benches, cases and model. The partition bench bounds the sweep at 2,088 cycles (2,048 + 40), so every frame-end sweep and every sweep after a core reset of the derivative (4,096 + 40 = 4,136 cycles) would fail it, and voxels with ``iy`` from 16 to 31 need new expected outputs.
+     - High
+     - The lock holds the six configurations' limits alone. Every figure that depends on the grid is derived once in the specification (`Sweep bound` in the specification) and computed from the grid parameter in the benches. Release 3.0's cases and expected outputs stay byte for byte as released, and the derivative's cases are new files under ``tests/cases/1k``.
+     - ``signoff run --only lock,design,bench`` on all six configurations in ``make ci``, the sweep runs of both partitions' benches, and ``make cases-check``, which fails on any change to release 3.0's 32 case files
+   * - D2
+     - The plan sized the 1,024-word ingress buffer by one frame end's backlog as a share of the buffer. A stream at the full rate of one detection per 9 cycles is never absorbed across frame ends: over a frame of D detections the block takes 9 + 4,136/D cycles per detection (10.01 at D = 4,096, against 9.51 in release 3.0), and the backlog grows by about 460 at each frame end. The locked 9.0 cycles hold between frame ends only, and the larger macro costs 0.91 ns of the ingress read's margin and 113,517 um² of the band.
+     - Medium
+     - The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls (920 of 1,021 words, where 512 words would keep one). Its read register stands at the macro's pins with the bounded late branch, as the lanes' do. The specification and the interface description state the frame-end stall and the rate across frames, and the throughput bench says that it measures between frame ends.
+     - The derivative's case of two frame ends at the full rate, in which ``det_tready`` stays high, and the derivative's ``workload`` run
+   * - D3
+     - The plan put the south partitions about 1.3 mm further from the north taps. Their far edge lies at 3.53 mm against 2.79 mm in release 3.0, 0.74 mm (26%) further, so scaling the drop from the 1.3 mm figure would overstate it by about twice, and the plan gave no baseline.
+     - Low
+     - The figure is corrected, and release 3.0's top drop at its peak window (0.476%, shift, VDD, against the 1.3% share) is the baseline.
+     - The derivative's IR windows per level (``make VARIANT=1k ir-windows``)

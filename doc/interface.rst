@@ -600,3 +600,56 @@ Chains 0 to 3 hold the top's registers, and chains 4k + 4 to 4k + 7 those of ban
 The test controller times every scan port against ``scan_clk`` at the port, so the first and last register of every chain is a top register on the top group's clock, placed by the south scan ports.
 In a bank's chain a lockup latch follows that first register; it is open while the top group's clock is low, so a bank register, whose edge comes up to 9.5 ns later, still takes the bit launched one cycle earlier.
 The bank's last register feeds the chain's last register directly, since that path runs from the later clock to the earlier one and has a full cycle less the stagger.
+
+The 1024-word derivative
+------------------------
+
+The derivative ``snook_cp_1k`` has the same ports, formats, registers, resets and test mode as ``snook_cp``, with a grid twice as tall in y.
+Its levels are the modules ``snook_cp_1k`` and ``voxel_bank_1k``, so that both designs' views can stand in one chip library.
+This section gives only what differs, and everything above holds for the derivative unless it is named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``snook_cp``
+     - ``snook_cp_1k``
+   * - Grid
+     - 32 x 16 x 16, ``iy`` in 0 to 15, 8,192 voxels
+     - 32 x 32 x 16, ``iy`` in 0 to 31, 16,384 voxels
+   * - Update address
+     - 13 bits: bank 2, lane 2, word 9
+     - 14 bits: bank 2, lane 2, word 10
+   * - word
+     - ``{ix[4:2], iy[3:0], iz[3:2]}``
+     - ``{ix[4:2], iy[4:0], iz[3:2]}``
+   * - Inverse
+     - ``iy = word[5:2]``, ``ix = {word[8:6], (bank - iy - iz) mod 4}``
+     - ``iy = word[6:2]``, ``ix = {word[9:7], (bank - iy - iz) mod 4}``
+   * - Point record ``y``
+     - ``base_y + iy * pitch`` with ``iy`` 0 to 15
+     - ``base_y + iy * pitch`` with ``iy`` 0 to 31
+   * - Sweep and reset clear, per bank
+     - 2,048 operations
+     - 4,096 operations
+   * - Ingress buffer
+     - 512 words
+     - 1,024 words
+   * - ``ID``
+     - 0x5C
+     - 0x5D
+
+Bank ``(ix + iy + iz) mod 4``, lane ``iz[1:0]`` and ``iz = {word[1:0], lane}`` are the same in both, so successive voxels of a walk still never meet in one bank.
+A detection whose hit voxel has ``iy`` from 16 to 31 is inside the derivative's grid and is walked, and a walk leaves the grid where ``iy`` would pass 31 or fall below 0.
+The output buffer keeps 512 records.
+
+Frame ends and the rate across frames
+-------------------------------------
+
+The 9 cycles per detection of `Throughput`_ hold between frame ends.
+At every frame end each bank stops taking updates for its sweep, which takes 4,096 cycles in the derivative and 2,048 in ``snook_cp``, plus up to 40 cycles to drain the lane pipelines and return the output credits.
+Over a frame of D detections at the full rate the block therefore takes ``9 + 4,136 / D`` cycles per detection in the derivative (10.01 at D = 4,096) and ``9 + 2,088 / D`` in ``snook_cp`` (9.51 at D = 4,096).
+A stream at the full rate is never absorbed across frame ends, only delayed: each frame end leaves about 460 detections waiting in the derivative (232 in ``snook_cp``).
+``det_tready`` falls while fewer than three words of the ingress buffer are free, so 1,021 of the derivative's 1,024 words take detections.
+Two frame ends back to back at the full rate leave 920 words queued, and ``det_tready`` stays high, as it does in ``snook_cp`` with 464 of 509 words.
+A third frame end before the queue has drained makes ``det_tready`` fall until the sweep ends, in both designs.

@@ -1112,6 +1112,184 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 The limits set at the freeze plan twice the cells synthesized then (10,800 for the partition and 38,400 for the top), an outline of at most 1,436,000 um² for the partition and a square die of at most 7,958,000 um² with channels of at most 30 um.
 The partition was widened by 0.48 um afterwards to bring the channel under 30 um (see `Floorplan`_), which left the RTL as it was.
 
+The 1024-word derivative
+------------------------
+
+The derivative is a second design in the same sources, with a grid of 32 x 32 x 16 voxels in 1024-word memories.
+Its levels are the modules ``voxel_bank_1k`` and ``snook_cp_1k``, which wrap ``voxel_bank`` and ``snook_cp`` with ``GRID_Y_BITS`` at 5, so that both designs' LEF macros, Liberty cells and netlists can stand in one chip library.
+Every unit takes the grid's y size from that one parameter, whose default of 4 is release 3.0's grid.
+The SRAM wrappers and the four partitions are chosen by the parameter in generate blocks, so their instances are named ``g_sram.u_sram`` and ``g_bank.u_bank0`` to ``g_bank.u_bank3`` in both designs, and every name of the derivative's levels starts with the wrapper's instance, ``u_bank.`` in the partition and ``u_core.`` in the top.
+``make equiv-release-3.0`` proves both of release 3.0's levels at the default equal to the RTL of release 3.0's commit.
+``make VARIANT=1k`` followed by any target builds the derivative, and its constraints are release 3.0's files read after ``clk_period`` 8.70 and ``core_path`` ``u_core.``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Derivative
+     - Where it is set
+   * - Grid
+     - 32 x 16 x 16
+     - 32 x 32 x 16
+     - ``GRID_Y_BITS``
+   * - Lane word, update address
+     - 9 and 13 bits
+     - 10 and 14 bits
+     - ``GRID_Y_BITS + 5`` and ``+ 9``
+   * - Lane and ingress SRAM
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 x 385.37 um
+     - ``sram_2p_512x32``, ``sram_2p_1024x32``
+   * - Merge SRAMs
+     - two 512 x 32
+     - two 512 x 32
+     -
+   * - Sweep and reset clear per bank
+     - 2,048 operations
+     - 4,096 operations
+     - ``frame_sweep``
+   * - Bank record to the merge
+     - 28 bits
+     - 29 bits
+     - ``GRID_Y_BITS + 24``
+   * - ``ID``
+     - 0x5C
+     - 0x5D
+     - ``control_ring``
+   * - Core clock
+     - 7.69 ns (grade) and 8.70 ns
+     - 8.70 ns
+     -
+
+The derivative runs at the mission's 115 MHz alone.
+The 1024-word macro's clock-to-data delay at the slow corner is 7.50 ns at a 0.19 ns clock slew and 10 fF, against 6.63 ns for the 512-word one.
+With the 5% late derate, the scan flop's setup of about 0.30 ns and 0.26 ns of uncertainty the read needs 8.43 ns, which leaves 0.27 ns at 8.70 ns before the read clock's planned lateness of 0.25 ns, and is 0.74 ns short at 7.69 ns.
+A 130 MHz derivative would need a two-cycle read and a fifth output credit for the sweep, and is not planned.
+Every read-data register of the derivative's 19 SRAMs stands at its macro's pins with the bounded late branch of `SRAM read clock`_, and synthesis leaves no logic between the pins and the registers (all 128 lane and 25 ingress read registers).
+
+Sweep bound
+~~~~~~~~~~~
+
+A bank sweeps one voxel each cycle, word by word across its four lanes, so a sweep whose points leave at once takes 4,096 cycles in the derivative (1,024 words in each of four lanes) and 2,048 in release 3.0.
+The benches bound such a sweep by its operations plus the 40 cycles of margin that release 3.0's bench allowed for the sweep's start and end: 2,088 cycles in release 3.0 and 4,136 in the derivative.
+The benches compute the bound from the grid parameter.
+
+Frame-end stall and the ingress buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked rate of 9 cycles per detection holds between frame ends.
+At a frame end every bank stops taking updates for its sweep, so over a frame of D detections at the full rate the block takes ``9 + 4,136 / D`` cycles per detection (10.01 at D = 4,096, against ``9 + 2,088 / D`` and 9.51 in release 3.0).
+A full-rate stream is never absorbed across frame ends, only delayed, and each frame end leaves ``4,136 / 9``, about 460 detections, in the ingress buffer (232 in release 3.0).
+``det_tready`` falls while fewer than three words are free, so 1,021 of 1,024 words take detections.
+The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls: 920 of 1,021 words, against 464 of 509.
+A 512-word buffer would keep one.
+The larger macro costs the ingress read 0.91 ns of its margin and 113,517 um² of the band, which the top floorplan below carries.
+The throughput bench measures its 9.0 cycles between frame ends, and a derivative case of two frame ends at the full rate checks that ``det_tready`` stays high.
+
+Derivative partition floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of ``voxel_bank_1k`` gave 4,252 logic cells, 93 buffers and 2 ties, 86,330 um² of cells.
+Release 3.0's partition placed 1.486 times its synthesized area, which gives about 128,300 um² placed here, and the tree and repairs add 15 to 20%, so the cells take 147,500 to 153,900 um².
+With the four SRAMs' 1,056,669 um² at 52% the core needs 2.316 to 2.328 mm², about 1737 x 1336 um at 1.3:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Width
+     - 1732.80 um
+     - The partition plus one channel is 24 strap pitches (24 x 73.44 - 29.76), so that every copy lands on the top's strap lattice; 25 pitches would leave the core under 50% full
+   * - Height
+     - 1334.34 um
+     - 1732.80 / 1.3 is 352.6 rows of 3.78 um, taken as 353
+   * - Aspect, utilization
+     - 1.299:1, 51.5% placed and 51.9% routed
+     - Core 1727.04 x 1326.78 um, 2.88 um in from the sides and 3.78 um from the top and bottom
+   * - Die area
+     - 2,312,144 um²
+     - The goal on ``die_area_um2`` of ``voxel_bank_1k``, at most 2,313,000 um²
+
+The four SRAMs stand in two rows of two at the north-west (outer) corner, all in R0 with their pins down and 4.27 um apart on the site grid, so that their Metal5 grids stay apart.
+Lanes 0 and 2 sit on the core's top row over one pin channel of 79.57 um (15 free rows) that opens to the east, and lanes 1 and 3 face the south band directly.
+The logic lies in an L along the south (466 um high) and east (342 um wide) sides, with the pins at the south-east corner as in release 3.0.
+The plan's two facing pairs side by side crowd all four lanes' logic into one channel mouth, and at global route they took 1,138,545 um of wire with 4,580 tracks over, against 783,823 um and 2 tracks over for the chosen rows with the first settings (668,930 um and 195 over against 641,652 um and none with the final ones).
+Three settings follow from the congestion report.
+The stock macro stage's halos closed lane 0's part of the channel to placement, so ``MACRO_PLACE_HALO`` is 0 and the partition's own keep-outs stand.
+Metal2 to Metal4 are blocked in the 4.27 um gap and in the die's west margin beside both rows, because the router took those passages of a few tracks and overflowed them.
+The rail via stacks have at most four cuts, as the top's grid has, because the channel's mouth lies under two TopMetal1 straps.
+The scan chains and the pre-route settings are release 3.0's scripts, which the derivative's level folder links to.
+
+Derivative top floorplan and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's scripts are release 3.0's, with a core path (``CORE_PATH``, empty for release 3.0 and ``u_core.`` for the derivative) in every instance name, the partition master read from its instance and each SRAM sized by its own master; release 3.0's floorplan, grid, placed, tree and final DEFs are byte for byte those of the scripts before that change.
+The derivative's level folder ``flow/snook_cp_1k`` links to them and has its own settings, its own step before the tree and its own step after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Die
+     - 3554.88 um square, 12,637,172 um²
+     - Two partitions of 1732.80 um and three channels of 29.76 um; the goal on ``die_area_um2`` of ``snook_cp_1k`` is at most 12,638,000 um²
+   * - Band between the partition rows
+     - 824.04 um
+     - What the two partition rows leave of the core's 924 rows
+   * - Ingress SRAM
+     - (149.76, 1791.72), R0
+     - The band's west end, by the detection port, pins down toward the band's logic
+   * - Merge SRAMs
+     - (2719.20, 1791.72) R0 and (2719.20, 1375.92) MX
+     - The band's east end, by the point port, facing each other; the band is free of SRAMs from 835 to 2719 um
+   * - Feed points on TopMetal2
+     - VDD at x 345.36, 1079.76, 1740.72, 2475.12, 3209.52 (y 3546.88); VSS at x 382.08, 1116.48, 1788.94, 2438.40, 3172.80 (y 3532.88)
+     - Where a strap of each rail crosses its bar in the north moat, about 710 um apart
+
+The north SRAMs' pin edges stand on one row line, so that the merge SRAM's read registers sit in rows that end at the SRAMs, since a row crossing the 1024-word macro could not be cut and its rails ran over the macro.
+
+The clock tree of the derivative is built and checked on the wires that global routing will give it, which is the fix for release 3.0's 183 hold buffers behind the partitions' outputs into the merge.
+Before the tree the clock trunks (the tree's nets that reach no register or macro) are set to Metal4 to TopMetal1, the layers on which they are routed, so that the tree's estimate of the top tree (0.871 ns) meets the routed delay (0.865 ns).
+After the tree the step globally routes the layout, times each partition's hold into and out of it at the fast corner on those routes, and puts up to two kept ``sg13g2_dlygate4sd3_1`` on the functional clock leg of the partition's clock mux until the two margins are about even.
+The shift clock and its stagger are left as they are.
+The repairs of setup and hold then run on the routes.
+A hold buffer is counted behind a partition's outputs when tracing back from it through buffers and delay cells reaches a partition output pin first, which gives release 3.0's 183 (61, 58, 42 and 22 by bank).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Hold buffers behind partition outputs
+   * - Release 3.0's top
+     - 183
+   * - Derivative, release 3.0's tree method
+     - 221
+   * - Derivative, tree built and checked on the routes
+     - 38, all behind bank 0
+
+The flat timing run (``make flat-timing``) and the top's own sign-off now take the port delays from the same clock reference pins.
+With the partitions linked as netlists, the mean register arrival that the constraints take for the reference had counted the partitions' registers too, and fell on a late read register inside a partition (0.859 ns at the fast corner), while sign-off, which reads the partitions as Liberty macros, took ``u_pass_bus.stage_west[77]`` (0.933 ns).
+That put the pass-through bus's hold at +0.001 ns in flat timing against +0.070 ns in sign-off.
+``scripts/flat_timing.tcl`` now reads each clock's reference pin from sign-off's constraints of the same mode and corner, and fails if they are missing; on release 3.0's layout the same end reads +0.074 ns against sign-off's +0.073 ns.
+
+The stagger lines are trimmed for the derivative's trees after routing, as in release 3.0.
+The derivative's channel trunks from the south muxes are 1 to 1.9 mm long, and their routed delay moved by up to 0.3 ns from one global route to the next, so the window is the tightest of the stagger's figures (see the release note).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+No power goal is set for the derivative before its layout, so its power is estimated from the SRAM Liberty at the typical corner and release 3.0's measured power, and then measured by sign-off.
+A read costs 48.27 pJ in the 1024-word macro against 36.01 pJ in the 512-word one, a write 58.92 against 42.32 pJ, and leakage is 0.64 against 0.32 uW.
+Every lane update is one read and one write, so a lane's SRAM energy rises by 1.37 times.
+Release 3.0's partition spent 2.15 mW of its 5.85 mW in its four SRAMs at the mission's workload, so at the same activity the derivative's partition takes about 2.94 mW there and 6.6 mW in all.
+The top's ingress SRAM rises from 0.07 to about 0.10 mW, and the top's own trees and wires grow with the die by about a tenth, so the derivative's top is estimated at about 41 mW against release 3.0's 36.47 mW, with about 14 mW of its own.
+These are estimates, and the figures that sign-off measures stand in the release note.
+
 Releases
 --------
 
