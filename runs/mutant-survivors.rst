@@ -193,3 +193,136 @@ The clean ``make signoff`` of commit c1a00ae then left these survivors, with eve
 Mutants 90 and 105 are those of the releases before, for the reasons above.
 Mutants 12 and 13 are the scan clock mutants numbered 13 and 14 before, which act only in shift; the scan shift simulation was not run with either in place.
 The engine's walk bench (``tb/ray_engine_walk_tb.sv``) instantiates the engine alone, so the mutants of the flattened top never reach it; it checks every update of one engine against the walk rule under backpressure and failed on each of the twelve engine mutants of the draw applied by hand.
+
+Release 4.0
+-----------
+
+The derivative adds the configurations ``voxel_bank_1k`` and ``snook_cp_1k``, which draw their own mutants from the same RTL at 32 rows in y.
+The RTL, the draws and release 3.0's case files were left as they are.
+The runs before the new case, on commit 85434c5's RTL and benches, left these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All
+     - Control
+     - Survivors
+   * - ``voxel_bank``
+     - 30 of 30 (28 by its own bench)
+     - 18 of 20
+     - 90, 105
+   * - ``snook_cp``
+     - 28 of 30
+     - 20 of 20
+     - 13, 24
+   * - ``voxel_bank_1k``
+     - 28 of 30 (27 by its own bench)
+     - 20 of 20 (19 by its own bench)
+     - 12, 13
+   * - ``snook_cp_1k``
+     - 26 of 30
+     - 19 of 20
+     - 7, 13, 15, 22, 91
+
+Of these only mutant 24 of ``snook_cp`` changes what the ports show, and a new case catches it.
+The others change nothing at any port in any cycle, for the reasons given further down.
+
+Mutant 24 drops the reset of bank 2's ``initial_credits``, the count of the eight update credits that a bank returns, one per cycle, once its post-reset clear has ended.
+A core reset within those eight cycles then leaves the count, less one for each edge that the reset holds the bank, to be returned during the next clear on top of the eight that follow it.
+The crossbar then holds up to 14 credits against the FIFO's eight entries, and while a sweep holds the FIFO the entries past the eighth overwrite the oldest, so some updates are lost and others are applied twice.
+The specification (section Partition interface) has a bank return exactly eight update credits after its post-reset clear, but no run had reset the block in the cycles right after a clear.
+
+The case ``reset_credits``, which the case generator writes for both grids, asserts four pairs of core reset pulses, the second 2,054, 2,056, 2,058 and 2,060 cycles after the first (4,102 to 4,108 in the derivative).
+In the RTL the first lands as the clear ends, with all eight credits still to come, and the others with six, four and two.
+An empty frame and four frames of hits follow each pair.
+Every hit is on the grid's top layer, whose walks leave the grid at their first step, so each detection makes a single update.
+Each frame hits its 64 voxels twice and starts with 16 of one bank, so that this bank's FIFO fills behind the previous sweep before any other bank stalls the engines.
+A lost first hit then drops a point, and a repeated one shows three hits.
+The case runs as an extra bench of the top in the configurations of both designs, in about 2 s.
+
+The check's run of mutant 24 fails in the frames after the first pair:
+
+.. code-block:: text
+
+   [cycle 4991] line 35: core reset for 0 cycle(s), frame 2 lost
+   ERROR at 126578.9 ns, cycle 14549: frame 6: unexpected record 00030a0f090f0800 (x 2048, y 2319, z 2575, hits 3) (last 0) after 7 of 64 expected records
+   BENCH FAIL: 1 error(s) in case reset_credits
+
+With every error printed it fails 16 times in the first three pairs and passes the fourth, where the two edges of the reset use up the two credits left.
+A copy of the RTL with the count not reset in bank 2 alone fails the derivative's case in the same three pairs, and the RTL passes both cases, also in the simulator.
+
+Mutant 7 of ``snook_cp_1k`` opens the write-stage clock gate of lane 2 in bank 0 in every cycle, so ``write_word`` and ``write_data`` load on every edge.
+Every reader takes them only in the cycle after an operation has loaded them: port B, ``history_1`` and the second forward with ``write_valid``, and the first forward one cycle after ``modify_valid``.
+The extra loads are never read, which is the power-saving case that the check's proof covers, but the proof did not finish on the top.
+
+Mutant 15 of ``snook_cp_1k`` drops the reset of bank 2's second synchronizer stage, so the bank takes an asserted reset only at the next rising edge.
+The partition's ``reset_outputs`` run catches this at the partition's ports.
+In the top the bank's outputs reach only the crossbar and the merge, which the top's own synchronizer holds in reset from the same assertion, so no register takes what the bank does at that edge, and what it writes into its SRAMs then is zeroed by the clear.
+The release does not move, since the stage still follows the first one at every edge, and in test mode the bypass skips it.
+
+Mutant 22 of ``snook_cp_1k`` drops the reset of ``modify_forward_1`` in lane 0 of bank 1.
+It still takes ``modify_valid`` at every edge, which the reset holds at 0, and until that edge it selects only ``read_value``, which nothing reads while ``modify_valid`` is 0 (the write gate, ``write_valid`` and ``sweep_read`` all need it).
+
+Mutant 91 of ``snook_cp_1k`` (control) drops the reset of ``address_valid`` in lane 0 of bank 2.
+While the bank is held in reset the clear's first step (lane 0, word 0, zero) is issued in every cycle, so the lane starts a zero of word 0 one cycle ahead of the clear's own, which writes the same zero, and the clear is not scored.
+In capture mode a reset pulse shorter than a cycle lets the interrupted update go on, as with mutant 90, and its write lands before the clear writes that word to zero.
+
+Mutant 12 of ``voxel_bank_1k`` lets lane 0's first forward fire when the read stage's word equals the modify stage's with no operation in modify.
+The operation in read is then the one right after the last operation through modify, on the same word, and ``write_data`` has held that operation's result since, which is the newest value of the word, as the RTL takes it from the history or the SRAM.
+A write stopped by a reset breaks this, but the clear follows, and its first zero through the lane reloads ``write_data`` and ``modify_word`` before any update.
+
+Mutant 13 of ``voxel_bank_1k`` holds lane 1's ``write_valid`` at 1, so port B writes ``write_data`` to ``write_word`` in every cycle, and the history words and the second forward follow every cycle too.
+The two registers load together as an operation leaves modify, so between operations the lane writes the last result again to its own word, which already holds it, and the history words and the forward give the newest value of a word as in the RTL.
+Only a write stopped by a reset still lands, and the clear zeroes that word after its first operation through the lane has replaced both registers.
+
+These reasons were checked in simulation.
+Each fault was planted in every lane of a renamed copy of the partition, which ran beside the RTL on the same inputs, and the outputs of the two were compared at every clock and reset edge and every 0.37 ns.
+The comparison ran through the derivative partition's eleven runs and four seeded runs of random traffic with 61 resets each, held 0 to 4 cycles, asserted and released at random points of the cycle, a third of them in capture mode.
+Mutants 7, 12, 13, 22 and 91, and mutant 90's lost reset of ``modify_valid`` on the derivative's grid, gave no difference in any run.
+The copy in all four banks of the derivative top ran the top's twelve runs and the new case, and mutants 7, 15, 22 and 91 gave no difference there.
+As checks of the comparison, the lost reset of the second stage differs at the partition's ports (runs ``reset``, ``reset_outputs``, ``bypass`` and every random run), a sweep read tied to 0 differs in every run, and the lost reset of ``initial_credits`` differs in the top only in the new case.
+
+Mutant 13 of both tops is the scan clock mutant of release 3.0, in ``snook_cp_1k`` the ring's test clock stuck at 0 rather than inverted, and it acts only in shift.
+Mutants 90 and 105 of ``voxel_bank`` are those of the releases before.
+
+The runs after the new case gave these results, with the bars at 26 of 30 and 14 of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All
+     - Control
+     - Survivors
+   * - ``voxel_bank``
+     - 30 of 30 (28 by its own bench)
+     - 18 of 20
+     - 90, 105
+   * - ``snook_cp``
+     - 29 of 30 (28 by its own bench)
+     - 20 of 20
+     - 13
+   * - ``voxel_bank_1k``
+     - 28 of 30 (27 by its own bench)
+     - 20 of 20 (19 by its own bench)
+     - 12, 13
+   * - ``snook_cp_1k``
+     - 26 of 30
+     - 19 of 20
+     - 7, 13, 15, 22, 91
+
+They came from ``signoff run signoff/NAME.toml --only design,bench,mutants -j 4`` for each of the four, one at a time, all passing.
+``signoff run signoff/NAME.toml --only coverage -j 4`` passed for the derivative's two, ``voxel_bank_1k`` at 100% of lines and branches and ``snook_cp_1k`` at 100% of lines and 99.4% of branches.
+
+What failed or was not checked in release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first version of the case sent long walks across the second reset and mixed the banks' hits in every frame, and it did not catch mutant 24.
+Bank 2 held only one credit when the reset came, and the first FIFO to fill, in another bank, stalled the engines before bank 2's could overflow.
+The window of the case follows the clear's latency, so a change of latency can move the pairs off it, which loses the check but fails nothing.
+Today the fourth pair catches nothing.
+
+``snook_cp_1k`` stays at 26 of 30, exactly at the bar, and its five survivors change nothing at the ports, so one more survivor in a later draw fails its check.
+The comparisons of the faulty copies are simulations, not proofs.
+The scan shift simulation was not run with mutant 13 in place, and the new case was not run on the netlists.

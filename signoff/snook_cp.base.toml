@@ -129,3 +129,11 @@ reason = "its tie-offs are the macro's datasheet settings, and the model ignores
 top = "ray_engine_walk_tb"
 files = ["tb/ray_engine_walk_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Core resets just after the post-reset clear, while the banks return their first
+# update credits. Each frame after them fills one bank's update FIFO behind a sweep,
+# so a credit kept through the reset loses and repeats updates.
+[[extra_bench]]
+top = "snook_cp_tb"
+files = ["tb/snook_cp_tb.sv"]
+plusargs = ["+test=reset_credits +cases=tests/cases"]
