@@ -25,21 +25,24 @@ checks-netlists:
 	  echo "checks: $$level netlist from $$database"; \
 	done
 
+# Name the design's levels, SRAMs and the top's logic to the benches
+CHECKS_DESIGN = TOP=$(TOP) PARTITION=$(PARTITION) CORE_PATH=$(CORE_PATH) SRAMS="$(SRAMS)"
+
 # Flush every chain and run shift, capture and shift on both levels' netlists
 shift-sim: checks-netlists
-	SIM="$(SIM)" SPARE_PREFIX=$(SPARE_PREFIX) bash scripts/scan_shift.sh $(CHECKS_BUILD)/shift \
+	SIM="$(SIM)" SPARE_PREFIX=$(SPARE_PREFIX) $(CHECKS_DESIGN) bash scripts/scan_shift.sh $(CHECKS_BUILD)/shift \
 	  $(CHECKS_NETLISTS)/$(TOP).v $(CHECKS_NETLISTS)/$(PARTITION).v $(FLOW_BUILD)
 
 # Check the control outputs for unknowns after reset, on the RTL and the netlists
 reset-xcheck: checks-netlists
-	SIM="$(SIM)" bash scripts/reset_xcheck.sh $(CHECKS_BUILD)/xcheck \
+	SIM="$(SIM)" $(CHECKS_DESIGN) bash scripts/reset_xcheck.sh $(CHECKS_BUILD)/xcheck \
 	  $(CHECKS_NETLISTS)/$(TOP).v $(CHECKS_NETLISTS)/$(PARTITION).v
 
 # SRAM read clock: for every SRAM read port of a final layout, the clock
 # arrival of its read-data registers against its read clock pin at both
 # corners, held to [0, bound] with the bound of the clock tree script, and
 # read-data nets free of buffers. READ_CLOCK_BOUND=NS overrides the bound.
-READ_CLOCK_DIR = $(or $(BUILD),$(CURDIR)/build)/checks/read_clock
+READ_CLOCK_DIR = $(CHECKS_BUILD)/read_clock
 read_clock_check = READ_CHECK_DB=$(1) READ_CHECK_SDC=$(2) \
   READ_CHECK_LIBS_SLOW="$(CORNER_slow) $(3)" READ_CHECK_LIBS_FAST="$(CORNER_fast) $(4)" \
   READ_CHECK_SPEF_SLOW=$(5) READ_CHECK_SPEF_FAST=$(6) READ_CHECK_TREE=$(FLOW_DIR)/common/post_cts.tcl \

@@ -1,7 +1,7 @@
 # Decap and shift charge of each stagger group
 
 source [file join [file dirname [info script]] .. flow common decap.tcl]
-set ::env(DECAP_LEVEL_GROUP) [expr {$level eq "voxel_bank" ? "bank" : "root"}]
+set ::env(DECAP_LEVEL_GROUP) [expr {$role eq "partition" ? "bank" : "root"}]
 
 # Shift clock period from the master clock of the mode
 set period ""

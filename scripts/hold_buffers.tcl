@@ -139,7 +139,7 @@ if {$share >= $::env(HOLD_LIMIT_PCT)} {
 }
 set verdict [expr {[llength $reasons] > 0 ? "FAIL" : "PASS"}]
 set channel [open $::env(HOLD_OUT) w]
-puts $channel [format "%-10s %6d %6d %12.1f %12.1f %6.2f %s" $level $hold_count $resized_count $hold_area $cell_area $share $verdict]
+puts $channel [format "%-13s %6d %6d %12.1f %12.1f %6.2f %s" $level $hold_count $resized_count $hold_area $cell_area $share $verdict]
 close $channel
 if {$verdict eq "FAIL"} {
   fail [join $reasons "; "]

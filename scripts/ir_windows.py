@@ -83,9 +83,9 @@ def analyze(options):
 
     common = {"IR_SUPPLY": str(options.supply), "IR_LEAST_ACTIVITY_PCT": str(options.least_activity),
               "IR_COPIES": options.copies, "IR_SRAM_CELLS": options.sram_cells}
-    bank_design = {"IR_LEVEL": "voxel_bank", "IR_LEFS": options.lefs, "IR_LIBS": options.libs,
-                   "IR_DEF": options.bank_def, "IR_SPEF": options.bank_spef}
-    top_design = {"IR_LEVEL": "snook_cp", "IR_LEFS": f"{options.lefs} {options.bank_lef}",
+    bank_design = {"IR_LEVEL": options.partition, "IR_ROLE": "partition", "IR_LEFS": options.lefs,
+                   "IR_LIBS": options.libs, "IR_DEF": options.bank_def, "IR_SPEF": options.bank_spef}
+    top_design = {"IR_LEVEL": options.top, "IR_ROLE": "top", "IR_LEFS": f"{options.lefs} {options.bank_lef}",
                   "IR_LIBS": f"{options.libs} {options.bank_lib}", "IR_DEF": options.top_def,
                   "IR_SPEF": options.top_spef, "IR_FEED_X_VDD": options.feed_vdd, "IR_FEED_X_VSS": options.feed_vss,
                   "IR_FEED_SIZE": str(options.feed_size)}
@@ -95,19 +95,19 @@ def analyze(options):
     for name, activity, scope, mode in windows:
         separator = "/" if "/" in scope else "."
         bank_scopes = " ".join(f"{scope}{separator}{copy}" for copy in copies)
-        bank_dir = out / name / "voxel_bank"
-        print(f"ir-windows: {name} window, voxel_bank")
+        bank_dir = out / name / options.partition
+        print(f"ir-windows: {name} window, {options.partition}")
         run_session(options, {**common, **bank_design, "IR_WINDOW": name, "IR_OUT_DIR": str(bank_dir),
                               "IR_SDC": getattr(options, f"bank_sdc_{mode}"), "IR_ACTIVITY": activity,
-                              "IR_SCOPES": bank_scopes}, out / f"{name}_voxel_bank.log")
+                              "IR_SCOPES": bank_scopes}, out / f"{name}_{options.partition}.log")
         bank = read_results(bank_dir / "results.txt")
         powers = " ".join(f"{copy} {bank[('power', copy)]}" for copy in copies)
 
-        top_dir = out / name / "snook_cp"
-        print(f"ir-windows: {name} window, snook_cp")
+        top_dir = out / name / options.top
+        print(f"ir-windows: {name} window, {options.top}")
         run_session(options, {**common, **top_design, "IR_WINDOW": name, "IR_OUT_DIR": str(top_dir),
                               "IR_SDC": getattr(options, f"top_sdc_{mode}"), "IR_ACTIVITY": activity,
-                              "IR_SCOPES": scope, "IR_INSTANCE_POWER": powers}, out / f"{name}_snook_cp.log")
+                              "IR_SCOPES": scope, "IR_INSTANCE_POWER": powers}, out / f"{name}_{options.top}.log")
         top = read_results(top_dir / "results.txt")
         feeds = {rail: feed_currents(top_dir, rail) for rail in RAILS}
         with open(top_dir / "results.txt", "a") as results:
@@ -353,23 +353,23 @@ def draw_map(path, points, floorplan, feeds, limit, titles, labelled):
 def report_points(options, window_dir, scales, floorplan):
     """Write each rail's worst points of both levels and a drop map of the top."""
     percent = 100.0 / options.supply
-    lines = [f"{'level':<10} {'rail':<4} {'rank':>4} {'drop_mv':>8} {'pct':>7} {'at_peak':>7} "
+    lines = [f"{'level':<13} {'rail':<4} {'rank':>4} {'drop_mv':>8} {'pct':>7} {'at_peak':>7} "
              f"{'x_um':>9} {'y_um':>9} {'pin':<10} instance"]
-    for level in ("snook_cp", "voxel_bank"):
+    for level in (options.top, options.partition):
         for rail in RAILS:
             points = read_voltages(window_dir / level / f"{rail.lower()}.csv", options.supply if rail == "VDD" else 0.0)
             for rank, (drop, instance, terminal, layer, x, y) in enumerate(worst_points(points, options.worst_points), 1):
-                lines.append(f"{level:<10} {rail:<4} {rank:>4} {drop * 1e3:8.2f} {drop * percent:7.3f} "
+                lines.append(f"{level:<13} {rail:<4} {rank:>4} {drop * 1e3:8.2f} {drop * percent:7.3f} "
                              f"{drop * percent * scales[level]:7.3f} {x:9.2f} {y:9.2f} {terminal:<10} {instance}")
-            if level != "snook_cp":
+            if level != options.top:
                 continue
             feeds = [(x, y) for x, y, size in read_feeds(window_dir / level / f"{rail.lower()}.vsrc")]
             at_peak = [(drop * percent * scales[level], x, y) for drop, instance, terminal, layer, x, y in points]
             drop, instance, terminal, layer, x, y = worst_points(points, 1)[0]
-            titles = [f"{rail} drop of snook_cp in the {window_dir.name} window, at the peak power",
+            titles = [f"{rail} drop of {options.top} in the {window_dir.name} window, at the peak power",
                       f"worst cell {drop * percent * scales[level]:.3f}% at {instance} ({x:.1f}, {y:.1f})"]
             picture = window_dir / f"drop_{rail.lower()}.png"
-            draw_map(picture, at_peak, floorplan, feeds, options.top_limit, titles, "voxel_bank")
+            draw_map(picture, at_peak, floorplan, feeds, options.top_limit, titles, options.partition)
     (window_dir / "worst_points.txt").write_text("\n".join(lines) + "\n")
     print(f"ir-windows: worst points in {window_dir / 'worst_points.txt'}, drop maps in {window_dir}/drop_*.png")
 
@@ -387,7 +387,7 @@ def judge(options, measured, out):
     for name, values in measured.items():
         top_scale = peak_top / values["top_power"]
         bank_scale = peak_bank / values["bank_power"]
-        report_points(options, out / name, {"snook_cp": top_scale, "voxel_bank": bank_scale}, floorplan)
+        report_points(options, out / name, {options.top: top_scale, options.partition: bank_scale}, floorplan)
         for rail in RAILS:
             top = values["top"][rail] * percent * top_scale
             pins = values["pins"][rail] * percent * top_scale
@@ -464,6 +464,8 @@ def main():
     run.add_argument("--threads", type=int, default=2)
     run.add_argument("--script", type=Path, default=Path(__file__).with_name("ir_windows.tcl"))
     run.add_argument("--out", required=True)
+    run.add_argument("--top", required=True, help="the top's level")
+    run.add_argument("--partition", required=True, help="the partition's level, also its master in the top")
     run.add_argument("--window", action="append", required=True, help="NAME:ACTIVITY:SCOPE:MODE")
     run.add_argument("--copies", required=True)
     run.add_argument("--lefs", required=True)

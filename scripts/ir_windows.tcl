@@ -1,6 +1,7 @@
 # Static drop of one level in one window
 
 set level $::env(IR_LEVEL)
+set role $::env(IR_ROLE)
 set window $::env(IR_WINDOW)
 set out_dir $::env(IR_OUT_DIR)
 set supply $::env(IR_SUPPLY)
@@ -64,7 +65,7 @@ proc read_toggle_rates {file scope} {
       continue
     }
     if {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
-      lappend path $name
+      lappend path [string map {\\ ""} $name]
       continue
     }
     if {[regexp {^\(NET\y} $line]} {
@@ -334,7 +335,7 @@ foreach rail {VDD VSS} {
   set_pdnsim_net_voltage -net $rail -voltage [expr {$rail eq "VDD" ? $supply : 0.0}]
 }
 
-if {$level eq "voxel_bank"} {
+if {$role eq "partition"} {
   # Take each copy's own activity, and analyze the grid with the busiest
   foreach scope $scopes copy $copies {
     read_activity $::env(IR_ACTIVITY) $scope

@@ -10,23 +10,25 @@ from pathlib import Path
 CLASSES = ["registers", "clock gates", "clock tree", "SRAMs and partitions", "other buffers", "logic"]
 
 
-def read_groups(path, level):
+def read_groups(path, role, prefix):
+    """Groups of one level's role, with the path of its logic before each name."""
     groups = []
+    prefix = re.escape(prefix)
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
         if len(fields) != 4:
             sys.exit(f"power-groups: FAIL cannot read the line {line!r} of {path}")
-        if fields[0] != level:
+        if fields[0] != role:
             continue
         groups.append({
             "name": fields[1],
-            "gate": re.compile(fields[2] + r"\.u_cell$"),
-            "registers": [re.compile(pattern) for pattern in fields[3].split(";")],
+            "gate": re.compile(prefix + fields[2] + r"\.u_cell$"),
+            "registers": [re.compile(prefix + pattern) for pattern in fields[3].split(";")],
         })
     if not groups:
-        sys.exit(f"power-groups: FAIL no group of {level} in {path}")
+        sys.exit(f"power-groups: FAIL no group of the {role} in {path}")
     return groups
 
 
@@ -95,13 +97,14 @@ def read_shares(folder, groups):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--role", required=True, choices=["partition", "top"])
+    parser.add_argument("--prefix", default="", help="path of the level's logic under the level, with its dot")
     parser.add_argument("--groups", required=True)
     parser.add_argument("--after", required=True, help="sign-off folder of the gated layout")
     parser.add_argument("--before", help="sign-off folder of the layout before gating")
     arguments = parser.parse_args()
 
-    groups = read_groups(arguments.groups, arguments.level)
+    groups = read_groups(arguments.groups, arguments.role, arguments.prefix)
     print(f"power-groups: reading {arguments.after}" + (f" and {arguments.before}" if arguments.before else ""))
     after = read_run(arguments.after, groups)
     before = read_run(arguments.before, groups) if arguments.before else None

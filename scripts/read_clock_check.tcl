@@ -120,7 +120,7 @@ foreach port $ports {
 }
 
 # Clock arrivals of each port's registers against its clock pin
-lappend lines [format "%-36s %-6s %-5s %4s %9s %8s %8s %8s  %s" SRAM port corner regs clock_ns min_ns max_ns mean_ns verdict]
+lappend lines [format "%-48s %-6s %-5s %4s %9s %8s %8s %8s  %s" SRAM port corner regs clock_ns min_ns max_ns mean_ns verdict]
 foreach port $ports {
   foreach corner {slow fast} {
     lassign [read_port_lateness $port $corner] low high mean count base
@@ -130,7 +130,7 @@ foreach port $ports {
       lappend faults [format "read_clock_window %s %s %s: lateness %+.3f to %+.3f ns outside \[0, %.2f\]" \
         [dict get $port name] [dict get $port port] $corner $low $high $bound]
     }
-    lappend lines [format "%-36s %-6s %-5s %4d %9.3f %+8.3f %+8.3f %+8.3f  %s" \
+    lappend lines [format "%-48s %-6s %-5s %4d %9.3f %+8.3f %+8.3f %+8.3f  %s" \
       [dict get $port name] [dict get $port port] $corner $count $base $low $high $mean $verdict]
   }
 }

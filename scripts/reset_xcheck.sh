@@ -8,8 +8,11 @@ top_netlist=$2
 bank_netlist=$3
 shift 3
 run_sim=${RUN_SIM:-tools/run_sim.sh}
-top_design=${XCHECK_TOP_DESIGN:-designs/snook_cp.json}
-bank_design=${XCHECK_BANK_DESIGN:-designs/voxel_bank.json}
+top=${TOP:-}
+partition=${PARTITION:-}
+srams=${SRAMS:-}
+top_design=${XCHECK_TOP_DESIGN:-designs/$top.json}
+bank_design=${XCHECK_BANK_DESIGN:-designs/$partition.json}
 jobs=${THREADS:-4}
 if [ "$jobs" -gt 4 ]; then
     jobs=4
@@ -17,6 +20,12 @@ fi
 
 # Check the inputs, since a missing one fails the check
 missing=0
+for name in TOP PARTITION SRAMS; do
+    if [ -z "${!name:-}" ]; then
+        echo "xcheck: $name is not set"
+        missing=1
+    fi
+done
 for file in "$top_netlist" "$bank_netlist" "$run_sim" "$top_design" "$bank_design"; do
     if [ ! -f "$file" ]; then
         echo "xcheck: $file is missing"
@@ -28,6 +37,18 @@ if [ "$missing" -ne 0 ]; then
     exit 1
 fi
 mkdir -p "$out_dir"
+
+# Read the partition's address width from its netlist
+address_msb=$(sed -nE 's/^\s*input\s+\[([0-9]+):0\]\s+upd_addr;.*/\1/p' "$bank_netlist" | head -n 1)
+if [ -z "$address_msb" ]; then
+    echo "xcheck: no upd_addr input in $bank_netlist"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+design=(--define "CHECK_TOP=$top" --define "CHECK_PARTITION=$partition" --param "ADDRESS_BITS=$((address_msb + 1))")
+for sram in $srams; do
+    design+=(--sram "$sram")
+done
 
 # Read each level's sources. A later argument ORIGINAL=COPY runs a copy of
 # one source in its place, to see the check catch a fault.
@@ -57,23 +78,23 @@ mapfile -t bank_rtl < <(replace $(design_files "$bank_design"))
 # instances, first of their RTL and then of their netlist.
 run_sources() {
     case $1 in
-        voxel_bank_rtl) echo "${bank_rtl[*]}" ;;
-        voxel_bank_netlist) echo "$bank_netlist" ;;
-        snook_cp_rtl) echo "${top_rtl[*]}" ;;
-        snook_cp_netlist_bank_rtl) echo "$top_netlist ${bank_rtl[*]}" ;;
-        snook_cp_netlist) echo "$top_netlist $bank_netlist" ;;
+        "${partition}_rtl") echo "${bank_rtl[*]}" ;;
+        "${partition}_netlist") echo "$bank_netlist" ;;
+        "${top}_rtl") echo "${top_rtl[*]}" ;;
+        "${top}_netlist_bank_rtl") echo "$top_netlist ${bank_rtl[*]}" ;;
+        "${top}_netlist") echo "$top_netlist $bank_netlist" ;;
     esac
 }
-runs=(voxel_bank_rtl voxel_bank_netlist snook_cp_rtl snook_cp_netlist_bank_rtl snook_cp_netlist)
+runs=("${partition}_rtl" "${partition}_netlist" "${top}_rtl" "${top}_netlist_bank_rtl" "${top}_netlist")
 
 run_one() {
     local name=$1
     local top_level=1
-    if [[ $name == voxel_bank* ]]; then
+    if [[ $name == "${partition}_"* ]]; then
         top_level=0
     fi
     # shellcheck disable=SC2046
-    timeout 900 bash "$run_sim" --top reset_xcheck_tb --param "TOP_LEVEL=$top_level" \
+    timeout 900 bash "$run_sim" --top reset_xcheck_tb --param "TOP_LEVEL=$top_level" "${design[@]}" \
         tb/reset_xcheck_tb.sv $(run_sources "$name") > "$out_dir/$name.log" 2>&1
     echo "exit $?" >> "$out_dir/$name.log"
 }

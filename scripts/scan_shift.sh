@@ -8,6 +8,10 @@ top_netlist=$2
 bank_netlist=$3
 scan_dir=$4
 run_sim=${RUN_SIM:-tools/run_sim.sh}
+top=${TOP:-}
+partition=${PARTITION:-}
+core_path=${CORE_PATH:-}
+srams=${SRAMS:-}
 jobs=${THREADS:-4}
 if [ "$jobs" -gt 4 ]; then
     jobs=4
@@ -18,8 +22,14 @@ fast_lib=$cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Check the inputs, since a missing one fails the check
 missing=0
-for file in "$top_netlist" "$bank_netlist" "$scan_dir/snook_cp/scan/snook_cp.chains" \
-    "$scan_dir/voxel_bank/scan/voxel_bank.chains" "$slow_lib" "$fast_lib" "$run_sim"; do
+for name in TOP PARTITION SRAMS; do
+    if [ -z "${!name:-}" ]; then
+        echo "shift: $name is not set"
+        missing=1
+    fi
+done
+for file in "$top_netlist" "$bank_netlist" "$scan_dir/$top/scan/$top.chains" \
+    "$scan_dir/$partition/scan/$partition.chains" "$slow_lib" "$fast_lib" "$run_sim"; do
     if [ ! -f "$file" ]; then
         echo "shift: $file is missing"
         missing=1
@@ -31,14 +41,27 @@ if [ "$missing" -ne 0 ]; then
 fi
 mkdir -p "$out_dir"
 
+# Read the partition's address width from its netlist
+address_msb=$(sed -nE 's/^\s*input\s+\[([0-9]+):0\]\s+upd_addr;.*/\1/p' "$bank_netlist" | head -n 1)
+if [ -z "$address_msb" ]; then
+    echo "shift: no upd_addr input in $bank_netlist"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+design=(--define "CHECK_TOP=$top" --define "CHECK_PARTITION=$partition" --param "ADDRESS_BITS=$((address_msb + 1))")
+for sram in $srams; do
+    design+=(--sram "$sram")
+done
+
 # Write each level's chain view and delays
-for level in voxel_bank snook_cp; do
+for level in "$partition" "$top"; do
     netlists=(--netlist "$bank_netlist")
-    if [ "$level" = snook_cp ]; then
+    if [ "$level" = "$top" ]; then
         netlists+=(--netlist "$top_netlist")
     fi
-    if ! python3 scripts/scan_shift_prepare.py --level "$level" --scan-dir "$scan_dir" "${netlists[@]}" \
-        --liberty "slow=$slow_lib" --liberty "fast=$fast_lib" --out "$out_dir/$level" --spare-prefix "$SPARE_PREFIX"; then
+    if ! python3 scripts/scan_shift_prepare.py --level "$level" --partition "$partition" --core-path "$core_path" \
+        --scan-dir "$scan_dir" "${netlists[@]}" --liberty "slow=$slow_lib" --liberty "fast=$fast_lib" \
+        --out "$out_dir/$level" --spare-prefix "$SPARE_PREFIX"; then
         echo "0 passed, 1 failed"
         exit 1
     fi
@@ -49,13 +72,13 @@ done
 # show the failure it prevents. They skip the flush and unload only as far as
 # the bank chains reach, which is enough to show it.
 runs=(
-    "snook_cp_slow snook_cp slow +vcd=$out_dir/snook_cp_shift.vcd"
-    "snook_cp_fast snook_cp fast"
-    "early_fall snook_cp slow +violation=early_fall +flush=0 +unload=300"
-    "ring_high snook_cp slow +violation=ring_high +flush=0 +unload=300"
-    "early_rise snook_cp slow +violation=early_rise +flush=0 +unload=300"
-    "voxel_bank_slow voxel_bank slow"
-    "voxel_bank_fast voxel_bank fast"
+    "${top}_slow $top slow +vcd=$out_dir/${top}_shift.vcd"
+    "${top}_fast $top fast"
+    "early_fall $top slow +violation=early_fall +flush=0 +unload=300"
+    "ring_high $top slow +violation=ring_high +flush=0 +unload=300"
+    "early_rise $top slow +violation=early_rise +flush=0 +unload=300"
+    "${partition}_slow $partition slow"
+    "${partition}_fast $partition fast"
 )
 
 run_one() {
@@ -63,14 +86,14 @@ run_one() {
     shift 3
     local sources=(tb/scan_shift_tb.sv "$bank_netlist")
     local top_level=0
-    if [ "$level" = snook_cp ]; then
+    if [ "$level" = "$top" ]; then
         sources+=("$top_netlist")
         top_level=1
     fi
     local begun
     begun=$(date +%s)
-    timeout 900 bash "$run_sim" --top scan_shift_tb --param "TOP_LEVEL=$top_level" --include "$out_dir/$level" \
-        --timing sdf "${sources[@]}" "+sdf=$out_dir/$level/$corner.sdf" "$@" > "$out_dir/$name.log" 2>&1
+    timeout 900 bash "$run_sim" --top scan_shift_tb --param "TOP_LEVEL=$top_level" "${design[@]}" \
+        --include "$out_dir/$level" --timing sdf "${sources[@]}" "+sdf=$out_dir/$level/$corner.sdf" "$@" > "$out_dir/$name.log" 2>&1
     echo "exit $?" >> "$out_dir/$name.log"
     echo "shift: $name ended after $(($(date +%s) - begun)) s"
 }
@@ -135,8 +158,14 @@ judge_broken() {
     fi
 }
 
-bank_chains=$(seq -s " " 4 19)
-for name in voxel_bank_slow voxel_bank_fast snook_cp_slow snook_cp_fast; do
+# The bank chains are the top's chains that pass through a partition
+bank_chains=$(awk -v partition="$partition" '$1 == "chain" {chain = $2} $2 == partition {print chain}' \
+    "$scan_dir/$top/scan/$top.chains" | sort -nu | paste -sd " ")
+if [ -z "$bank_chains" ]; then
+    echo "shift: FAIL no chain of $top passes through $partition"
+    failed=$((failed + 1))
+fi
+for name in "${partition}_slow" "${partition}_fast" "${top}_slow" "${top}_fast"; do
     judge_clean "$name"
 done
 judge_broken early_fall load "$bank_chains"
@@ -144,9 +173,9 @@ judge_broken ring_high load "0"
 judge_broken early_rise unload "$bank_chains"
 
 # Say where the shift activity went
-window=$(grep -E "activity dump (on|ends) at" "$out_dir/snook_cp_slow.log" | sed "s/.* at //" | paste -sd " " | sed "s/ ps / to /")
-if [ -f "$out_dir/snook_cp_shift.vcd" ] && [ -n "$window" ]; then
-    echo "shift: activity of the top's shift window, $window, in $out_dir/snook_cp_shift.vcd (scope scan_shift_tb.g_level.dut)"
+window=$(grep -E "activity dump (on|ends) at" "$out_dir/${top}_slow.log" | sed "s/.* at //" | paste -sd " " | sed "s/ ps / to /")
+if [ -f "$out_dir/${top}_shift.vcd" ] && [ -n "$window" ]; then
+    echo "shift: activity of the top's shift window, $window, in $out_dir/${top}_shift.vcd (scope scan_shift_tb.g_level.dut)"
 else
     echo "shift: FAIL, no shift activity written"
     failed=$((failed + 1))

@@ -11,7 +11,6 @@ LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
-STAGGER = re.compile(r"^(?:u_test_clocking\.u_line_bank|stagger_trim_bank)(\d+)[._]")
 BENCH_SCOPE = "g_level.dut"
 
 
@@ -26,6 +25,13 @@ def unescape(name):
 
 def sdf_name(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def verilog_name(name):
+    """A name as a bench reference spells it, escaped where it is no identifier."""
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name):
+        return name
+    return f"\\{name} "
 
 
 def read_chains(path):
@@ -165,7 +171,9 @@ def arcs_of(cell):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=["snook_cp", "voxel_bank"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--partition", required=True, help="the partition's level, also its master in the top")
+    parser.add_argument("--core-path", default="", help="hierarchy of the top's logic under the top, with its dot")
     parser.add_argument("--scan-dir", required=True, type=Path)
     parser.add_argument("--netlist", required=True, action="append", type=Path)
     parser.add_argument("--liberty", required=True, action="append")
@@ -175,31 +183,35 @@ def main():
 
     # Read the chains and the netlists
     level = arguments.level
+    partition_level = arguments.partition
     chains = read_chains(arguments.scan_dir / level / "scan" / f"{level}.chains")
-    bank_chains = read_chains(arguments.scan_dir / "voxel_bank" / "scan" / "voxel_bank.chains")
+    bank_chains = read_chains(arguments.scan_dir / partition_level / "scan" / f"{partition_level}.chains")
     netlists = {}
     for path in arguments.netlist:
         module = re.search(r"^module\s+(\S+)\s*\(", path.read_text() if path.is_file() else "", re.M)
         if not module:
             fail(f"no module in {path}")
         netlists[module.group(1)] = read_instances(path)
-    for needed in {level, "voxel_bank"}:
+    for needed in {level, partition_level}:
         if needed not in netlists:
             fail(f"no netlist of {needed} given")
 
     # Expand the partition segments and keep the registers in chain order
     registers = []
+    partitions = []
     for chain_index, chain in enumerate(chains):
         members = []
         for name, cell, in_pin, _ in chain:
-            if cell == "voxel_bank":
+            if cell == partition_level:
+                if name not in partitions:
+                    partitions.append(name)
                 lane = int(re.search(r"\[(\d+)\]", in_pin).group(1))
                 members += [(name, element) for element in bank_chains[lane]]
             else:
                 members.append(("", (name, cell, in_pin, "Q")))
         chain_registers = []
         for partition, (name, cell, _, _) in members:
-            instances = netlists["voxel_bank" if partition else level]
+            instances = netlists[partition_level if partition else level]
             if name not in instances:
                 fail(f"chain {chain_index}: {partition + '.' if partition else ''}{name} is not in the netlist")
             placed_cell, pins = instances[name]
@@ -228,14 +240,18 @@ def main():
     names = []
     for chain_index, chain in enumerate(registers):
         for index, (partition, name, pins) in enumerate(chain):
-            scope = BENCH_SCOPE + (f".{partition}" if partition else "")
+            scope = BENCH_SCOPE + (f".{verilog_name(partition)}" if partition else "")
             for signal, pin in (("element_q", "Q"), ("element_d", "D"), ("element_clock", "CLK")):
                 if pin not in pins:
                     fail(f"chain {chain_index}: {name} has nothing on {pin}")
                 reads.append(f"  {signal}[{chain_index}][{index}] = {net_reference(scope, pins[pin])};")
             full = f"{partition}.{name}" if partition else name
             names.append(f"  element_name[{chain_index}][{index}] = \"{full}\";")
-    lines = declarations + ["task automatic read_elements;"] + reads + ["endtask", "initial begin"] + names + ["end"]
+    # Dump the level's own nets and each partition's
+    scopes = [BENCH_SCOPE] + [f"{BENCH_SCOPE}.{verilog_name(partition)}" for partition in partitions]
+    dump = ["task automatic dump_levels;", f"  $dumpvars(1, {', '.join(scopes)});", "endtask"]
+    lines = (declarations + ["task automatic read_elements;"] + reads + ["endtask"] + dump
+             + ["initial begin"] + names + ["end"])
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "scan_chains.svh").write_text("\n".join(lines) + "\n")
     print(f"scan_shift_prepare: {level}, {len(registers)} chains of {min(lengths)} to {longest} registers")
@@ -248,8 +264,10 @@ def main():
     for instances in netlists.values():
         timed_cells |= {cell for name, (cell, _) in instances.items()
                         if not name.startswith(spare) and (REGISTER.match(cell) or LOCKUP.match(cell))}
-    stagger = sorted((name, cell) for name, (cell, _) in netlists[level].items() if STAGGER.match(name))
-    if level == "snook_cp" and not stagger:
+    stagger_name = re.compile(r"^(?:%su_test_clocking\.u_line_bank|stagger_trim_bank)(\d+)[._]"
+                              % re.escape(arguments.core_path))
+    stagger = sorted((name, cell) for name, (cell, _) in netlists[level].items() if stagger_name.match(name))
+    if level != partition_level and not stagger:
         fail("no stagger line cells in the top netlist")
 
     # Write one SDF a corner
@@ -265,7 +283,7 @@ def main():
         tap = {}
         for name, cell in stagger:
             rise, fall = liberty.delay(cell, "X", "A", chained=True)
-            line = int(STAGGER.match(name).group(1))
+            line = int(stagger_name.match(name).group(1))
             tap[line] = tap.get(line, 0.0) + (rise + fall) / 2
             entries.append(f" (CELL (CELLTYPE \"{cell}\") (INSTANCE {sdf_name(name)})\n"
                            f"  (DELAY (ABSOLUTE (IOPATH A X ({rise:.3f}) ({fall:.3f})))))")

@@ -110,7 +110,7 @@ IR_PARTITION_DEF ?= $(BANK_RESULTS)/6_final.def
 IR_PARTITION_SPEF ?= $(ABSTRACT_DIR)/$(PARTITION)_typ.spef
 IR_PARTITION_LEF ?= $(ABSTRACT_DIR)/$(PARTITION).lef
 IR_PARTITION_LIB ?= $(ABSTRACT_DIR)/$(PARTITION)_typ.lib
-SHIFT_ACTIVITY ?= $(BUILD)/checks/shift/$(TOP)_shift.vcd
+SHIFT_ACTIVITY ?= $(CHECKS_BUILD)/shift/$(TOP)_shift.vcd
 SHIFT_SCOPE ?= scan_shift_tb/g_level/dut
 IR_LEAST_ACTIVITY_PCT ?= 95
 IR_WORST_POINTS ?= 5
@@ -124,8 +124,15 @@ IR_MARGIN ?= 1.25
 IR_DECAP_CELLS ?= sg13g2_decap_8:35.5 sg13g2_decap_4:17.9
 IR_FEED_CURRENT_TOLERANCE_PCT ?= 2.0
 
-# Run the workload at the grade's period, the block's highest functional power
-IR_BENCH = $(PROJECT_DIR)/tb/snook_cp_tb.sv +test=workload +figure +cases=$(PROJECT_DIR)/$(CASES_DIR) +period_ns=$(IR_PERIOD_NS)
+# Run the workload at the grade's period, the block's highest functional power,
+# on the bench that the top's design description names
+bench_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get(sys.argv[2], [])))' designs/$(TOP).json $(1))
+IR_BENCH = $(foreach file,$(call bench_list,files),$(PROJECT_DIR)/$(file)) \
+  +test=workload +figure +cases=$(PROJECT_DIR)/$(CASES_DIR) +period_ns=$(IR_PERIOD_NS)
+IR_SIM_DESIGN = $(foreach define,$(call bench_list,defines),--define $(define)) $(foreach sram,$(SRAMS),--sram $(sram))
+
+# The first partition's sweep flag in the RTL marks the sweep window
+IR_SWEEP_FLAG = $(TOP_BENCH).dut.$(firstword $(BANK_INSTANCES)).frame_sweeping
 
 # Feed points of the chip grid on TopMetal2, x in um. Their y is that of each
 # rail's bar in the layout.
@@ -145,12 +152,13 @@ ir-windows:
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	@echo "ir-windows: finding the windows in the workload run"
 	@cd $(PROJECT_DIR) && $(record_activity) --top $(TOP_BENCH) --top sweep_window_probe --log $(IR_DIR)/workload_rtl.log \
+	  $(IR_SIM_DESIGN) --define SWEEP_FLAG=$(IR_SWEEP_FLAG) \
 	  $(foreach file,$(RTL_$(TOP)),$(PROJECT_DIR)/$(file)) $(PROJECT_DIR)/tb/sweep_window_probe.sv $(IR_BENCH)
 	@python3 $(PROJECT_DIR)/scripts/ir_windows.py windows $(IR_DIR)/workload_rtl.log $(IR_DIR)/windows.txt
 	@cd $(PROJECT_DIR) && jobs=""; \
 	for window in func sweep; do \
 	  set -- $$(awk -v name=$$window '$$1 == name {print $$2, $$3}' $(IR_DIR)/windows.txt); \
-	  $(record_activity) --top $(TOP_BENCH) --log $(IR_DIR)/$$window.log --saif $(IR_DIR)/$$window.saif \
+	  $(record_activity) --top $(TOP_BENCH) $(IR_SIM_DESIGN) --log $(IR_DIR)/$$window.log --saif $(IR_DIR)/$$window.saif \
 	    --scope $(TOP_BENCH).dut --from-ns $$1 --to-ns $$2 \
 	    $(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(IR_BENCH) & \
 	  jobs="$$jobs $$!"; \
@@ -160,6 +168,7 @@ ir-windows:
 	test $$failed -eq 0
 	IR_DECAP_CELLS="$(IR_DECAP_CELLS)" \
 	  python3 $(PROJECT_DIR)/scripts/ir_windows.py analyze --pnr "$(PNR)" --threads $(CHECKS_THREADS) --out $(IR_DIR) \
+	  --top $(TOP) --partition $(PARTITION) \
 	  --window func:$(IR_DIR)/func.saif:$(TOP_BENCH)/dut:func \
 	  --window sweep:$(IR_DIR)/sweep.saif:$(TOP_BENCH)/dut:func \
 	  --window shift:$(SHIFT_ACTIVITY):$(SHIFT_SCOPE):shift \
@@ -215,7 +224,7 @@ hold-buffers:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	{ printf "%-10s %6s %6s %12s %12s %6s %s\n" level named other hold_um2 cells_um2 pct verdict; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
+	{ printf "%-13s %6s %6s %12s %12s %6s %s\n" level named other hold_um2 cells_um2 pct verdict; cat $(HOLD_DIR)/*.row 2>/dev/null; } > $(HOLD_DIR)/summary.txt; \
 	cat $(HOLD_DIR)/summary.txt; \
 	echo "hold-buffers: $$failed of 2 levels failed, limit $(HOLD_LIMIT_PCT)%"; \
 	test $$failed -eq 0
@@ -226,11 +235,16 @@ hold-buffers:
 # beside it.
 POWER_BEFORE ?=
 
+# The derivative's partition wraps release 3.0's logic in the instance u_bank
+PARTITION_CORE_PATH ?= $(if $(VARIANT),u_bank.)
+
 power-groups:
 	@failed=0; \
-	for level in $(LEVELS); do \
+	for entry in partition:$(PARTITION):$(PARTITION_CORE_PATH) top:$(TOP):$(CORE_PATH); do \
+	  role=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; prefix=$${rest#*:}; \
 	  echo "power-groups: $$level"; \
-	  python3 $(PROJECT_DIR)/scripts/power_groups.py --level $$level --groups $(PROJECT_DIR)/scripts/gate_groups.tsv \
+	  python3 $(PROJECT_DIR)/scripts/power_groups.py --role $$role --prefix "$$prefix" \
+	    --groups $(PROJECT_DIR)/scripts/gate_groups.tsv \
 	    --after $(SIGNOFF_DIR)/$$level $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/$$level) || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
