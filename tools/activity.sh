@@ -3,12 +3,11 @@
 set -uo pipefail
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 
 # Read the options; the rest are sources and plusargs
 tops=()
+defines=()
+srams=()
 log=""
 saif=""
 scope=""
@@ -18,6 +17,8 @@ words=()
 while [ $# -gt 0 ]; do
     case $1 in
         --top) tops+=(--top "$2"); shift 2 ;;
+        --define) defines+=(-D "$2"); shift 2 ;;
+        --sram) srams+=("$2"); shift 2 ;;
         --log) log=$2; shift 2 ;;
         --saif) saif=$2; shift 2 ;;
         --scope) scope=$2; shift 2 ;;
@@ -30,6 +31,15 @@ if [ ${#tops[@]} -eq 0 ] || [ -z "$log" ]; then
     echo "activity: give --top and --log"
     exit 1
 fi
+if [ ${#srams[@]} -eq 0 ]; then
+    echo "activity: no --sram given, so the design's SRAMs would have no model"
+    exit 1
+fi
+models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
+for sram in "${srams[@]}"; do
+    models+=("$kit/sg13g2_sram/verilog/$sram.v")
+done
+models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 for file in "${models[@]}"; do
     if [ ! -f "$file" ]; then
         echo "activity: $file is missing"
@@ -54,7 +64,7 @@ fi
 
 # Zero-delay cells, one thread a run, since two runs go side by side
 poppy sim --threads 1 --build-threads 1 --seed 1 -DFUNCTIONAL -nospecify "${tops[@]}" \
-    "${window[@]}" "${models[@]}" "${words[@]}" > "$log" 2>&1
+    "${defines[@]}" "${window[@]}" "${models[@]}" "${words[@]}" > "$log" 2>&1
 status=$?
 if [ -n "$saif" ]; then
     if [ ! -s "$saif" ]; then

@@ -15,11 +15,14 @@ top=""
 delays="-nospecify"
 options=()
 sources=()
+srams=()
 while [ $# -gt 0 ]; do
     case $1 in
         --top) top=$2; shift 2 ;;
         --param) options+=(-G "$2"); shift 2 ;;
+        --define) options+=(-D "$2"); shift 2 ;;
         --include) options+=(-I "$2"); shift 2 ;;
+        --sram) srams+=("$2"); shift 2 ;;
         --timing)
             if [ "$2" != sdf ]; then
                 echo "run_sim: unknown timing mode $2"
@@ -34,10 +37,16 @@ if [ -z "$top" ]; then
     echo "run_sim: no --top given"
     exit 1
 fi
+if [ ${#srams[@]} -eq 0 ]; then
+    echo "run_sim: no --sram given, so the design's SRAMs would have no model"
+    exit 1
+fi
 
-models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
+for sram in "${srams[@]}"; do
+    models+=("$kit/sg13g2_sram/verilog/$sram.v")
+done
+models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 for model in "${models[@]}"; do
     if [ ! -f "$model" ]; then
         echo "run_sim: $model is missing"
