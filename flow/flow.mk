@@ -341,17 +341,22 @@ flow-check: $(PARTITION).place
 flow-check-top:
 	$(call flow_check,$(TOP),$(call flow_results,$(TOP))/3_5_place_dp.def,$(ABSTRACT_DIR)/$(PARTITION).lef)
 
+# Judge each level on its own, the top even after the partition has failed
 flow-own-checks:
-	$(call flow_check,$(PARTITION),$(call flow_results,$(PARTITION))/3_5_place_dp.def)
-	$(call flow_check,$(TOP),$(call flow_results,$(TOP))/3_5_place_dp.def,$(ABSTRACT_DIR)/$(PARTITION).lef)
+	@status=0; \
+	$(call flow_check,$(PARTITION),$(call flow_results,$(PARTITION))/3_5_place_dp.def) || status=1; \
+	$(call flow_check,$(TOP),$(call flow_results,$(TOP))/3_5_place_dp.def,$(ABSTRACT_DIR)/$(PARTITION).lef) || status=1; \
+	test $$status -eq 0
 
 # Spare targets on the final layouts of both levels
 spare_check = CHECK_DEF=$(1) CHECK_LEFS="$(CHECK_LEFS) $(2)" CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
   $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/spare_check.tcl
 
 spare-check:
-	$(call spare_check,$(call flow_results,$(PARTITION))/6_final.def)
-	$(call spare_check,$(TOP_FINAL).def,$(ABSTRACT_DIR)/$(PARTITION).lef)
+	@status=0; \
+	$(call spare_check,$(call flow_results,$(PARTITION))/6_final.def) || status=1; \
+	$(call spare_check,$(TOP_FINAL).def,$(ABSTRACT_DIR)/$(PARTITION).lef) || status=1; \
+	test $$status -eq 0
 
 # The spare check on faulty copies of the partition's final layout, each of
 # which must fail the check named beside it
