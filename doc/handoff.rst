@@ -5,10 +5,13 @@ Snook-CP goes to chip integration as one folder, which ``make handoff`` writes f
 The folder holds the layout, abstract, timing, netlist, parasitics and constraints of each level, the scan chains, the shift stagger and the IR drop reports, with a manifest that gives the size and SHA-256 of every file.
 The manifest's header names the release and the commit that built it.
 
-``make handoff`` builds the main line's release, release 3.0, into ``build/handoff``: both levels laid out once at the 130 MHz grade, with their GDS, netlists, parasitics, timing models, LEF, the IR reports at the grade's power and the spare list.
-The timing models serve both grades, because a Liberty view holds no period, and the constraints of each level and mode come twice: ``LEVEL.MODE.sdc`` at the grade's 7.69 ns and ``LEVEL.MODE.mission.sdc``, which sets ``clk_period`` to 8.70 ns before the same constraints.
+``make handoff`` builds the main line's release, release 4.0, as two folders, one a design, each with its own manifest naming the release and the commit.
+``build/handoff`` holds ``snook_cp`` and ``voxel_bank``, laid out once at the 130 MHz grade, with their GDS, netlists, parasitics, timing models, LEF, the IR reports at the grade's power and the spare list.
+Their timing models serve both grades, because a Liberty view holds no period, and the constraints of each level and mode come twice: ``LEVEL.MODE.sdc`` at the grade's 7.69 ns and ``LEVEL.MODE.mission.sdc``, which sets ``clk_period`` to 8.70 ns before the same constraints.
+``build/handoff_1k`` holds the derivative with 1024-word memories, ``snook_cp_1k`` and ``voxel_bank_1k``, with the same kinds of files under the derivative's own names, at its one period of 8.70 ns; its constraints are whole files that set ``clk_period`` and the core path ``u_core.`` before the shared constraints.
+``make VARIANT=1k handoff-design`` builds the derivative's folder alone, ``make handoff-design`` release 3.0's design alone, and ``make handoff-check`` checks both folders against their manifests.
 The hand-offs of earlier releases come from their own commits.
-``make release-2.2`` checks commit 785aad1 out into ``build/releases/2.2`` and rebuilds its layouts and ECO, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 2.2's hand-off as its README describes (``make release-1.0`` to ``release-2.1`` for the others).
+``make release-3.0`` checks commit e6eef08 out into ``build/releases/3.0`` and rebuilds its layouts, and that commit's own ``make signoff`` and ``make handoff``, run in the worktree, then build release 3.0's hand-off as its README describes (``make release-1.0`` to ``release-2.2`` for the others).
 Nothing in these folders is committed.
 
 Building the hand-off

@@ -267,6 +267,44 @@ Release 3.0 is a base-layer revision, so every spare cluster is complete again: 
 The spare cells are dont-touch in the flow's repairs except the flop and its tie cell. Spares take 3.65% of a partition's standard-cell area and 1.87% of the top's own.
 The final netlists carry the spares, and no decap.
 
+The 1024-word derivative
+------------------------
+
+The derivative ``snook_cp_1k`` is a second block with the same ports, clocks, resets, port budgets, layers, test sequence and spare scheme as ``snook_cp``, and its own names: the top ``snook_cp_1k`` and the partition ``voxel_bank_1k``, so that both blocks' views can stand in one chip library.
+It runs at 115 MHz only.
+Take its GDS, LEF, netlists, parasitics and timing views as a set from its own hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``snook_cp_1k``
+   * - Outline
+     - 3554.88 x 3554.88 um, partitions 1732.80 x 1334.34 um at the corners, channels 29.76 um
+   * - West pins, Metal3 at 2.52 um
+     - ``pass_in[143:0]`` at y 1597.68 to 1958.04, ``det_tready``, ``det_tvalid``, ``det_tdata[31:0]`` at y 1960.56 to 2043.72
+   * - East pins, Metal3 at 2.52 um
+     - ``pass_out[143:0]`` at y 1597.68 to 1958.04, ``pnt_tready``, ``pnt_tlast``, ``pnt_tvalid``, ``pnt_tdata[63:0]`` at y 1960.56 to 2126.88
+   * - South pins, Metal4 at 0.96 um
+     - Ring ports at x 1738.08 to 1756.32, scan, reset and clock ports at x 1757.28 to 1799.52, ``clk`` at x 1777.44
+   * - Band of the top's logic
+     - y 1364.58 to 2188.62 um, with the ingress SRAM at its west end and the merge's SRAMs at its east end
+   * - Supply bars in the north moat, TopMetal1
+     - VDD at y 3540.88 to 3552.88 um, VSS at y 3526.88 to 3538.88 um
+   * - VDD feed points on TopMetal2, x (um), at y 3546.88
+     - 345.36, 1079.76, 1740.72, 2475.12, 3209.52
+   * - VSS feed points on TopMetal2, x (um), at y 3532.88
+     - 382.08, 1116.48, 1788.94, 2438.40, 3172.80
+   * - Chains
+     - 20, four a shift group, as in ``snook_cp``; chain lengths are in the hand-off's scan definitions
+   * - Reset clear
+     - Allow 4,096 cycles after ``rst_n`` is released for the banks' clear before ``STATUS.core_ready`` reads 1
+   * - ``ID``
+     - 0x5D
+
+The south partitions' far edge lies about 3.53 mm from the north feed points, 26% further than in ``snook_cp``, and the block's static drop is held to the same shares as ``snook_cp``'s (1.3% for the top and 0.3% inside each partition at the peak power, 2% in all at 1.25 times it).
+Its power at the sign-off workload is in the release note, and every window's power, drop and feed-point currents are in the hand-off's IR reports.
+
 What you must check
 -------------------
 
