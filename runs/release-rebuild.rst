@@ -117,3 +117,47 @@ The check was then run against a copy of the checksums with the partition's firs
      - Equal
 
 Not run for release 2.2: the sign-off and hand-off of the rebuilt layouts, which are the layouts that the release 2.2 records were made on.
+
+Rebuild of release 3.0
+----------------------
+
+Release 3.0 (commit e6eef08) has two final DEFs, one a level, since it was a base-layer revision without an ECO.
+Their checksums come from the clean ``make signoff`` build of release 3.0 (the checkout of commit c1a00ae, whose layout inputs are those of e6eef08), and ``make release-3.0`` rebuilt both from commit e6eef08 in an empty ``build/releases`` at commit b3f7df3 of the main line, equal to them, in 2 minutes 33 seconds at 8 threads:
+
+.. code-block:: text
+
+   release: building release 3.0 at e6eef08 with 8 threads
+   release: make voxel_bank.final
+   release: make voxel_bank.abstract
+   release: make snook_cp.final
+   3.0/build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base/6_final.def: OK
+   3.0/build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base/6_final.def: OK
+   release: PASS release 3.0's final DEFs equal their recorded checksums
+
+With the partition's checksum changed by one digit in a copy of the list, the same compare failed and exited non-zero:
+
+.. code-block:: text
+
+   3.0/build/flow/voxel_bank/results/ihp-sg13g2/voxel_bank/base/6_final.def: FAILED
+   3.0/build/flow/snook_cp/results/ihp-sg13g2/snook_cp/base/6_final.def: OK
+   release: FAIL release 3.0's final DEFs differ from their recorded checksums
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final DEF
+     - Recorded SHA-256
+     - Rebuilt
+   * - Release 3.0 partition
+     - ``21ba06b7...``
+     - Equal
+   * - Release 3.0 top
+     - ``cc8ec509...``
+     - Equal
+
+The main line's release 3.0 design is no longer these DEFs.
+Its lane and ingress SRAMs and its partitions now stand in generate blocks, so their instance names changed (``g_sram.u_sram``, ``g_bank.u_bank0``), and the netlists are those of release 3.0 line for line but for those names.
+The layout tools take instances in an order that follows their names, so the main line's layouts of release 3.0's design differ from the released ones, and they are signed off again in every ``make signoff``.
+``make equiv-release-3.0`` proves both levels of the main line at the default parameters equal to the RTL of commit e6eef08.
+
+Release 3.0's 32 case files and expected outputs stay as released: ``make cases-check``, in CI, compares them with ``runs/release-3.0-cases.sha256``, which ``make cases-record`` writes from the release commit's tree, and fails on a changed, missing or unreadable file (seen on a line added to ``config.expect`` and on a removed ``edges.stim``).
