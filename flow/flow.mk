@@ -328,7 +328,7 @@ pictures: $(PARTITION).picture $(TOP).picture
 
 # Floorplan and scan targets on the placed layouts
 CHECK_LEFS = $(PICTURE_LEFS)
-flow_check = CHECK_LEVEL=$(1) CHECK_CORE_PATH=$(CORE_PATH) CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
+flow_check = CHECK_LEVEL=$(1) CHECK_CORE_PATH=$(CORE_PATH) CHECK_PENDING=$(PROJECT_DIR)/signoff/pending CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
   CHECK_LEFS="$(CHECK_LEFS) $(3)" CHECK_PARTITION_CHAINS=$(FLOW_BUILD)/$(PARTITION)/scan/$(PARTITION).chains \
   $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
@@ -349,13 +349,13 @@ flow-own-checks:
 	test $$status -eq 0
 
 # Spare targets on the final layouts of both levels
-spare_check = CHECK_DEF=$(1) CHECK_LEFS="$(CHECK_LEFS) $(2)" CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
+spare_check = CHECK_LEVEL=$(3) CHECK_PENDING=$(PROJECT_DIR)/signoff/pending CHECK_DEF=$(1) CHECK_LEFS="$(CHECK_LEFS) $(2)" CHECK_SPARE_PREFIX=$(SPARE_PREFIX) \
   $(OPENROAD) -no_splash -exit $(PROJECT_DIR)/scripts/spare_check.tcl
 
 spare-check:
 	@status=0; \
-	$(call spare_check,$(call flow_results,$(PARTITION))/6_final.def) || status=1; \
-	$(call spare_check,$(TOP_FINAL).def,$(ABSTRACT_DIR)/$(PARTITION).lef) || status=1; \
+	$(call spare_check,$(call flow_results,$(PARTITION))/6_final.def,,$(PARTITION)) || status=1; \
+	$(call spare_check,$(TOP_FINAL).def,$(ABSTRACT_DIR)/$(PARTITION).lef,$(TOP)) || status=1; \
 	test $$status -eq 0
 
 # The spare check on faulty copies of the partition's final layout, each of

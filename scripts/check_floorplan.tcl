@@ -6,15 +6,8 @@ set core_path [expr {[info exists ::env(CHECK_CORE_PATH)] ? $::env(CHECK_CORE_PA
 regsub {^snook_cp} $level voxel_bank partition_master
 set failures 0
 
-proc report {passed name detail} {
-  global failures
-  if {$passed} {
-    puts [format "PASS %-22s %s" $name $detail]
-  } else {
-    puts [format "FAIL %-22s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] pending.tcl]
+set pending [load_pending $level]
 
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -610,8 +603,4 @@ if {$kind eq "partition"} {
 
 source [file join [file dirname [info script]] spare_check.tcl]
 
-if {$failures > 0} {
-  puts "$level: $failures checks failed"
-  exit 1
-}
-puts "$level: every check passed"
+report_end $level

@@ -2,15 +2,8 @@
 
 if {[info procs report] eq ""} {
   set failures 0
-  proc report {passed name detail} {
-    global failures
-    if {$passed} {
-      puts [format "PASS %-22s %s" $name $detail]
-    } else {
-      puts [format "FAIL %-22s %s" $name $detail]
-      incr failures
-    }
-  }
+  source [file join [file dirname [info script]] pending.tcl]
+  set pending [load_pending [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]]
   puts "Reading $::env(CHECK_DEF)"
   foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
@@ -274,9 +267,5 @@ if {$spare_used_allowed} {
 }
 
 if {[info exists spare_check_alone]} {
-  if {$failures > 0} {
-    puts "spares: $failures checks failed"
-    exit 1
-  }
-  puts "spares: every check passed"
+  report_end spares
 }
