@@ -94,7 +94,7 @@ def expand(chain, partition_chains, level):
                 rows.append({"kind": kind_of(part), "group": group, "cell": part["cell"],
                              "name": f"{copy}/{part['name']}", "element": copy})
         else:
-            group = "scan_clk_top" if level == "snook_cp" else "clk"
+            group = "scan_clk_top" if level.startswith("snook_cp") else "clk"
             rows.append({"kind": kind, "group": group, "cell": element["cell"], "name": element["name"],
                          "element": element["name"]})
     return rows
@@ -147,7 +147,7 @@ def write_scan(options):
 
     header = [f"Scan chains of {options.level}", ""]
     header += [f"{line}" for line in options.note]
-    if options.level == "voxel_bank":
+    if options.level.startswith("voxel_bank"):
         header.append("In the top, copy u_bankK shifts on scan_clk_bankK and its chain k sits in top chain 4K + 4 + k.")
     header += ["Registers count from scan_in, so bit 1 leaves scan_out last. Lockup latches hold no bit.", "",
                f"{'chain':<6} {'scan_in':<13} {'scan_out':<14} {'registers':>9}  {'group':<15} "
@@ -220,7 +220,7 @@ def write_stagger(options):
     if [name for name, *_ in generated] != list(GROUPS):
         fail(f"{options.sdc} defines the generated clocks {[name for name, *_ in generated]}, expected {list(GROUPS)}")
 
-    lines = ["Shift stagger of snook_cp", ""] + options.note + [""]
+    lines = [f"Shift stagger of {options.top}", ""] + options.note + [""]
     lines += [f"Generated clocks of {Path(options.sdc).name} (scan_clk, {period:.1f} ns)", "",
               f"{'clock':<15} {'source':<8} {'divide':>6}  pins"]
     lines += [f"{name:<15} {source:<8} {divide:>6}  {pins}" for name, source, divide, pins in generated]
@@ -280,7 +280,7 @@ def copy_ir(options):
     # Collect each session's worst point of every rail
     rows = []
     for log in sorted(source.glob("*_*.log")):
-        match = re.match(r"(\w+?)_(voxel_bank|snook_cp)\.log$", log.name)
+        match = re.match(r"([a-z]+)_((?:voxel_bank|snook_cp)\w*)\.log$", log.name)
         if not match:
             continue
         window, level = match.groups()
