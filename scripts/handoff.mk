@@ -215,7 +215,7 @@ handoff-design:
 	  --note "Traced in $(HANDOFF_ODB_$(TOP)) at commit $(handoff_commit)."
 
 	@cp $(HANDOFF_WORK)/stagger_fast.log $(HANDOFF_WORK)/stagger_slow.log $(HANDOFF_PARTIAL)/stagger/
-	@$(handoff_py) stagger --sdc $(HANDOFF_PARTIAL)/$(TOP)/$(TOP).shift.sdc \
+	@$(handoff_py) stagger --top $(TOP) --sdc $(HANDOFF_PARTIAL)/$(TOP)/$(TOP).shift.sdc \
 	  --log fast=$(HANDOFF_WORK)/stagger_fast.log --log slow=$(HANDOFF_WORK)/stagger_slow.log \
 	  --out $(HANDOFF_PARTIAL)/stagger/stagger.txt \
 	  --note "Measured by scripts/stagger_spacing.tcl on $(HANDOFF_ODB_$(TOP))" \

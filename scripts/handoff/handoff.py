@@ -375,6 +375,7 @@ def main():
 
     stagger = commands.add_parser("stagger", help="stagger table from the shift constraints and both corners' logs")
     stagger.add_argument("--sdc", required=True)
+    stagger.add_argument("--top", required=True, help="the top level's name")
     stagger.add_argument("--log", action="append", default=[], help="CORNER=LOG")
     stagger.add_argument("--out", required=True)
     stagger.add_argument("--note", action="append", default=[])
