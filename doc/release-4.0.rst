@@ -3,7 +3,7 @@ Snook-CP release 4.0
 
 Release 4.0 adds a derivative of the block with a voxel grid of 32 x 32 x 16 in 1024-word memories, ``voxel_bank_1k`` and ``snook_cp_1k``, at the mission's 115 MHz, as a second design in the same sources.
 Release 3.0's design stays in the main line and keeps its four configurations, so the main line now signs off six: ``voxel_bank``, ``voxel_bank_130``, ``snook_cp``, ``snook_cp_130``, ``voxel_bank_1k`` and ``snook_cp_1k``.
-Release 4.0 is commit RELEASE_COMMIT.
+Release 4.0 is commit cdff65b; later commits change only records and documents.
 
 The derivative
 --------------
@@ -33,3 +33,86 @@ The partition is 1732.80 x 1334.34 um, with its four SRAMs in two rows of two at
 The top is a 3554.88 um square with the ingress SRAM at the band's west end and the merge's at its east end.
 Its clock trunks are priced on their routing layers before the tree, and after the tree each partition's functional clock is delayed on global-route wires until its hold margins in and out are even, which leaves 38 hold buffers behind the partitions' outputs against release 3.0's 183 (``runs/derivative-top-layout.rst``).
 Flat timing now takes its clock reference pins from sign-off's own constraints, so that both runs time the ports from the same reference: release 3.0's pass-through register reads +0.074 ns of hold in flat timing against +0.073 ns in sign-off, where it read +0.001 ns before.
+
+Runs
+----
+
+One ``make signoff THREADS=8`` in an empty clean checkout of commit 025f93f took 60 minutes and gave SIGNOFF PASS on all six configurations with every goal met (``runs/release-4.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``voxel_bank``
+     - ``voxel_bank_130``
+     - ``snook_cp``
+     - ``snook_cp_130``
+     - ``voxel_bank_1k``
+     - ``snook_cp_1k``
+   * - Checks passed
+     - 29
+     - 29
+     - 30
+     - 30
+     - 29
+     - 30
+   * - Period of ``clk``
+     - 8.70 ns
+     - 7.69 ns
+     - 8.70 ns
+     - 7.69 ns
+     - 8.70 ns
+     - 8.70 ns
+   * - Setup and hold slack
+     - +1.387, +0.076 ns
+     - +0.377, +0.076 ns
+     - +1.240, +0.019 ns
+     - +0.230, +0.019 ns
+     - +0.461, +0.103 ns
+     - +0.462, +0.081 ns
+   * - Power, and the top's own
+     - 5.85 mW (goal 7.38)
+     - 6.62 mW (goal 8.34)
+     - 36.25 mW, own 12.75 mW (goals 45.3, 15.7)
+     - 40.94 mW, own 14.37 mW (goals 51.2, 17.7)
+     - 7.10 mW (estimate 6.6)
+     - 41.83 mW, own 13.34 mW (estimate 41, 14)
+   * - Static drop at the workload's power
+     - 0.039%
+     - 0.044%
+     - 0.237%
+     - 0.267%
+     - 0.069%
+     - 0.310%
+   * - Die area
+     - 1,435,027 um²
+     - 1,435,027 um²
+     - 7,955,107 um²
+     - 7,955,107 um²
+     - 2,312,144 um²
+     - 12,637,172 um²
+   * - Mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 26 of 30, 19 of 20
+
+The derivative's partition measured 7% above its estimate from the SRAM Liberty, whose cause was not looked into, and its top at the estimate.
+On that build ``signoff run --release`` (``make release-signoff``) gave SIGNOFF PASS on ``voxel_bank`` and ``voxel_bank_130`` (30 checks each), ``snook_cp`` and ``snook_cp_130`` (31 each) and ``voxel_bank_1k`` (30), with ``record`` matching ``runs/signoff.csv``; ``snook_cp_1k``'s release run, which runs the kit's extra rules, had not finished when these records were written, and its verdict is not claimed here.
+``make handoff`` then wrote both hand-offs, 88 files in ``build/handoff`` and 82 in ``build/handoff_1k``, and ``make handoff-check`` matched each to its manifest, which names commit cdff65b0906d.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 16 of 16 steps in 12.5 minutes at commit f0b9b04, whose tests are those of commit cdff65b but for the spare grid that was taken back; a run at cdff65b passed every step but ``design-snook_cp``, which a stale run writing into the same build folder broke.
+
+What is open
+------------
+
+* The derivative partition's spares take 4.96% of its cell area against 4% (29 clusters, coverage 196.2 um), because its outline leaves about 60% more free rows than release 3.0's for the same logic and the grid covers every free row.
+  It stands in ``signoff/pending``.
+  A grid that covers only where the logic will be (the cells at global placement, the paths of every net's spanning tree and the SRAM edges that repair buffers reach), was a fourth attempt: at 8 threads the partition took 17 clusters, 2.97% of its cell area, with coverage 196.5 um, and release 3.0's two DEFs stayed byte for byte as before.
+  With that partition the derivative top's sign-off failed ``clocks`` on the shift port skew at ``scan_clk_top`` (0.635 ns against 0.60 ns, nine of 458 port registers over), so the grid was not kept, and the release stays on the signed-off layouts.
+* The derivative top's stagger window is 9.929 ns of 10 ns, because the routed delay of the 1 to 1.9 mm clock trunks from the south-channel muxes moves by up to 0.3 ns between global routes (``runs/derivative-top-layout.rst``).
+* The derivative top's global route leaves 6 gcell edges over the adjusted capacity, none over the real tracks, where the channel line meets the band.
+* The derivative's top mutant score is 26 of 30, at the bar; its five survivors change no port value (``runs/mutant-survivors.rst``).
+* The clock-cell pattern of the decap step does not take the derivative's core path, so its decap report groups every cell under the root.
+* Not run: dynamic IR, timed gate-level simulation, density and the tops' extra DRC rules, the stricter antenna deck, the scan shift simulation with the scan-clock mutants in place, and the derivative at 130 MHz, which is not planned.

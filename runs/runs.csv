@@ -88,3 +88,12 @@ release30-signoff-c1a00ae,c1a00ae,all,sign-off,0.284,0,0.070,0,0,478388,make sig
 ci-release30-c1a00ae,c1a00ae,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 7 of 7 steps in 5 min
 release30-release-e6eef08,e6eef08,all,release,0.284,0,0.070,0,0,,make release-signoff on the c1a00ae build: SIGNOFF PASS voxel_bank (30) voxel_bank_130 (30) snook_cp_130 (31); snook_cp failed record on power (grade partition's run taken) and passed (31) on e6eef08 after make signoff-snook_cp again
 release30-handoff-32bf7d6,32bf7d6,both,hand-off,,,,,,,make handoff THREADS=4 and make handoff-check on that build: 88 files match the manifest (release 3.0; commit 32bf7d6f7dc8)
+release40-rebuild-3.0-b3f7df3,b3f7df3,both,release rebuild,,,,,,,make release-3.0 in an empty build/releases: both final DEFs of commit e6eef08 equal their checksums in 2.5 min at 8 threads
+release30-design-renamed-77c61d5,77c61d5,all,sign-off,0.230,0,0.019,0,0,,release 3.0's design with the generate-block names: make signoff-design at 8 threads; SIGNOFF PASS voxel_bank voxel_bank_130 snook_cp snook_cp_130; top hold +0.019 ns (release 3.0 +0.070)
+derivative-partition-first,77c61d5,voxel_bank_1k,detailed route,0.461,0,0.103,0,0,138990,two SRAM rows over one channel; 1732.80 x 1334.34 um (1.299:1); 51.9%; plan's facing pairs 4580 tracks over at global route; spares 5.55%
+derivative-top-first,5d833a7,snook_cp_1k,detailed route,0.462,0,0.081,0,0,482748,3554.88 um square; tree on the routes; 38 hold buffers behind partition outputs (release 3.0 method 221); stagger window 9.929 ns
+release40-signoff-025f93f,025f93f,all,sign-off,0.230,0,0.019,0,0,,make signoff THREADS=8 in a clean clone (60 min): SIGNOFF PASS on all six configurations; own checks release 3.0 10 of 10 and derivative 8 of 10 (spare share 4.96% against 4%)
+release40-release-cdff65b,cdff65b,all,release,,,,,,,make release-signoff on the 025f93f build: see runs/release-4.0.rst
+release40-handoff-cdff65b,cdff65b,both,hand-off,,,,,,,make handoff and make handoff-check on the 025f93f build: 88 files (build/handoff) and 82 files (build/handoff_1k) match their manifests naming commit cdff65b0906d
+ci-release40-025f93f,025f93f,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 15 of 16 steps in 12 min; the derivative's flow-check failed on the spare share before its pending row
+derivative-spares-logic-grid,cdff65b+,snook_cp_1k,sign-off,0.430,0,,0,0,,spare grid over the placed cells and their wire paths (not kept): partition 17 clusters 2.97% coverage 196.5 um and SIGNOFF PASS; top SIGNOFF FAIL clocks: shift port skew at scan_clk_top 0.635 ns against 0.60 ns
