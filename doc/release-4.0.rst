@@ -102,7 +102,7 @@ One ``make signoff THREADS=8`` in an empty clean checkout of commit 025f93f took
 The derivative's partition measured 7% above its estimate from the SRAM Liberty, whose cause was not looked into, and its top at the estimate.
 On that build ``signoff run --release`` (``make release-signoff``) gave SIGNOFF PASS on ``voxel_bank`` and ``voxel_bank_130`` (30 checks each), ``snook_cp`` and ``snook_cp_130`` (31 each) and ``voxel_bank_1k`` (30), with ``record`` matching ``runs/signoff.csv``; ``snook_cp_1k``'s release run, which runs the kit's extra rules, had not finished when these records were written, and its verdict is not claimed here.
 ``make handoff`` then wrote both hand-offs, 88 files in ``build/handoff`` and 82 in ``build/handoff_1k``, and ``make handoff-check`` matched each to its manifest, which names commit cdff65b0906d.
-CI (``.ci/run`` in a fresh clone with an empty HOME) passed 16 of 16 steps in 12.5 minutes at commit f0b9b04, whose tests are those of commit cdff65b but for the spare grid that was taken back; a run at cdff65b passed every step but ``design-snook_cp``, which a stale run writing into the same build folder broke.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 16 of 16 steps at commit cdff65b in about 14 minutes.
 
 What is open
 ------------

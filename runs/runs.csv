@@ -97,3 +97,4 @@ release40-release-cdff65b,cdff65b,all,release,,,,,,,make release-signoff on the 
 release40-handoff-cdff65b,cdff65b,both,hand-off,,,,,,,make handoff and make handoff-check on the 025f93f build: 88 files (build/handoff) and 82 files (build/handoff_1k) match their manifests naming commit cdff65b0906d
 ci-release40-025f93f,025f93f,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 15 of 16 steps in 12 min; the derivative's flow-check failed on the spare share before its pending row
 derivative-spares-logic-grid,cdff65b+,snook_cp_1k,sign-off,0.430,0,,0,0,,spare grid over the placed cells and their wire paths (not kept): partition 17 clusters 2.97% coverage 196.5 um and SIGNOFF PASS; top SIGNOFF FAIL clocks: shift port skew at scan_clk_top 0.635 ns against 0.60 ns
+ci-release40-cdff65b,cdff65b,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in about 14 min; the derivative's flow-check prints the pending spare share as open
