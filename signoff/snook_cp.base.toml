@@ -103,8 +103,8 @@ reason = "the accept, reload and status bits enter the ring through u_control_ri
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control_ring.committed_set"]
-reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
+from = ["u_control_ring.committed_set", "u_control_ring.offer_reload"]
+reason = "the core reads the committed set and its reload flag only while the synchronized offer is high, and the ring changes them only while neither offer nor accept is high"
 
 # The chip grid feeds each rail at five points on TopMetal2, where a strap of
 # that rail crosses its bar in the north moat

@@ -131,8 +131,8 @@ reason = "the accept, reload and status bits enter the ring through u_core.u_con
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_control_ring.committed_set"]
-reason = "the core copies the committed set through a clock gate that the synchronized offer enables, and the ring changes the set only while neither offer nor accept is high"
+from = ["u_core.u_control_ring.committed_set", "u_core.u_control_ring.offer_reload"]
+reason = "the core reads the committed set and its reload flag only while the synchronized offer is high, and the ring changes them only while neither offer nor accept is high"
 
 # Square die of two partitions and three channels of 29.76 um a side,
 # 3554.88 um, derived in the specification at the derivative's RTL freeze
