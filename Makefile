@@ -47,9 +47,9 @@ LEVEL ?= $(PARTITION)
 LEVELS := $(PARTITION) $(TOP)
 COUNTED_ENGINES := 2 3 4
 
-# Add mutants to a level's CI checks once its bench passes
-CI_CHECKS_$(PARTITION) ?= lock,design,bench,mutants
-CI_CHECKS_$(TOP) ?= lock,design,bench,mutants
+# The sources' checks that CI runs on each level
+CI_CHECKS_$(PARTITION) ?= lock,design,bench,mutants,coverage
+CI_CHECKS_$(TOP) ?= lock,design,bench,mutants,coverage
 
 # Hand the synthesized netlists and the layout constraints to the flow
 PARTITION_NETLIST := $(BUILD)/synth/$(PARTITION)/$(PARTITION).v
@@ -112,7 +112,7 @@ help:
 	@echo "make handoff, handoff-check           the integration hand-off with its manifest, and its check"
 	@echo "make release-signoff                  the sign-off command's release bars on all four configurations"
 	@echo "make release-1.0 ... release-3.0      rebuild a release from its commit and check its final DEFs"
-	@echo "make equiv-release-3.0                release 3.0's levels proved equal to the RTL of its commit"
+	@echo "make equiv-release-3.0                release 3.0's partition proved equal to the RTL of its commit"
 	@echo "make cases-check                      release 3.0's case files against their recorded checksums"
 
 # Read a list from a level's design description
@@ -214,19 +214,18 @@ place-$(PARTITION): $(PARTITION_NETLIST)
 equiv-$(PARTITION): $(PLACED_NETLIST)
 	$(call prove,$(PARTITION),$(PLACED_NETLIST),$(BUILD)/equiv/$(PARTITION),$(RTL_$(PARTITION)),$(CLOCKS_$(PARTITION)),$(BUILD)/synth/$(PARTITION)/run)
 
-# Prove release 3.0's levels at the default parameters equal to the RTL of
-# release 3.0's commit. The SRAMs and partitions now stand in generate blocks,
-# so their instance names gain a prefix, which the proof takes off.
+# Prove release 3.0's partition at the default parameters equal to the RTL of
+# release 3.0's commit. The SRAM now stands in a generate block, so its
+# instance name gains a prefix, which the proof takes off. The top's commit
+# handshake and record conversion differ from release 3.0's.
 release_rtl = $(addprefix $(RELEASE_COMMIT_3.0):,$(shell git show $(RELEASE_COMMIT_3.0):designs/$(1).json | \
   python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 EQUIV_RELEASE_voxel_bank := -clock clk -rename g_sram.u_sram=u_sram
-EQUIV_RELEASE_snook_cp := -clock clk -clock ring_clk -clock scan_clk -blackbox voxel_bank -blackbox voxel_bank_1k \
-  -rename g_bank.u_bank=u_bank -rename g_sram.u_sram=u_sram
 
-.PHONY: equiv-release-3.0 $(addprefix equiv-release-3.0-,voxel_bank snook_cp)
-equiv-release-3.0: $(addprefix equiv-release-3.0-,voxel_bank snook_cp)
+.PHONY: equiv-release-3.0 equiv-release-3.0-voxel_bank
+equiv-release-3.0: equiv-release-3.0-voxel_bank
 
-$(addprefix equiv-release-3.0-,voxel_bank snook_cp): equiv-release-3.0-%:
+equiv-release-3.0-voxel_bank: equiv-release-3.0-%:
 	$(call prove_rtl,$*,$(BUILD)/equiv_release/$*,$(EQUIV_RELEASE_$*),$(call release_rtl,$*),$(call design_list,$*,files))
 
 # Check the constraints of the placed partition and the synthesized top, at
