@@ -76,10 +76,10 @@
       "+test=backpressure +drain=256 +cases=tests/cases/1k",
       "+test=edges +then=upper_walks +cases=tests/cases/1k",
       "+test=walks +then=walk_order +cases=tests/cases/1k",
-      "+test=config +then=reset_upper +cases=tests/cases/1k",
+      "+test=config +then=reset_upper,settings_sweep +cases=tests/cases/1k",
       "+test=reset_core +then=near_reset +cases=tests/cases/1k",
       "+test=reset_core +capture +cases=tests/cases/1k",
-      "+test=reset_ring +then=near_ring +cases=tests/cases/1k"
+      "+test=reset_ring +then=near_ring,commit_reset +cases=tests/cases/1k"
     ]
   },
   "spec": "doc/specification.rst",
