@@ -90,6 +90,7 @@ $(call flow_stage,$(1),global_route,$(FLOW_DIR)/common/post_global_route.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,pre_global_route.tcl routing_layers.tcl)) $(PNR_FLOW_HOOKS_$(1)),5_1_grt.odb)
 
 $(call flow_stage,$(1),route,$(FLOW_DIR)/common/post_detail_route.tcl $(FLOW_DIR)/common/routed_repair.tcl \
+  $(FLOW_DIR)/common/reset_nets.tcl \
   $(FLOW_DIR)/common/extract.tcl \
   $(FLOW_DIR)/common/pre_detail_route.tcl $(FLOW_DIR)/common/decap.tcl \
   $(wildcard $(FLOW_DIR)/$(1)/post_detail_route.tcl) $(PROJECT_DIR)/scripts/stagger_spacing.tcl,5_2_route.odb)

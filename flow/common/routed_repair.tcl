@@ -21,7 +21,22 @@ global_route -start_incremental
 # then the capacitance of every net, the new buffers' included
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Keep the reset nets of a top as global routing buffered them. Buffering
+# them for their neighbours' coupling, which no limit asks for, moved their
+# buffers by up to 1.3 mm on the routed derivative top and strung the reset
+# to a partition through 41 buffers, 2.4 ns over its bound.
+set reset_list {}
+if {[info exists ::env(RESET_BUFFER_CELLS)]} {
+  source $::env(FLOW_COMMON_DIR)/reset_nets.tcl
+  set reset_list [get_nets [reset_nets $::env(RESET_BUFFER_CELLS)]]
+  puts "Routed repair: [llength $reset_list] reset nets kept"
+  set_dont_touch $reset_list
+}
 repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+if {[llength $reset_list] > 0} {
+  unset_dont_touch $reset_list
+}
 
 # Find the cells that the repair added or resized
 set changed {}

@@ -175,6 +175,10 @@ export ECO_CAP_MARGIN        = 15
 export ECO_SETUP_MARGIN      = 0.05
 export ECO_HOLD_MARGIN       = 0.05
 
+# Cells that carry the reset nets, which the routed repair leaves as they are
+export RESET_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
 # Decap within reach of the clock elements, placed before detailed routing.
 # The capacitance of each cell (fF) is the kit netlist's at 1.20 V.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON_DIR)/pre_detail_route.tcl
