@@ -141,7 +141,7 @@ Clocks
      - Port delays count from the mean clock arrival at the block's registers
    * - Ring
      - ``ring_clk``
-     - 40 ns
+     - 40 ns (25 MHz) or slower
      - Asynchronous to ``clk``; every crossing is synchronized inside
    * - Scan shift
      - ``scan_clk``
@@ -156,7 +156,8 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low, and each is released through a two-stage synchronizer to its own clock.
 Either can be asserted alone, with the effects that the interface description gives: a core reset keeps the committed ring settings and asks for them again, and a ring reset leaves the core running.
-Assert ``rst_n`` at power-up for at least two ``clk`` cycles, and allow 2,048 cycles after its release for the banks' clear before ``STATUS.core_ready`` reads 1.
+When ``rst_n`` falls, ``det_tready``, ``pnt_*`` and ``pass_out`` go to 0 at once, not on an edge of ``clk``, so reset their receivers with ``rst_n`` or treat that change as asynchronous.
+Assert ``rst_n`` at power-up for at least two ``clk`` cycles, and allow 2,055 ``clk`` cycles after it rises for the banks' clear, and three ``ring_clk`` cycles more, before ``STATUS.core_ready`` reads 1.
 With ``scan_mode`` at 1 both resets bypass their synchronizers, so the tester drives them directly, and changes them only between shift cycles, at least 20 ns before the next rising edge of any clock, because they then reach every register across the block within one shift period.
 
 Port budgets
@@ -234,7 +235,7 @@ The hand-off's scan definitions give the order of every chain, register by regis
 
 Apply a pattern in this sequence:
 
-#. With ``clk``, ``ring_clk`` and ``scan_clk`` low, set ``scan_mode`` to 1 and hold both resets high.
+#. With all three clocks low and both resets asserted, set ``scan_mode`` to 1, then release both resets.
 #. With all three clocks low, set ``scan_en`` to 1.
 #. Shift: pulse ``scan_clk`` once per bit, the longest chain's length of times, driving ``scan_in`` and reading ``scan_out`` against ``scan_clk``.
 #. Wait at least one shift period after the last rising edge of ``scan_clk``, then, with all three clocks low, set ``scan_en`` to 0.
@@ -242,7 +243,7 @@ Apply a pattern in this sequence:
 #. With all three clocks low, set ``scan_en`` to 1 and shift the response out while the next pattern shifts in.
 
 ``scan_en`` may change only while ``scan_clk``, ``clk`` and ``ring_clk`` are all low, and at least one shift period after the last ``scan_clk`` rise, because the last group's registers clock up to 10 ns after the first.
-Hold ``scan_mode`` at 0 in functional operation, and change it only while both resets are asserted.
+Hold ``scan_mode`` at 0 in functional operation, and change it only while all three clocks are low and both resets are asserted.
 Every clock gate takes ``scan_en`` as its test enable, so in shift every gate is open and every register shifts, and in capture each gate follows its functional enable.
 
 Spare cells
@@ -299,7 +300,7 @@ Take its GDS, LEF, netlists, parasitics and timing views as a set from its own h
    * - Chains
      - 20, four a shift group, as in ``snook_cp``; chain lengths are in the hand-off's scan definitions
    * - Reset clear
-     - Allow 4,096 cycles after ``rst_n`` is released for the banks' clear before ``STATUS.core_ready`` reads 1
+     - Allow 4,103 ``clk`` cycles after ``rst_n`` rises for the banks' clear, and three ``ring_clk`` cycles more, before ``STATUS.core_ready`` reads 1
    * - ``ID``
      - 0x5D
 

@@ -78,7 +78,7 @@ Every input and output of the core domain is sampled or launched on the rising e
      - in
      - 1
      -
-     - Ring clock, 25 MHz, asynchronous to ``clk``
+     - Ring clock, 25 MHz or slower, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -257,8 +257,33 @@ Release 1.0 emitted every voxel with at least one hit whose score passed the thr
 Within one bank the points of a frame come out in sweep order: word 0 of lanes 0, 1, 2, 3, then word 1 of lanes 0 to 3, and so on.
 The interleaving of points from different banks is free.
 
-A sweep takes 2,048 cycles per bank, and longer when its points leave the bank faster than the output merge takes them, since the sweep stalls rather than drop a point.
-The ingress buffer holds 512 words, which covers a sweep at one detection every 4 cycles or slower; at higher input rates ``det_tready`` falls until the sweep ends.
+Each bank sweeps one voxel per cycle, 2,048 in all, and every swept voxel holds one of the bank's four output credits from its issue.
+A voxel with two hits or more keeps its credit until the scorer has decided, two cycles after its read, or until its record has left for the output merge.
+The sweep therefore loses about one cycle for each voxel with two hits or more that fails the threshold and about two for each point, counted in that voxel's bank, and the bank with the most such voxels sets the frame's length.
+The sweep also stalls, rather than drop a point, while the output merge takes no record, as it does while the output buffer is full.
+
+The length of a frame end is counted from the rising edge of ``clk`` that takes the marker to the one that takes the frame's ``pnt_tlast`` record, with every detection of the frame walked before the marker arrives and ``pnt_tready`` at 1 (``runs/document-figures.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Cycles
+   * - No voxel with two hits or more, however many with one
+     - 2,075
+   * - 16 failing voxels in one bank, or 8 points, or a mix with a point counted as two
+     - 2,088
+   * - 290 failing voxels spread over the grid, 88 of them in the busiest bank
+     - 2,154
+   * - 1,304 failing voxels, 335 in the busiest bank
+     - 2,352
+   * - 182 points, 62 in the busiest bank
+     - 2,192
+   * - 598 points, 164 in the busiest bank
+     - 2,379
+
+While nothing leaves it, ingress takes 514 words before ``det_tready`` falls, 510 in its 512-word buffer and four read ahead of it.
+That covers a frame end of up to 2,088 cycles at one detection every 4 cycles or slower, and at higher input rates ``det_tready`` falls until the sweep ends.
 
 Point record
 ------------
@@ -451,7 +476,7 @@ Status bits, each read through a synchronizer and so up to three ``ring_clk`` cy
      - Meaning
    * - 0
      - ``commit_busy``
-     - A commit is still being taken by the core; a new commit is ignored
+     - A commit, or the reload after a core reset, is still being taken by the core; a new commit is ignored
    * - 1
      - ``committed``
      - A commit has been made since the last ring reset
@@ -461,22 +486,29 @@ Status bits, each read through a synchronizer and so up to three ``ring_clk`` cy
    * - 3
      - ``geometry_pending``
      - The core holds committed geometry that no frame has taken yet
+   * - 7:4
+     -
+     - Read 0
 
 Commits
 -------
 
 Writing 1 to ``CONTROL`` bit 0 copies every staging register at once into a committed set in the ring domain and offers it to the core.
 A commit written while ``commit_busy`` is 1 is ignored; poll ``STATUS`` before committing.
-The core takes the offered set within a few ``clk`` cycles:
+The core loads every commit once.
+It takes the offered set within a few ``clk`` cycles, but only once the output merge has converted every record judged with the settings before its last load.
+``commit_busy`` therefore stays 1 for as long as such records wait, which is without bound while ``pnt_tready`` is held at 0, so keep taking points while you wait for it to fall.
+Once the core has taken a commit:
 
-* the settings take effect in the core at once; a settings change during a sweep takes effect between two swept voxels, so commit settings between frames;
+* the settings take effect at once. A bank judges each voxel with the settings that it copies when it takes the voxel as a candidate, and the output merge converts the voxel's record with the pitch and bases of those same settings, so a settings change during a sweep falls between two swept voxels and no record mixes two sets. Commit settings between frames to keep one set for a whole frame;
 * the geometry is held as pending until a frame starts, and the last geometry committed before the frame starts is used.
 
 A frame starts after core reset and after each marker, once all updates of the previous frame are on their way to the banks.
 At that point ingress takes the pending geometry and processes the frame with it.
 If no geometry is pending, ingress waits, with detections queuing in the ingress buffer, until one is committed.
 So every frame needs exactly one geometry commit, which can be made at any time after the previous frame started, and detections never use the geometry of another frame.
-Points are converted with the settings alone, so the point records of a frame do not depend on the geometry of the next one.
+Points are converted with the settings that judged them and never with the geometry, so the point records of a frame do not depend on the geometry of the next one.
+A core reset makes the ring offer its committed set again, and the core loads that reload only if the reset has cleared its set (see `Resets`_).
 
 Resets
 ------
@@ -489,15 +521,17 @@ Core reset (``rst_n`` alone):
 * every core-domain register returns to its reset value: the ingress buffer, the ray engines, the crossbar, the bank pipelines and the output buffer are emptied, and words and records in them are lost;
 * ``det_tready``, ``pnt_tvalid`` and ``pass_out`` are 0 while the reset is asserted and until it has been released inside the block;
 * the settings and geometry in the core are lost, and the core takes the ring's committed set again as soon as it leaves reset, provided a commit has been made since the last ring reset; that geometry is pending for the first frame;
+* if a commit has been made since the last ring reset, ``STATUS.commit_busy`` reads 1 from six ``ring_clk`` cycles after ``rst_n`` falls until the core has taken that set again, and a commit written meanwhile is ignored. Otherwise a commit made during the reset is taken as the core leaves it. After a reset of three ``ring_clk`` cycles or more, ``commit_busy`` reads 0 again 37 to 41 ``clk`` cycles after ``rst_n`` rises at a 40 ns ``ring_clk`` period and 69 to 78 at 80 ns, and after a shorter one up to 49 and 100;
 * each bank then clears all its voxels (2,048 cycles) without emitting, because SRAM contents survive a reset, and accepts no update until this clear has ended; detections queue in the ingress buffer meanwhile;
 * the frame in progress is lost, so no record with ``pnt_tlast`` is sent for it, and the first frame after reset starts empty;
-* ``pass_out`` follows ``pass_in`` again two cycles after the release;
-* the ring keeps working, and ``STATUS.core_ready`` reads 0 until the clear has ended.
+* ``det_tready`` rises at the third rising edge of ``clk`` after ``rst_n`` rises, so the first word can be taken at the fourth;
+* ``pass_out`` is 0 until the fourth rising edge of ``clk`` after ``rst_n`` rises, and from that edge carries ``pass_in`` two cycles late;
+* the ring keeps working. The core's ready rises at the 2,055th rising edge of ``clk`` after ``rst_n`` rises, when the clear has ended, and ``STATUS.core_ready`` shows it up to three ``ring_clk`` cycles later.
 
 Ring reset (``ring_rst_n`` alone):
 
 * staging registers and ``STATUS.committed`` return to 0; ``ring_out`` and ``ring_out_frame`` are 0, and bytes arriving are dropped, while the reset is asserted and until it has been released inside the block;
-* the core keeps the settings and the pending or active geometry that it has, and goes on processing;
+* the core keeps the settings and the pending or active geometry that it has, and goes on processing. A core that is still reloading after its own reset keeps the set if it has already taken it, or takes it if the ring reset comes within about two ``clk`` cycles of the load, and otherwise has none, and its next frame waits for a commit;
 * a commit made after the ring reset is offered to the core as usual.
 
 Near-range detections behave at a reset like any other detection.
@@ -531,6 +565,24 @@ The walk rule itself is checked by a fourth case, ``walk_order``, behind ``walks
 Each probe is sent four times so that every engine walks it, sensors lie beyond all eight corners of the grid, up to 31,000 voxels out, and the probes cover every kind of step by axis taken, next axis, axis before and the size of the margin between their terms, exact ties included.
 
 ``scripts/gen_cases_3_0.py`` writes the four cases from the reference model.
+
+Two more cases check the commit rules, each behind another case (``+then=`` takes a list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind
+     - What it does
+   * - ``commit_reset``
+     - ``reset_ring`` and ``near_ring``
+     - A commit of geometry N, with ``rst_n`` falling 0 to 25 ``clk`` cycles after the ring edge that takes the commit's data byte, for three cycles, each time followed by frame 0 and then a commit of M and frame 1. Frame 0 must use N and frame 1 M (stimulus command ``commit_reset DELAY CYCLES``).
+   * - ``settings_sweep``
+     - ``config`` (and ``reset_upper`` in the derivative)
+     - A 4 x 4 x 16 column is hit twice, and two settings sets take turns, one with ``THRESHOLD`` 2, ``PITCH`` 221 and bases 0, under which every voxel of the column is a point, and one with bases 0x8000, ``PITCH`` 31 and ``THRESHOLD`` 0x7FFFFF, under which none is. Twelve frames each commit the other set at one of six times across the window in which the column's points leave. Every record must be one of the first set's, in any subset (expected-frame entry ``subset N``).
+
+``model/gen_cases.py`` writes both.
+Both fail on the RTL of release 4.0, ``commit_reset`` at delays of 5 to 8 cycles, where frame 1 takes N's records, and ``settings_sweep`` on a record with the second set's bases and the first set's pitch.
 Each case was seen to fail on a faulty copy of the RTL: the release 2.1 rule without the near-range drop fails all three, a second-stage valid that changes during a stall fails all three, an issue slot counter without its reset fails ``near_reset``, a core reload that ignores the ring reset's clearing of ``STATUS.committed`` fails ``near_ring``, and a ring reset that also clears the core's settings fails ``near_ring``.
 
 Where requests meet
@@ -552,9 +604,17 @@ Where requests meet
    * - A geometry commit and a marker
      - A commit taken by the core before the next frame starts is used by that frame; a later one is used by the frame after
    * - A settings commit and a sweep
-     - Voxels swept before the core takes the commit use the old settings, later ones the new
+     - Voxels taken as candidates before the core loads the commit are judged and converted with the old settings, later ones with the new
    * - A commit while a commit is busy
      - Ignored; ``STATUS.commit_busy`` shows it
+   * - A commit while records judged with the settings before the last load wait in the output merge
+     - ``STATUS.commit_busy`` stays 1, and the core takes the commit once they have been converted
+   * - A commit and a core reset, with a set committed since the last ring reset
+     - A commit whose data byte the ring takes in the first three ``ring_clk`` cycles after ``rst_n`` falls is loaded as the core leaves reset and used by frame 0. A later one is ignored until the core has taken the committed set again, which frame 0 then uses. The ring learns of the reset through its synchronizer, so a ``STATUS`` read whose data byte is taken in the first five cycles still shows ``commit_busy`` at 0 while a commit three cycles later is ignored
+   * - A commit and a core reset, with nothing committed since the last ring reset
+     - The commit is taken as the core leaves reset and used by frame 0
+   * - A ring reset while the core reloads after its own reset
+     - A set that the core has taken stays, and so does one that it takes within about two ``clk`` cycles of the ring reset; otherwise the core has none and the next frame waits for a commit
    * - ``pnt_tready`` at 0 on the ``pnt_tlast`` record
      - The record holds, and the next frame's records wait behind it
    * - Points of one frame from several banks
@@ -593,7 +653,7 @@ In shift the top's registers, the ring registers included, get ``scan_clk`` firs
 The test controller must change ``scan_en`` only while ``scan_clk``, ``clk`` and ``ring_clk`` are all low, and at least one ``scan_clk`` period (20 ns) after the last rising edge of ``scan_clk``.
 The first condition keeps the clock muxes from making a spurious edge on any domain, since each mux switches between ``scan_clk`` and a functional clock.
 The second lets the last staggered shift pulse leave the delay lines before the muxes switch.
-``scan_mode`` changes only while the block is in reset.
+``scan_mode`` changes only while ``scan_clk``, ``clk`` and ``ring_clk`` are low and both resets are asserted.
 With ``scan_mode`` at 1, ``rst_n`` and ``ring_rst_n`` reach the registers' reset pins directly, across the whole block, so the test controller changes them only between shift cycles and at least 20 ns (one ``scan_clk`` period) before the next rising edge of ``scan_clk``, ``clk`` or ``ring_clk``.
 
 Chains 0 to 3 hold the top's registers, and chains 4k + 4 to 4k + 7 those of bank k.
@@ -632,9 +692,21 @@ This section gives only what differs, and everything above holds for the derivat
    * - Sweep and reset clear, per bank
      - 2,048 operations
      - 4,096 operations
+   * - Frame end with no voxel of two hits or more
+     - 2,075 cycles
+     - 4,123 cycles
+   * - Frame end with 16 failing voxels or 8 points in one bank
+     - 2,088 cycles
+     - 4,136 cycles
+   * - Core's ready after ``rst_n`` rises
+     - 2,055th rising edge of ``clk``
+     - 4,103rd rising edge of ``clk``
    * - Ingress buffer
      - 512 words
      - 1,024 words
+   * - Words taken with nothing leaving
+     - 514
+     - 1,026
    * - ``ID``
      - 0x5C
      - 0x5D
@@ -647,9 +719,10 @@ Frame ends and the rate across frames
 -------------------------------------
 
 The 9 cycles per detection of `Throughput`_ hold between frame ends.
-At every frame end each bank stops taking updates for its sweep, which takes 4,096 cycles in the derivative and 2,048 in ``snook_cp``, plus up to 40 cycles to drain the lane pipelines and return the output credits.
-Over a frame of D detections at the full rate the block therefore takes ``9 + 4,136 / D`` cycles per detection in the derivative (10.01 at D = 4,096) and ``9 + 2,088 / D`` in ``snook_cp`` (9.51 at D = 4,096).
-A stream at the full rate is never absorbed across frame ends, only delayed: each frame end leaves about 460 detections waiting in the derivative (232 in ``snook_cp``).
-``det_tready`` falls while fewer than three words of the ingress buffer are free, so 1,021 of the derivative's 1,024 words take detections.
-Two frame ends back to back at the full rate leave 920 words queued, and ``det_tready`` stays high, as it does in ``snook_cp`` with 464 of 509 words.
-A third frame end before the queue has drained makes ``det_tready`` fall until the sweep ends, in both designs.
+At every frame end each bank stops taking updates for its sweep.
+With S the length of the frame end in cycles, counted as in `Frames and the sweep`_, over a frame of D detections at the full rate the block therefore takes ``9 + S / D`` cycles per detection, and each frame end leaves about S / 9 detections waiting, since a stream at the full rate is never absorbed across frame ends, only delayed.
+For frames in which no bank holds more than 16 voxels of two hits or more, a point counted as two, S is at most 4,136 in the derivative and 2,088 in ``snook_cp``.
+Such frames take ``9 + 4,136 / D`` cycles per detection in the derivative (10.01 at D = 4,096) and ``9 + 2,088 / D`` in ``snook_cp`` (9.51 at D = 4,096), and each of their frame ends leaves about 460 detections waiting in the derivative (232 in ``snook_cp``).
+Two such frame ends back to back at the full rate leave 920 words queued of the 1,026 that the derivative's ingress takes, and ``det_tready`` stays high, as it does in ``snook_cp`` with 464 of 514 words.
+Frames with more such voxels leave more, and two frame ends whose sweeps together take more than about 9,200 cycles in the derivative (4,600 in ``snook_cp``) make ``det_tready`` fall until the second sweep ends.
+So does a third frame end before the queue has drained, in both designs.

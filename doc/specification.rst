@@ -227,6 +227,8 @@ A frame-end token at the head starts the sweep, which issues one operation per c
 Each sweep operation reads a voxel, writes zero and passes the read value to the scorer, which decides emission two cycles later.
 A voxel with fewer than two hits is dropped in the cycle of its read, and its credit comes back at once, so that the sweep keeps one step per cycle on four credits.
 Release 1.0 dropped only a voxel with no hit, and emitted one with a single hit when its score passed.
+Any other voxel becomes a candidate, and the bank copies the weights and threshold on the edge that takes it and scores it with that copy, so that one voxel never sees two sets.
+It holds its credit until the scorer drops it or until its record has left for the merge, so each failing voxel costs its bank's sweep about one cycle and each point about two.
 The sweep issues an operation only while an output credit is free for it, and it stalls otherwise.
 Updates behind the token wait in the FIFO until the sweep's last zero has been written, and the end-of-sweep record follows the bank's last point.
 After a core reset the bank runs the same sweep with emission off, before it returns its update credits.
@@ -236,7 +238,12 @@ Output merge
 
 Each bank's records enter a four-entry buffer in the merge.
 A round-robin arbiter takes one record per cycle, but none from a bank that has delivered its end-of-sweep record for the current frame, until all four have.
-A point's bank, lane and word give its voxel indices, and the settings give its coordinates.
+A point's bank, lane and word give its voxel indices, and the pitch and bases of the settings that judged it give its coordinates.
+The merge keeps the pitch and bases from before the core's last settings load beside the live ones, and counts loads in a one-bit epoch.
+A bank sends a record three edges after the edge that copies its settings, so each record enters its input buffer tagged with the epoch of three cycles before, and the conversion takes the live or the kept settings by that tag.
+Each input buffer keeps its records in order, so only its head can be the last record of the older epoch.
+While any record of the older epoch is still on its way from a bank, in the buffers or in the conversion stages, the merge raises ``previous_in_flight``, and the core takes no new offer, which keeps at most two epochs in flight.
+Records held behind ``pnt_tready`` at 0 can therefore keep ``STATUS.commit_busy`` at 1 after a commit.
 The merge holds the newest point back by one record, so that when the frame's fourth end-of-sweep record arrives it can mark that point as last, or write a trailer if the frame had none.
 Records are written into a 512 x 64 buffer made from two SRAMs, one for each half, and a small FIFO keeps the buffer addresses of records marked last.
 The read side registers the SRAM data directly and drives the AXI4-Stream outputs from registers.
@@ -246,10 +253,13 @@ Control ring
 
 The ring node, the staging registers and the committed set sit on ``ring_clk``.
 A commit copies the staging registers into the committed set and raises an offer.
-The core synchronizes the offer, copies the committed set in one cycle and raises its accept, which the ring synchronizes and answers by dropping the offer, after which the core drops its accept.
+The core synchronizes the offer and, once ``previous_in_flight`` from the merge is low, copies the committed set in one cycle and raises its accept, which the ring synchronizes and answers by dropping the offer, after which the core drops its accept.
 The committed set changes only while neither offer nor accept is high, so it is stable whenever the core copies it.
-The committed set has no reset, so a ring reset cannot change it under a copy; ``STATUS.committed`` says whether it holds a commit.
-After a core reset the core raises a reload request, and the ring offers its committed set again if it holds one.
+The committed set and its reload mark have no reset, so a ring reset cannot change them under a copy; ``STATUS.committed`` says whether the set holds a commit.
+The core keeps a loaded flag, which its reset clears.
+When the ring, through its synchronizer, sees the flag low while it holds a commit, it offers the committed set again, marked as a reload.
+The ring's view of the core can lag it by a whole reset, so a core that already holds a set accepts a reload without loading it and leaves ``geometry_pending`` as it is.
+A commit offer is always loaded, and a commit written on the edge on which a reload would start is offered as a commit.
 
 Clocks, modes and resets
 ------------------------
@@ -317,7 +327,8 @@ A step includes the difference between the top's clock tree and the partition's 
 Each level synchronizes its own resets (``rst_n`` on the core clock, ``ring_rst_n`` on the ring clock) with asynchronous assertion and release after two edges.
 In ``scan_mode`` the synchronizers are bypassed so that the reset pins are controllable.
 
-The crossings between ``clk`` and ``ring_clk`` are the commit handshake (offer, accept and reload, each through a two-register synchronizer), the committed set (held stable by the handshake while the core copies it), and the four status bits (each through a synchronizer).
+The crossings between ``clk`` and ``ring_clk`` are the commit handshake (offer, accept and the core's loaded flag, each through a two-register synchronizer), the committed set and its reload mark (held stable by the handshake while the core reads them), and the four status bits (each through a synchronizer).
+Each is a synchronizer or the four-phase handshake, so every crossing holds at any ``ring_clk`` of 25 MHz or slower.
 
 Clock gating
 ------------
@@ -485,8 +496,8 @@ At 115 MHz, 9 cycles per detection is 12.8 million detections per second, and at
 A dropped detection (near-range from release 2.2, or outside the grid) costs the three issue cycles of the front end and makes no update, so the rate of 9 cycles applies to streams whose detections make 33 updates each.
 The stream of one far detection and three near ones at full input rate runs at 12.00 cycles per far detection in the simulator (the ``collide`` run with ``near_range`` appended, ``+far_figure``), while ``workload`` stays at 9.00.
 
-A sweep takes 2,048 cycles (17.8 us).
-During it the bank takes no update, so detections queue in ingress: at one every 9 cycles about 228 arrive, which the 512-word buffer holds.
+A frame end takes 2,075 cycles (18.05 us) from the marker to the frame's last record when no bank holds a voxel of two hits or more, and about one cycle more for each such voxel that fails and two for each point in the busiest bank (`Sweep bound`_).
+During the sweep the bank takes no update, so detections queue in ingress: at one every 9 cycles about 231 arrive, which the 514 words that ingress takes hold, and a frame end of up to about 4,600 cycles would fit.
 
 Timing margins
 --------------
@@ -1125,7 +1136,7 @@ The derivative is a second design in the same sources, with a grid of 32 x 32 x 
 Its levels are the modules ``voxel_bank_1k`` and ``snook_cp_1k``, which wrap ``voxel_bank`` and ``snook_cp`` with ``GRID_Y_BITS`` at 5, so that both designs' LEF macros, Liberty cells and netlists can stand in one chip library.
 Every unit takes the grid's y size from that one parameter, whose default of 4 is release 3.0's grid.
 The SRAM wrappers and the four partitions are chosen by the parameter in generate blocks, so their instances are named ``g_sram.u_sram`` and ``g_bank.u_bank0`` to ``g_bank.u_bank3`` in both designs, and every name of the derivative's levels starts with the wrapper's instance, ``u_bank.`` in the partition and ``u_core.`` in the top.
-``make equiv-release-3.0`` proves both of release 3.0's levels at the default equal to the RTL of release 3.0's commit.
+``make equiv-release-3.0`` proves release 3.0's partition at the default equal to the RTL of release 3.0's commit; the top's commit handshake and record conversion differ from release 3.0's.
 ``make VARIANT=1k`` followed by any target builds the derivative, and its constraints are release 3.0's files read after ``clk_period`` 8.70 and ``core_path`` ``u_core.``.
 
 .. list-table::
@@ -1177,18 +1188,25 @@ Every read-data register of the derivative's 19 SRAMs stands at its macro's pins
 Sweep bound
 ~~~~~~~~~~~
 
-A bank sweeps one voxel each cycle, word by word across its four lanes, so a sweep whose points leave at once takes 4,096 cycles in the derivative (1,024 words in each of four lanes) and 2,048 in release 3.0.
-The benches bound such a sweep by its operations plus the 40 cycles of margin that release 3.0's bench allowed for the sweep's start and end: 2,088 cycles in release 3.0 and 4,136 in the derivative.
-The benches compute the bound from the grid parameter.
+A bank sweeps one voxel each cycle, word by word across its four lanes, 4,096 in the derivative (1,024 words in each of four lanes) and 2,048 in release 3.0.
+A sweep is counted from the rising edge of ``clk`` that takes the marker to the one that takes the frame's ``pnt_tlast`` record, with every detection of the frame walked before the marker arrives.
+Its points leave at once when the output merge takes each record as its bank offers it, which holds while ``pnt_tready`` is 1 and the output buffer has room.
+Such a sweep takes 4,123 cycles in the derivative and 2,075 in release 3.0 when no bank holds a voxel of two hits or more.
+Every such voxel holds its output credit until the scorer decides or its record leaves, so past the first few, which the four credits absorb, each failing voxel in a bank adds about one cycle and each point about two: 16 failing voxels or 8 points in one bank add 13 cycles, and 32 or 16 add 28 or 29 (``runs/document-figures.rst``).
+The bank with the most such voxels sets the length: in the derivative, 1,472 failing voxels over the grid, 375 in the busiest bank, took 4,465 cycles, and 598 points, 155 in the busiest bank, took 4,421.
+The benches bound a sweep by its operations plus the 40 cycles of margin that release 3.0's bench allowed for the sweep's start and end, 2,088 cycles in release 3.0 and 4,136 in the derivative, and compute the bound from the grid parameter.
+The bound holds for frames in which no bank holds more than 16 voxels of two hits or more, a point counted as two.
 
 Frame-end stall and the ingress buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The locked rate of 9 cycles per detection holds between frame ends.
-At a frame end every bank stops taking updates for its sweep, so over a frame of D detections at the full rate the block takes ``9 + 4,136 / D`` cycles per detection (10.01 at D = 4,096, against ``9 + 2,088 / D`` and 9.51 in release 3.0).
-A full-rate stream is never absorbed across frame ends, only delayed, and each frame end leaves ``4,136 / 9``, about 460 detections, in the ingress buffer (232 in release 3.0).
-``det_tready`` falls while fewer than three words are free, so 1,021 of 1,024 words take detections.
-The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls: 920 of 1,021 words, against 464 of 509.
+At a frame end every bank stops taking updates for its sweep, so over a frame of D detections at the full rate the block takes ``9 + S / D`` cycles per detection for a sweep of S cycles.
+For frames within the sweep bound that is ``9 + 4,136 / D`` (10.01 at D = 4,096, against ``9 + 2,088 / D`` and 9.51 in release 3.0).
+A full-rate stream is never absorbed across frame ends, only delayed, and each frame end leaves about ``S / 9`` detections in the ingress buffer, 460 for frames within the bound (232 in release 3.0).
+With nothing leaving, ingress takes 1,026 words before ``det_tready`` falls: 1,022 in the buffer, whose ready falls while fewer than three words are free, and four read ahead of it.
+The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls, for frames within the bound: 920 of 1,026 words, against 464 of 514.
+Two frame ends whose sweeps together take more than about 9,200 cycles (4,600 in release 3.0) exceed it.
 A 512-word buffer would keep one.
 The larger macro costs the ingress read 0.91 ns of its margin and 113,517 um² of the band, which the top floorplan below carries.
 The throughput bench measures its 9.0 cycles between frame ends, and a derivative case of two frame ends at the full rate checks that ``det_tready`` stays high.
