@@ -314,10 +314,41 @@ The rows below carry the plan's numbers D1 to D3.
    * - D2
      - The plan sized the 1,024-word ingress buffer by one frame end's backlog as a share of the buffer. A stream at the full rate of one detection per 9 cycles is never absorbed across frame ends: over a frame of D detections the block takes 9 + 4,136/D cycles per detection (10.01 at D = 4,096, against 9.51 in release 3.0), and the backlog grows by about 460 at each frame end. The locked 9.0 cycles hold between frame ends only, and the larger macro costs 0.91 ns of the ingress read's margin and 113,517 um² of the band.
      - Medium
-     - The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls (920 of 1,021 words, where 512 words would keep one). Its read register stands at the macro's pins with the bounded late branch, as the lanes' do. The specification and the interface description state the frame-end stall and the rate across frames, and the throughput bench says that it measures between frame ends.
+     - The buffer is sized to keep release 3.0's tolerance of two full-rate frame ends back to back before ``det_tready`` falls (920 of the 1,026 words that ingress takes, where 514 would keep one). Its read register stands at the macro's pins with the bounded late branch, as the lanes' do. The specification and the interface description state the frame-end stall and the rate across frames, and the throughput bench says that it measures between frame ends.
      - The derivative's case of two frame ends at the full rate, in which ``det_tready`` stays high, and the derivative's ``workload`` run
    * - D3
      - The plan put the south partitions about 1.3 mm further from the north taps. Their far edge lies at 3.53 mm against 2.79 mm in release 3.0, 0.74 mm (26%) further, so scaling the drop from the 1.3 mm figure would overstate it by about twice, and the plan gave no baseline.
      - Low
      - The figure is corrected, and release 3.0's top drop at its peak window (0.476%, shift, VDD, against the 1.3% share) is the baseline.
      - The derivative's IR windows per level (``make VARIANT=1k ir-windows``)
+
+Commit handshake and record conversion review
+---------------------------------------------
+
+The mend of the top's commit handshake and record conversion, which marks a re-offer after a core reset as a reload and converts each record with the settings of its epoch, was reviewed in the same way, from the two faults that it mends, its RTL and the interface description.
+The case was worked in simulation on the ring, the merge and the reset synchronizers, and on both partitions for the record latency that the epochs assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The reload mark had the ring reset. A ring reset 8 to 22 ns after a stale re-offer, while the core still saw the offer through its synchronizer, turned the reload into a commit, so a core that had already reloaded loaded the set a third time and frame 1 took frame 0's geometry again.
+     - High
+     - The mark has no reset and changes only when an offer starts, as the committed set does.
+     - The review's simulation of the case, two loads for every delay after the fix; the project's bench has no case with this timing
+   * - C2
+     - The interface description said that ``commit_busy`` could stay 1 a little longer while records of the previous settings wait. With ``pnt_tready`` held at 0 it stays 1 for as long as they wait (173 us in the case, with no end), so a host that waits for it before taking points would wait forever.
+     - Medium
+     - The interface description states that the wait is without bound while ``pnt_tready`` is 0 and that the host must keep taking points meanwhile.
+     - ``runs/document-figures.rst``, the second commit while records wait
+   * - C3
+     - A ring reset within about two ``clk`` cycles before the core's load after its own reset still lets the core load the set, which the interface description did not allow for.
+     - Low
+     - The interface description states it.
+     - The review's simulation of ring resets 3 and 4 cycles after ``rst_n`` rises

@@ -1333,6 +1333,8 @@ Release 2.0 is commit 7964297.
 Release 2.1 (commit e13768c) is a base-layer revision of both levels that adds spare clusters and decap (see `Spare cells and decap`_), with release 2.0's function, RTL, benches, cases, constraints, floorplan, pins, power grid and scan chains, and every target of release 2.0.
 Release 2.2 (commit 785aad1) drops near-range detections, made as a metal-only ECO on release 2.1's routed top from one spare cluster (see `Near-range ECO`_).
 Release 3.0 is a base-layer revision of both levels that carries release 2.2's rule in its sources and adds the 130 MHz grade (see `Clocks, modes and resets`_, `Ray engine`_ and `SRAM read clock`_), laid out once at 7.69 ns and signed off at both periods.
+Release 4.0 (commit 9609935) adds the derivative (see `The 1024-word derivative`_).
+After it, the main line loads each commit once across a core reset and converts every record with the settings that judged it (see `Control ring`_ and `Output merge`_), in both designs, with both tops laid out again and the partitions as released.
 
 Releases 1.0 to 2.2 stay buildable from their commits.
 ``make release-1.0`` to ``make release-2.2`` check the commit out into a worktree under ``build/releases``, run that commit's own layout targets at 8 threads (the count that its DEFs were recorded at, since the router's result depends on it), and compare the final DEFs with ``runs/release-defs.sha256``.

@@ -108,3 +108,7 @@ ci-release40-9609935,9609935,both,CI,,,,,,,.ci/run in a fresh clone with an empt
 release-3.0-rebuild-7537059,7537059,both,rebuild,,,,,,,make release-3.0 THREADS=8 in the clean clone: release 3.0's two final DEFs equal runs/release-defs.sha256
 ci-release40-7537059,7537059,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 10 min
 ci-release40-cbc8559,cbc8559,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 11 min
+mend-bench-f807888,77a5ed8,both tops,bench,,,,,,,the new bench with the RTL of f807888: commit_reset and settings_sweep fail on snook_cp and snook_cp_1k; on the mended RTL all 12 runs of each pass (13 s and 25 s of simulation)
+mend-derivative-top-first,f2b36a7,snook_cp_1k,sign-off,-2.378,,0.077,,,,first top layout with the mended RTL: slack FAIL (recovery -1.238 ns and rst_n to the partitions -2.378 ns) after the routed repair strung the reset nets through 41 buffers
+mend-signoff-8592ccc,8592ccc,all,sign-off,0.251,0,0.079,0,0,,make signoff THREADS=8 in a clean clone (73 min): SIGNOFF PASS on all six configurations; own checks 10 of 10 on both designs; derivative top setup +0.472 hold +0.084 stagger window 9.919 ns; partitions' DEFs those of release 4.0
+ci-mend-f873d2e,f873d2e,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 16 min with coverage in every level's checks

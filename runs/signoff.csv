@@ -2,53 +2,53 @@ name,figure,value
 snook_cp,bench_cycles_per_detection,9
 snook_cp,bench_steady_end_ns,142187
 snook_cp,bench_steady_start_ns,27529.4
-snook_cp,cell_area_um2,477396
+snook_cp,cell_area_um2,481792
 snook_cp,core_area_um2,7.61859e+06
 snook_cp,die_area_um2,7.95511e+06
-snook_cp,excepted_endpoints,10230
+snook_cp,excepted_endpoints,10559
 snook_cp,exceptions,24
-snook_cp,hold_slack_ns,0.018497
+snook_cp,hold_slack_ns,0.078677
 snook_cp,max_delays_ns,28.7
-snook_cp,own_power_mw,12.7538
+snook_cp,own_power_mw,12.6934
 snook_cp,period_ns,8.7
-snook_cp,power_mw,36.248
-snook_cp,setup_slack_ns,1.24001
-snook_cp,synth_cells,18891
-snook_cp,timed_endpoints,34172
-snook_cp,wire_length_um,1.7155e+06
+snook_cp,power_mw,36.1876
+snook_cp,setup_slack_ns,1.26114
+snook_cp,synth_cells,18950
+snook_cp,timed_endpoints,34883
+snook_cp,wire_length_um,1.8017e+06
 snook_cp_130,bench_cycles_per_detection,9
 snook_cp_130,bench_steady_end_ns,142187
 snook_cp_130,bench_steady_start_ns,27529.4
-snook_cp_130,cell_area_um2,477396
+snook_cp_130,cell_area_um2,481792
 snook_cp_130,core_area_um2,7.61859e+06
 snook_cp_130,die_area_um2,7.95511e+06
-snook_cp_130,excepted_endpoints,10230
+snook_cp_130,excepted_endpoints,10559
 snook_cp_130,exceptions,24
-snook_cp_130,hold_slack_ns,0.018497
+snook_cp_130,hold_slack_ns,0.078677
 snook_cp_130,max_delays_ns,27.69
-snook_cp_130,own_power_mw,14.3673
+snook_cp_130,own_power_mw,14.3015
 snook_cp_130,period_ns,7.69
-snook_cp_130,power_mw,40.9419
-snook_cp_130,setup_slack_ns,0.230008
-snook_cp_130,synth_cells,18891
-snook_cp_130,timed_endpoints,34172
-snook_cp_130,wire_length_um,1.7155e+06
+snook_cp_130,power_mw,40.8761
+snook_cp_130,setup_slack_ns,0.251142
+snook_cp_130,synth_cells,18950
+snook_cp_130,timed_endpoints,34883
+snook_cp_130,wire_length_um,1.8017e+06
 snook_cp_1k,bench_cycles_per_detection,9
 snook_cp_1k,bench_steady_end_ns,199955
 snook_cp_1k,bench_steady_start_ns,50219
-snook_cp_1k,cell_area_um2,492249
+snook_cp_1k,cell_area_um2,502814
 snook_cp_1k,core_area_um2,1.22083e+07
 snook_cp_1k,die_area_um2,1.26372e+07
-snook_cp_1k,excepted_endpoints,10366
+snook_cp_1k,excepted_endpoints,10695
 snook_cp_1k,exceptions,24
-snook_cp_1k,hold_slack_ns,0.086347
+snook_cp_1k,hold_slack_ns,0.084141
 snook_cp_1k,max_delays_ns,28.7
 snook_cp_1k,period_ns,8.7
-snook_cp_1k,power_mw,41.8668
-snook_cp_1k,setup_slack_ns,0.459115
-snook_cp_1k,synth_cells,18805
-snook_cp_1k,timed_endpoints,34535
-snook_cp_1k,wire_length_um,1.92474e+06
+snook_cp_1k,power_mw,42.043
+snook_cp_1k,setup_slack_ns,0.472016
+snook_cp_1k,synth_cells,18764
+snook_cp_1k,timed_endpoints,35246
+snook_cp_1k,wire_length_um,1.98792e+06
 snook_cp_eco,bench_cycles_per_detection,9
 snook_cp_eco,bench_steady_end_ns,142187
 snook_cp_eco,bench_steady_start_ns,27529.4
