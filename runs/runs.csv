@@ -112,3 +112,6 @@ mend-bench-f807888,77a5ed8,both tops,bench,,,,,,,the new bench with the RTL of f
 mend-derivative-top-first,f2b36a7,snook_cp_1k,sign-off,-2.378,,0.077,,,,first top layout with the mended RTL: slack FAIL (recovery -1.238 ns and rst_n to the partitions -2.378 ns) after the routed repair strung the reset nets through 41 buffers
 mend-signoff-8592ccc,8592ccc,all,sign-off,0.251,0,0.079,0,0,,make signoff THREADS=8 in a clean clone (73 min): SIGNOFF PASS on all six configurations; own checks 10 of 10 on both designs; derivative top setup +0.472 hold +0.084 stagger window 9.919 ns; partitions' DEFs those of release 4.0
 ci-mend-f873d2e,f873d2e,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 16 min with coverage in every level's checks
+mend-release-0b22473,0b22473,all,release,,,,,,,make release-signoff THREADS=8 on the 8592ccc build (63 min): SIGNOFF PASS on all six (30 30 31 31 30 31) with record matching runs/signoff.csv
+mend-handoff-0b22473,0b22473,both,hand-off,,,,,,,make handoff and make handoff-check THREADS=8 on the 8592ccc build: 88 and 82 files match manifests naming commit 0b22473600c0; final DEFs and GDS unchanged
+ci-mend-0b22473,0b22473,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 16 min

@@ -141,11 +141,12 @@ The own checks passed 10 of 10 on each design.
 
 The partitions' timing, power and drop are those of release 4.0.
 Their mutant scores are not: with the same RTL and bench, sign-off now catches 28 of 30 in ``voxel_bank`` (30 before) and 27 of 30 in ``voxel_bank_1k`` (28), with control mutants 18 and 19 of 20; the cause was not looked into, and ``runs/mutant-survivors.rst`` still lists the survivors of release 4.0.
-CI (``.ci/run`` in a fresh clone, empty HOME) passed 16 of 16 steps at commit f873d2e in 16 minutes, with coverage now among the sign-off checks of every level.
+CI (``.ci/run`` in a fresh clone, empty HOME) passed 16 of 16 steps at commit f873d2e in 16 minutes, with coverage now among the sign-off checks of every level, and again at commit 0b22473.
+On the same build ``make release-signoff THREADS=8`` gave SIGNOFF PASS on all six configurations at the release bars (30, 30, 31, 31, 30 and 31 checks) in 63 minutes, and ``make handoff`` and ``make handoff-check`` at 8 threads matched 88 and 82 files to manifests naming commit 0b22473600c0; the final DEFs and GDS files kept their checksums through both.
 
 Not done
 --------
 
 The reload mark's ring-reset timing is checked only by the review's harness, not by the project's bench.
 The count of hold cells behind the partitions' outputs was not taken by the earlier probe, which is not in the tree; a scratch count from the final DEFs, of cells named by hold repair on the nets from the partitions' outputs, gave 142 on release 3.0's top and 97 on the derivative's.
-No release run (``signoff run --release``), hand-off, dynamic IR, timed gate-level simulation or strict antenna deck was run on these layouts.
+No dynamic IR, timed gate-level simulation or strict antenna deck was run on these layouts.
