@@ -115,3 +115,4 @@ ci-mend-f873d2e,f873d2e,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOM
 mend-release-0b22473,0b22473,all,release,,,,,,,make release-signoff THREADS=8 on the 8592ccc build (63 min): SIGNOFF PASS on all six (30 30 31 31 30 31) with record matching runs/signoff.csv
 mend-handoff-0b22473,0b22473,both,hand-off,,,,,,,make handoff and make handoff-check THREADS=8 on the 8592ccc build: 88 and 82 files match manifests naming commit 0b22473600c0; final DEFs and GDS unchanged
 ci-mend-0b22473,0b22473,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 16 min
+ci-mend-b960927,b960927,both,CI,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 of 16 steps in 17 min
